@@ -1,0 +1,459 @@
+maypole specification
+=====================
+
+maypole checks the timing constraints of a block before they are signed off. You give it the
+gate-level netlist of the block (or its routed OpenROAD database), the Liberty files of its kit
+and one SDC set for each mode, and optionally the parent wrapper with its own SDC. For every mode
+it answers three questions:
+
+* Which clocks reach each register clock pin, and through which mux or gate?
+* Does each exception, case value and disable still mean what its author meant on this netlist?
+* Do the block's constraints agree with what the parent budgets at each boundary port?
+
+Every answer is a finding with a severity, a rule, a mode, the SDC file and line, the netlist
+objects and a reason. The checker looks for the defects that the timer's own constraint check
+(``check_setup -verbose`` in OpenSTA) lets through. It does not compute delays or slack itself.
+Where it must decide what the timer would do (name matching, clock propagation, exception
+priority, constant propagation), it does what OpenSTA 3.1.0 does, and each such rule is pinned by
+a small case that the test suite runs through both.
+
+Running the checker
+-------------------
+
+You run one of these commands from a shell. ``CONFIG`` is the configuration file of one block and
+drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - does
+   * - ``maypole check CONFIG``
+     - every check in every mode. Options: ``--mode NAME`` (repeatable), ``--previous DIR``
+       (the output folder of the previous drop), ``--out DIR`` (default ``maypole_out``),
+       ``--profile``
+   * - ``maypole clocks CONFIG``
+     - the clock arrival table only, with ``--mode`` and ``--out``
+   * - ``maypole timer-compare CONFIG``
+     - runs ``sta`` on the same inputs, dumps the timer's clocks on every register clock pin, and
+       compares them with the checker's table. Exit status 1 on any difference
+   * - ``maypole map OLD NEW``
+     - the key-point map between two drops (two output folders)
+   * - ``maypole confirm CONFIG``
+     - re-times the parent for each boundary finding of the last ``check``
+
+The exit status is 0 when no error finding remains after waivers, 1 when at least one does, and 2
+when an input cannot be read (a missing file, a Liberty or Verilog syntax error, an unknown SDC
+command or option, a Tcl error, a cell with no Liberty). An exit status of 2 always comes with a
+message on standard error that names the file and line.
+
+A check that cannot run is never a silent pass. It gives an error finding of rule ``TOOL-CHECK``
+whose reason says which check could not run and why.
+
+Configuration
+-------------
+
+The configuration is one TOML file for each block and drop. Paths are relative to the folder of
+the configuration file, and may hold ``*`` and ``?`` globs and environment variables
+(``$FLOW_HOME``, ``${PDK_ROOT}``). A glob that matches no file is an error.
+
+.. code-block:: toml
+
+   [design]
+   top = "vector_unit"
+   netlist = ["../build/synth/vector_unit.v"]   # or odb = "6_final.odb"
+   liberty = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_*.lib*",
+              "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"]
+
+   [[mode]]
+   name = "func"
+   sdc = ["sdc/clocks.sdc", "sdc/func.sdc"]
+
+   [[mode]]
+   name = "lowpower"
+   sdc = ["sdc/clocks.sdc", "sdc/lowpower.sdc"]
+
+   [parent]
+   top = "vector_unit_top"
+   netlist = ["../build/parent/vector_unit_top.v"]
+   instance = "u_vu"
+
+   [[parent.mode]]
+   name = "func"            # the parent's mode
+   block_mode = "func"      # the block mode it is compared with
+   sdc = ["parent/func.sdc"]
+
+   [tolerance]
+   io_delay_ns = 0.010
+   period_ns = 0.0
+
+   [options]
+   sync_stages = 2
+   max_signatures = 64
+   divider_max_registers = 16
+   gray_max_transitions = 1000000
+
+   [[waiver]]
+   rule = "CLK-RECONVERGE"
+   modes = ["switch"]
+   objects = "gen_lane*/u_icg/CLK"
+   reason = "The bypass is static in test mode only."
+
+The keys are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - meaning
+   * - ``design.top``
+     - the top module of the block
+   * - ``design.netlist``
+     - structural Verilog files, read in order. Exactly one of ``netlist`` and ``odb`` is given
+   * - ``design.odb``
+     - a routed OpenROAD database. OpenROAD writes its netlist once into the cache
+   * - ``design.liberty``
+     - the Liberty files of one corner, cells, macros and all. Gzip files are read as such
+   * - ``mode.name``, ``mode.sdc``
+     - one entry for each mode, with the SDC files evaluated in order in one Tcl interpreter
+   * - ``parent``
+     - the wrapper netlist (the block's netlist is linked under it), its top, the block's
+       instance, and one ``parent.mode`` for each parent mode with the block mode it matches
+   * - ``tolerance``
+     - boundary tolerances in ns. A budget within the tolerance is not reported
+   * - ``options``
+     - limits of the analyses, with the defaults shown above
+   * - ``waiver``
+     - a rule, the modes (all when left out), an object pattern in the form of the finding's
+       objects (``*`` and ``?`` match any characters), and a reason, which must not be empty
+
+An unknown key, a missing required key or an empty waiver reason is an input error (exit
+status 2).
+
+Units
+~~~~~
+
+Times are held in ns internally and printed in ns. Liberty's ``time_unit`` converts library
+values. SDC values are read in the time unit of the first Liberty file, as OpenSTA reads them, so
+an ASAP7 SDC is in ps and an IHP SG13G2 SDC in ns.
+
+Names
+~~~~~
+
+Objects are named as OpenSTA names them after reading the same netlist: the hierarchy separator
+is ``/`` and the instance, pin and net names are spelled exactly as ``get_full_name`` returns
+them, escaped identifiers of a flattened netlist included. The clock table and the findings use
+these names, so that you can paste them into ``sta``.
+
+Results
+-------
+
+A run writes into its output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - holds
+   * - ``report.txt``
+     - the findings in text, grouped by mode and rule, then every waiver with what it covered
+   * - ``findings.json``
+     - the same findings for other tools (format below)
+   * - ``clocks/MODE.tsv``
+     - the clock arrivals on every register clock pin in that mode
+   * - ``snapshot.json``
+     - what the next drop is compared with (``--previous``)
+   * - ``profile.txt``
+     - each stage's time against its budget, with ``--profile``
+
+Findings
+~~~~~~~~
+
+``findings.json`` holds one object:
+
+.. code-block:: json
+
+   {
+     "tool": "maypole",
+     "version": "0.1.0",
+     "config": "configs/vu_reduced_synth.toml",
+     "modes": ["func", "lowpower", "switch"],
+     "summary": {"error": 0, "warning": 2, "info": 5, "waived": 1},
+     "findings": [
+       {
+         "severity": "warning",
+         "rule": "CLK-RECONVERGE",
+         "mode": "switch",
+         "file": "sdc/switch.sdc",
+         "line": 14,
+         "objects": ["gen_lane[0].u_lane.acc_q[3]$_DFF_P_/CLK"],
+         "reason": "clk_core arrives over two routes: u_clkmux/A1 and u_clkmux/B1 > u_clkdiv",
+         "waiver": null
+       }
+     ],
+     "waivers": [
+       {"rule": "CLK-RECONVERGE", "modes": ["switch"], "objects": "gen_lane*/u_icg/CLK",
+        "reason": "...", "covered": ["..."], "moved": false}
+     ]
+   }
+
+``severity`` is ``error``, ``warning`` or ``info``. ``file`` and ``line`` locate the SDC command
+the finding is about. They are ``null`` where no SDC line applies (a register reached by two clocks
+through logic, say), and the objects then name the netlist objects. ``objects`` is a list of
+object names, ports by their name, pins as ``instance/pin``, clocks as ``clock:NAME``. A waived
+finding keeps its severity and carries the waiver's reason in ``waiver``, and it no longer
+counts toward the exit status.
+
+Clock table
+~~~~~~~~~~~
+
+``clocks/MODE.tsv`` has a header line and one line for each register clock pin and arriving clock
+and route, sorted by pin, clock, sense and route:
+
+.. code-block:: text
+
+   pin	clock	sense	route
+   gen_lane[0].u_icg/CLK	clk_core	+	u_clkmux/A1
+   u_clkdiv/CLK	clk_core	+	-
+   u_cmd_fifo.wptr_q[0]$_DFF_P_/CLK	clk_rbus	+	-
+
+A register clock pin is the clock pin of a flip-flop, the enable of a latch, the clock pin of an
+integrated clock gate, or a clock pin of a macro (a pin with ``clock : true`` or a pin that a
+setup or hold check is related to). ``sense`` is ``+`` where the pin sees the clock's own edges and
+``-`` where an odd number of inversions lies on the way. ``route`` lists the branch points in
+order, separated by ``>``: a multi-input cell that the clock passes (``instance/input pin``, a mux
+or gate, an integrated clock gate by its clock pin), and a pin that carries a generated clock
+(``clock:NAME``). Buffers and inverters never appear, so that clock-tree synthesis does not
+change the table. A pin reached by no clock is listed with clock ``-``.
+
+Rules
+-----
+
+Each rule has an identifier, a severity and a one-line meaning. A rule that the current release
+does not yet carry out is marked *planned*; a configuration that asks for it gets a ``TOOL-CHECK``
+error, never a silent pass.
+
+Clock network
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - rule
+     - severity
+     - meaning
+   * - CLK-MASTER
+     - error
+     - A generated clock's master clock does not reach its ``-source`` pin in this mode.
+   * - CLK-SOURCE
+     - error
+     - The ``-source`` pin of a generated clock does not reach its target pin, neither through the
+       clock network nor through the clock-to-output arc of a divider register.
+   * - CLK-DERIVATION
+     - error
+     - ``-divide_by``, ``-multiply_by``, ``-edges`` or ``-invert`` disagree with the behaviour of
+       the divider logic, compared modulo whole master periods.
+   * - CLK-DERIVATION-UNPROVEN
+     - warning
+     - The divider's register cone is larger than ``divider_max_registers``, so the derivation is
+       not proven.
+   * - CLK-CHAIN-CYCLE
+     - error
+     - Generated clocks derive from each other in a cycle.
+   * - CLK-RECONVERGE
+     - warning
+     - One clock reaches a register clock pin over two routes (an ICG bypass mux without a case
+       value, for example). Both routes are named.
+   * - CLK-BOTH-SENSES
+     - error
+     - One clock reaches a register clock pin with both senses.
+   * - CLK-MIXED
+     - error
+     - Two different clocks meet at a cell and both pass it, with no case value blocking one, no
+       clock group covering the pair, and no generated clocks on the cell's output that a group
+       separates.
+   * - CLK-UNRESOLVED
+     - error
+     - More than ``max_signatures`` routes of one clock reach one pin, so the network could not be
+       resolved.
+   * - CLK-UNCLOCKED
+     - warning
+     - A register clock pin is reached by no clock in this mode.
+   * - CLK-LOOP
+     - warning
+     - A combinational loop was found and cut, where ``set_disable_timing`` cuts it or else where
+       the timer cuts it.
+   * - CLK-CHANGED
+     - warning
+     - Against the previous drop, the clock arrivals of a mapped register clock pin changed.
+
+Exceptions, case values and modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - rule
+     - severity
+     - meaning
+   * - SDC-NO-MATCH
+     - error
+     - A pattern of a constraint matches no object of a legal kind for its option. In a list,
+       each pattern that matches nothing is reported on its own.
+   * - SDC-SHRUNK
+     - warning
+     - Against the previous drop, a pattern matches fewer objects, and the finding says what the
+       lost objects became.
+   * - EXC-NO-PATH
+     - error
+     - No timed path exists from a ``-from`` startpoint through each ``-through`` group in order
+       to a ``-to`` endpoint, between clocks that the timer times together in this mode.
+   * - EXC-OVERRIDDEN
+     - warning
+     - Every path of the exception is covered by an exception of higher precedence or removed by
+       a clock group.
+   * - EXC-COVERAGE-CHANGED
+     - error
+     - Against the previous drop, the exception covers other logic, by mapped identity, even where
+       it matches as many objects as before.
+   * - EXC-MCP-NO-HOLD
+     - warning
+     - A setup multicycle has no matching hold multicycle.
+   * - EXC-UNKNOWN-CLOCK
+     - error
+     - An exception or clock group names a clock that this mode lacks.
+   * - CASE-CONFLICT
+     - error
+     - A case value differs from the constant that the netlist and the other case values already
+       force on that pin.
+   * - CASE-REDUNDANT
+     - info
+     - A case value agrees with the constant already forced on that pin.
+   * - DISABLE-NO-ARC
+     - error
+     - ``set_disable_timing`` names no arc of the cell or pins.
+   * - GROUP-SAME-ROOT
+     - error
+     - A clock group removes register-to-register paths between two clocks of one root, unless
+       both exist only downstream of one mux and enter it by different inputs.
+   * - XING-TIMED
+     - error
+     - A crossing between clocks of different roots is still timed, and the finding names the
+       clock pair that no group or exception covers.
+   * - XING-NO-SYNC
+     - error
+     - A waived crossing lands neither on a synchronizer nor on a proven Gray pointer, nor is it
+       held data.
+   * - XING-SYNC-HOP
+     - error
+     - An exception removes timing from a hop between two stages of a synchronizer.
+   * - XING-GRAY
+     - error
+     - A bus whose synchronized bits reconverge in the destination domain is not proven to
+       change at most one bit per source clock cycle (with the counterexample), or the proof could
+       not be made.
+   * - XING-HELD-DATA
+     - warning
+     - A waived crossing lands on a register that loads only under an enable from a synchronizer
+       of its own domain, and the finding names that synchronizer.
+   * - MODE-DIFF
+     - info
+     - Two modes differ in a way that a case value explains.
+   * - MODE-UNTIMED
+     - warning
+     - Something is timed in one mode and not in another (a port constrained in one mode only, a
+       register clocked in one mode only), and the finding states the difference.
+
+Block against parent
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - rule
+     - severity
+     - meaning
+   * - BND-CLOCK
+     - error
+     - The parent clock at a block clock port differs from the block's clock in period, waveform
+       or sense. A port on a divided clock must get that clock or its phase.
+   * - BND-DERIVATION
+     - error
+     - A block generated clock disagrees with the parent's chain in root, overall ratio or edges.
+   * - BND-IO-OPTIMISTIC
+     - error
+     - A block I/O delay is optimistic beyond the tolerance against what the parent gives at the
+       block pin (data arrival less the clock arrival at the block's clock pin, or the external
+       requirement of the parent's capture).
+   * - BND-IO-PESSIMISTIC
+     - warning
+     - A block I/O delay is pessimistic beyond the tolerance, and the finding gives the margin.
+   * - BND-EXCEPTION
+     - error
+     - A parent exception through a block pin and the block's exceptions on that port disagree.
+   * - BND-CASE
+     - error
+     - The parent's constant at a block pin differs from the block's case value.
+
+Drops, waivers and the checker itself
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - rule
+     - severity
+     - meaning
+   * - MAP-ROLE
+     - warning
+     - A name of the previous drop now sits on other logic (a synchronizer stage that became
+       another stage, say).
+   * - MAP-UNMAPPED
+     - info
+     - A key point could not be mapped between the drops without ambiguity.
+   * - WAIVER-UNUSED
+     - warning
+     - A waiver covered nothing in this drop.
+   * - TOOL-CHECK
+     - error
+     - A check could not run, and the reason says why.
+
+Supported SDC
+-------------
+
+The SDC files are evaluated by a Tcl 8.6 interpreter, so variables, ``foreach``, ``expr``,
+``if``, ``proc`` and ``source`` behave as in the timer. Each SDC command records the file and line
+it was called from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - commands
+   * - clocks
+     - ``create_clock``, ``create_generated_clock``, ``set_clock_groups``, ``set_clock_latency``,
+       ``set_clock_uncertainty``, ``set_clock_transition``, ``set_propagated_clock``,
+       ``set_clock_sense``
+   * - I/O
+     - ``set_input_delay``, ``set_output_delay``
+   * - exceptions
+     - ``set_false_path``, ``set_multicycle_path``, ``set_max_delay``, ``set_min_delay``
+   * - modes
+     - ``set_case_analysis``, ``set_logic_zero``, ``set_logic_one``, ``set_disable_timing``
+   * - queries
+     - ``get_ports``, ``get_pins``, ``get_cells``, ``get_nets``, ``get_clocks``,
+       ``get_lib_cells``, ``get_lib_pins``, ``all_inputs``, ``all_outputs``, ``all_clocks``,
+       ``all_registers``, ``current_design``
+   * - recorded only
+     - ``set_load``, ``set_driving_cell``, ``set_input_transition``, ``set_timing_derate``,
+       ``set_max_transition``, ``set_max_fanout``, ``set_max_capacitance``, ``set_units``,
+       ``set_operating_conditions``, ``set_wire_load_model``, ``group_path``
+
+Query options follow OpenSTA: ``-hierarchical``, ``-regexp``, ``-nocase``, ``-of_objects``,
+``-quiet`` and ``-filter`` with the expressions ``direction``, ``is_clock``, ``ref_name`` and
+``name`` compared by ``==``, ``!=`` and ``=~``, joined by ``&&``. Any other command or option is
+an input error.
