@@ -422,6 +422,41 @@ Drops, waivers and the checker itself
      - error
      - A check could not run, and the reason says why.
 
+How the checks decide
+---------------------
+
+Clocks are propagated from their sources over the enabled cell arcs and nets of each mode. A clock
+that reaches a pin by two routes keeps both. Constants come from tie cells, netlist constants,
+``set_case_analysis`` and ``set_logic_zero`` or ``set_logic_one``, and are propagated through
+each cell's Liberty function. An arc is disabled where its input or output is constant, where
+``set_disable_timing`` names it, or where a constant side input stops it from passing a
+transition.
+
+Reachability for the exception rules is computed per mode. A result is shared between two modes
+only where the set of enabled arcs in its cone is the same in both, whether constants,
+``set_disable_timing`` or loop cuts disabled them, so the answer never depends on the order of the
+modes.
+
+Asynchronous crossings are judged on the exact clock pairs that the timer times together.
+Synchronizer stages may be joined by buffers and inverters, since an ASAP7 flip-flop has only a
+QN output. Bits synchronized from one source domain whose outputs meet again in the destination
+logic form a group, and each group must be proven to change at most one bit per source clock
+cycle, even where every bit has a valid synchronizer.
+
+At the boundary, every block I/O delay is compared with the timer's data arrival at the block pin
+less the clock arrival at the block's clock pin (inputs), or with the external requirement that
+the parent's capture gives at the pin (outputs). This holds for pins fed straight from a parent
+port as well as for registered ones, so that a clock's insertion delay through the wrapper is
+counted.
+
+Between drops, key points (registers, macro pins, ports, hierarchical instances) are mapped first
+by name, normalized for escaping, ``.`` against ``/``, ``[n]`` against ``_n_``, ``_reg`` and
+synthesis suffixes. A name match is a provisional anchor. It is accepted where its immediate
+neighbours, expressed through the other anchors, agree with the previous drop, and local
+additions such as a new debug register do not count against it. Points that names leave
+unmatched are mapped by structural signatures refined over the register graph until unique, and
+an ambiguous point stays unmapped and is listed.
+
 Supported SDC
 -------------
 

@@ -1,0 +1,155 @@
+Design review
+=============
+
+The checker's plan was read against its requirements by reviewers who had no part in it, and
+they worked concrete cases through it step by step. Each row below is a case on which the plan
+gave a wrong result, with its severity, the fix now in the plan and the test or run that covers
+it. A row whose last column says *open* has its fix specified but no covering test landed yet.
+
+Rows O1 to B4 come from the first review, rows R1 to R6 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A clock reaches registers through an ICG and through a bypass mux without a case value.
+       The worklist kept the first route only, so reconvergence was never seen and clock-tree
+       buffers could change which route was kept.
+     - high
+     - Propagate on (pin, clock, sense, route). A route ends where a branch point would repeat.
+       Both routes are named in CLK-RECONVERGE.
+     - open
+   * - O2
+     - ASAP7 flip-flops have only QN, so every synchronizer hop runs through an inverter, and a
+       rule that allowed buffers only rejected every real synchronizer.
+     - high
+     - Single-input cells whose function is the input or its complement are transparent, with
+       polarity tracked.
+     - open
+   * - O3
+     - ``get_cells -hierarchical *sync*`` matched full paths, unlike OpenSTA, which matches each
+       instance's local name at every level.
+     - high
+     - Match exactly as OpenSTA does, level by level.
+     - open
+   * - O4
+     - A block input budget was compared with the raw parent arrival, so a pessimistic budget was
+       flagged and then confirmed like a real defect.
+     - high
+     - Compare with data arrival less the clock arrival at the block's clock pin (inputs) or with
+       the external requirement (outputs). Error only where optimistic, warning with the margin
+       where pessimistic, and confirm in the stated direction.
+     - open
+   * - O5
+     - A 16-entry FIFO pointer's cone held 21 state bits, over the proof's limit, and a synchronous
+       reset counted as no reset.
+     - high
+     - Start the proof from the pointer's own feedback loop with other registers free, grow the
+       cone only on a counterexample that needs a freed register, accept a recognized synchronous
+       reset, bound by transitions and cache by cone hash.
+     - open
+   * - L1
+     - In ``switch`` mode an asynchronous group names ``clk_core`` and ``clk_div`` but not the
+       generated ``lane_core`` and ``lane_div``, so OpenSTA still times those crossings and the
+       plan reported nothing.
+     - high
+     - Judge crossings on the exact clock pairs that the timer uses. A crossing still timed is
+       XING-TIMED, naming the uncovered pair.
+     - open
+   * - L2
+     - Revision B renamed synchronizer stages so that ``sync_q`` became the second stage. The
+       unchanged false path then matched as many pins as before and untimed the hop that must
+       settle.
+     - high
+     - Accept a name match only where the structure agrees, report MAP-ROLE, compare exception
+       coverage by mapped identity (EXC-COVERAGE-CHANGED), and make XING-SYNC-HOP an error.
+     - open
+   * - L3
+     - A block clock period that differs from the parent's divided clock could never be
+       confirmed, because no data path runs through a clock pin.
+     - high
+     - Confirm clock and derivation findings on the endpoints clocked through that port or by that
+       generated clock, and case values on the endpoints whose clocks or paths change.
+     - open
+   * - L4
+     - A toggle divider with a preset simulated from reset gives edges {3 5 7}, so a correct
+       ``-divide_by 2`` was an error, and a divider without reset stayed unknown.
+     - medium
+     - Compare ratio, duty and edge type modulo whole master periods, phase only between dividers
+       that share a root and a reset, and simulate a divider without reset from every state.
+     - open
+   * - B1
+     - Exception sweeps as Python integers updated bit by bit took the full check far past
+       10 minutes.
+     - high
+     - Compressed sparse rows, a bytearray per sweep, reachability shared between modes, a stage
+       budget table printed by ``--profile``.
+     - open
+   * - B2
+     - CI needed about 164 CPU-minutes serially for the catalog and the planted bugs.
+     - high
+     - Parse once per drop, check SDC variants in a batch, run rows in a process pool, cache by
+       content, and print each CI phase's wall and CPU time.
+     - open
+   * - B3
+     - A release run took about 19 hours serially, and a stop lost every row in flight.
+     - high
+     - The batch command, a pool beside the flows, and results stored by input hash so that a
+       stopped run resumes.
+     - open
+   * - B4
+     - Rows added later could lift the defect-catalog figure, and CI ran a different catalog from
+       the full-size one.
+     - medium
+     - Score the first batch on its own, fail CI on an edit to an existing row, write rows on
+       names that both configurations share, and report the reduced figure separately.
+     - open
+   * - R1
+     - In ``lowpower`` a group between ``clk_core`` and the core/2 clock untimes every
+       control-to-lane path. Both clocks have one root, so no crossing rule looked at them.
+     - high
+     - GROUP-SAME-ROOT: a clock group that removes register paths between clocks of one root is an
+       error, unless both clocks exist only downstream of one mux and enter it by different inputs.
+     - open
+   * - R2
+     - A binary pointer synchronized bit by bit passed as separate valid synchronizers.
+     - high
+     - Synchronized bits from one source domain whose outputs reconverge in the destination are
+       grouped, and each group needs the one-bit-change proof (XING-GRAY).
+     - open
+   * - R3
+     - Reachability shared between modes ignored a ``set_disable_timing`` that only one mode has,
+       and the answer depended on the order of the modes.
+     - high
+     - Share a reachability result only where the set of enabled arcs in the cone is identical in
+       both modes, whatever disabled them.
+     - open
+   * - R4
+     - For block pins fed straight from a parent port, only the delay values were compared, so a
+       hold budget optimistic by the clock's insertion delay passed.
+     - high
+     - Compare the timer's data arrival at the block pin less the clock arrival at the block's
+       clock pin for every pin, direct or registered, inputs and outputs alike.
+     - open
+   * - R5
+     - A reset of ``clk_rbus`` alone returned the FIFO's write pointer to 0 while the read pointer
+       stayed at 5, and the core replayed stale entries.
+     - high
+     - A reset of either domain clears both sides of the FIFO and the handshake, and no port
+       accepts a transfer until both sides have confirmed it. The testbench resets each domain
+       alone in mid-traffic.
+     - open
+   * - R6
+     - One added debug register spread a signature difference over many rounds of refinement, so
+       unchanged registers far away lost their name match and their waivers.
+     - medium
+     - Use name matches as provisional anchors, check each against its immediate neighbours
+       expressed through the anchors, tolerate local additions, and refine fully only the points
+       that names leave unmatched.
+     - open
