@@ -1,0 +1,3 @@
+"""maypole constraint sign-off checker"""
+
+__version__ = "0.1.0"

@@ -1,0 +1,935 @@
+"""Structural Verilog reader"""
+
+import gzip
+import os
+import re
+import shutil
+import subprocess
+import tempfile
+from pathlib import Path
+
+import numpy as np
+
+from .errors import InputError
+from .liberty import cache_root, content_key
+
+ZERO_NET = "zero_"
+ONE_NET = "one_"
+
+_TOKEN = re.compile(
+    r"\\\S+"
+    r"|[A-Za-z_][A-Za-z0-9_$]*"
+    r"|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+"
+    r"|\d+"
+    r'|"(?:[^"\\]|\\.)*"'
+    r"|\S")
+_SKIPPED = re.compile(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)|`[^\n]*", re.S)
+_SIZED_NUMBER = re.compile(r"(\d*)'[sS]?([bBoOdDhH])([0-9a-fA-FxXzZ_?]+)")
+
+DECLARATION_WORDS = frozenset(("wire", "tri", "reg", "logic", "wand", "wor", "tri0", "tri1",
+                               "supply0", "supply1", "uwire"))
+DIRECTION_WORDS = frozenset(("input", "output", "inout"))
+SKIPPED_STATEMENTS = frozenset(("parameter", "localparam", "defparam", "timeunit",
+                                "timeprecision", "genvar"))
+
+
+# Names are spelled as OpenSTA 3.1.0 prints them with get_full_name:
+#   \u_x.sync_q[0]$_DFF_P_   -> u_x.sync_q[0]$_DFF_P_   (escape and ending space dropped)
+#   \gen_lane[0].u_icg        -> gen_lane[0].u_icg       (brackets and dots kept as written)
+#   \a/b                      -> a/b                     (slash printed bare)
+#   \a\b                      -> a\\b                    (backslash doubled)
+#   u_a/u_b/n1                                           (hierarchy joined by /)
+# OpenSTA keeps the brackets, slashes and backslashes of an escaped name behind a backslash
+# internally, so the escaped net \w[2] and bit 2 of bus w print alike but stay two nets.
+# Nets are keyed here by that internal spelling and printed without the escapes.
+# Constants 1'b0 and 1'b1 connect to one net per module instance, named zero_ and one_, and
+# a bit given as x or z also lands on zero_. After assign a = b, the pins and ports of a move
+# to b and a is left as an empty net.
+
+def sta_name(token):
+    """OpenSTA's internal spelling of a Verilog identifier."""
+    if token[0] == "\\":
+        name = token[1:]
+        if any(ch in name for ch in "[]/\\"):
+            name = _ESCAPED_CHARACTER.sub(r"\\\g<0>", name)
+        return name
+    return token
+
+
+def printed(name):
+    """A name as get_full_name prints it."""
+    if "\\" in name:
+        return _ESCAPE.sub(r"\1", name)
+    return name
+
+
+_ESCAPED_CHARACTER = re.compile(r"[\[\]/\\]")
+_ESCAPE = re.compile(r"\\([\[\]/])")
+
+
+def _blank(match):
+    return "\n" * match.group(0).count("\n")
+
+
+class _Module:
+    __slots__ = ("name", "file", "token", "ports", "declarations", "directions", "instances",
+                 "assigns", "supplies")
+
+    def __init__(self, name, file, token):
+        self.name = name
+        self.file = file
+        self.token = token
+        self.ports = []
+        self.declarations = {}
+        self.directions = {}
+        self.instances = []
+        self.assigns = []
+        self.supplies = {}
+
+    def bits(self, name):
+        """Bit names of a declared net or port, left index first."""
+        bounds = self.declarations.get(name)
+        if bounds is None:
+            return [name]
+        left, right = bounds
+        step = 1 if right >= left else -1
+        return [f"{name}[{index}]" for index in range(left, right + step, step)]
+
+
+class _Parser:
+    def __init__(self, text, path):
+        if "/" in text or "(*" in text or "`" in text:
+            text = _SKIPPED.sub(_blank, text)
+        self.text = text
+        self.path = str(path)
+        self.tokens = _TOKEN.findall(text)
+        self.position = 0
+
+    def line_of(self, index):
+        count = 0
+        for count, match in enumerate(_TOKEN.finditer(self.text)):
+            if count == index:
+                return self.text.count("\n", 0, match.start()) + 1
+        return self.text.count("\n") + 1
+
+    def fail(self, message, index=None):
+        index = self.position if index is None else index
+        raise InputError(message, self.path, self.line_of(index))
+
+    def peek(self, offset=0):
+        index = self.position + offset
+        return self.tokens[index] if index < len(self.tokens) else ""
+
+    def take(self):
+        if self.position >= len(self.tokens):
+            self.fail("unexpected end of file")
+        token = self.tokens[self.position]
+        self.position += 1
+        return token
+
+    def expect(self, wanted):
+        token = self.take()
+        if token != wanted:
+            self.fail(f"expected {wanted!r}, found {token!r}", self.position - 1)
+        return token
+
+    def identifier(self):
+        token = self.take()
+        if not (token[0] == "\\" or token[0].isalpha() or token[0] == "_"):
+            self.fail(f"expected an identifier, found {token!r}", self.position - 1)
+        return sta_name(token)
+
+    def integer(self):
+        token = self.take()
+        if token.isdigit():
+            return int(token)
+        self.fail(f"expected an integer, found {token!r}", self.position - 1)
+
+    def skip_statement(self):
+        depth = 0
+        while True:
+            token = self.take()
+            if token in "([{":
+                depth += 1
+            elif token in ")]}":
+                depth -= 1
+            elif token == ";" and depth <= 0:
+                return
+
+    def parse(self):
+        modules = []
+        while self.position < len(self.tokens):
+            token = self.take()
+            if token in ("module", "macromodule"):
+                modules.append(self.parse_module())
+            elif token == ";":
+                continue
+            else:
+                self.fail(f"expected module, found {token!r}", self.position - 1)
+        return modules
+
+    def parse_range(self):
+        self.expect("[")
+        left = self.integer()
+        if self.peek() == ":":
+            self.take()
+            right = self.integer()
+        else:
+            right = left
+        self.expect("]")
+        return left, right
+
+    def parse_module(self):
+        start = self.position - 1
+        module = _Module(self.identifier(), self.path, start)
+        if self.peek() == "#":
+            self.take()
+            self.expect("(")
+            depth = 1
+            while depth:
+                token = self.take()
+                depth += token == "("
+                depth -= token == ")"
+        if self.peek() == "(":
+            self.take()
+            self.parse_port_list(module)
+        self.expect(";")
+        while True:
+            token = self.peek()
+            if token == "endmodule":
+                self.take()
+                return module
+            if token == "":
+                self.fail(f"module {module.name} has no endmodule", start)
+            self.parse_item(module)
+
+    def parse_port_list(self, module):
+        direction = None
+        bounds = None
+        if self.peek() == ")":
+            self.take()
+            return
+        while True:
+            token = self.peek()
+            if token in DIRECTION_WORDS:
+                direction = self.take()
+                bounds = None
+                while self.peek() in DECLARATION_WORDS or self.peek() == "signed":
+                    self.take()
+                if self.peek() == "[":
+                    bounds = self.parse_range()
+            elif token == ".":
+                self.fail("port expressions in a module header are not supported")
+            name = self.identifier()
+            module.ports.append(name)
+            if direction is not None:
+                module.directions[name] = direction
+                if bounds is not None:
+                    module.declarations[name] = bounds
+            token = self.take()
+            if token == ")":
+                return
+            if token != ",":
+                self.fail(f"expected ',' or ')' in port list, found {token!r}", self.position - 1)
+
+    def parse_item(self, module):
+        index = self.position
+        token = self.take()
+        if token in DIRECTION_WORDS or token in DECLARATION_WORDS:
+            self.parse_declaration(module, token)
+        elif token == "assign":
+            while True:
+                left = self.parse_expression()
+                self.expect("=")
+                right = self.parse_expression()
+                module.assigns.append((left, right, index))
+                separator = self.take()
+                if separator == ";":
+                    break
+                if separator != ",":
+                    self.fail(f"expected ';' after assign, found {separator!r}", self.position - 1)
+        elif token in SKIPPED_STATEMENTS:
+            self.skip_statement()
+        elif token == "specify":
+            while self.take() != "endspecify":
+                pass
+        elif token == ";":
+            return
+        elif token in ("always", "initial", "always_ff", "always_comb", "function", "task",
+                       "generate", "if", "for", "case"):
+            self.fail(f"'{token}' is not structural Verilog", index)
+        elif token[0] == "\\" or token[0].isalpha() or token[0] == "_":
+            self.parse_instances(module, sta_name(token), index)
+        else:
+            self.fail(f"unexpected {token!r}", index)
+
+    def parse_declaration(self, module, keyword):
+        direction = keyword if keyword in DIRECTION_WORDS else None
+        supply = {"supply0": 0, "supply1": 1}.get(keyword)
+        while self.peek() in DECLARATION_WORDS or self.peek() in ("signed", "scalared",
+                                                                     "vectored"):
+            word = self.take()
+            if word in ("supply0", "supply1"):
+                supply = int(word[-1])
+        bounds = None
+        if self.peek() == "[":
+            bounds = self.parse_range()
+        while True:
+            index = self.position
+            name = self.identifier()
+            if direction is not None:
+                module.directions[name] = direction
+            if bounds is not None:
+                module.declarations[name] = bounds
+            elif name not in module.declarations and direction is None:
+                module.declarations.setdefault(name, None)
+            if supply is not None:
+                module.supplies[name] = supply
+            if self.peek() == "=":
+                # OpenSTA 3.1.0 takes the name of a bus declared with "= value" as one bit and
+                # then drops the connections, so refuse it rather than read it differently.
+                if bounds is not None:
+                    self.fail(f"bus {printed(name)} is assigned in its declaration; "
+                              "use a separate assign", index)
+                self.take()
+                right = self.parse_expression()
+                module.assigns.append((("name", name), right, index))
+            token = self.take()
+            if token == ";":
+                return
+            if token != ",":
+                self.fail(f"expected ',' or ';' in declaration, found {token!r}",
+                          self.position - 1)
+
+    def parse_instances(self, module, cell_name, index):
+        if self.peek() == "#":
+            self.take()
+            self.expect("(")
+            depth = 1
+            while depth:
+                token = self.take()
+                depth += token == "("
+                depth -= token == ")"
+        while True:
+            start = self.position
+            instance_name = self.identifier()
+            if self.peek() == "[":
+                self.fail("instance arrays are not supported")
+            self.expect("(")
+            named = None
+            connections = []
+            if self.peek() != ")":
+                while True:
+                    if self.peek() == ".":
+                        self.take()
+                        if named is False:
+                            self.fail("named and ordered connections are mixed")
+                        named = True
+                        port = self.identifier()
+                        self.expect("(")
+                        if self.peek() == ")":
+                            expression = None
+                        else:
+                            expression = self.parse_expression()
+                        self.expect(")")
+                        connections.append((port, expression))
+                    else:
+                        if named is True:
+                            self.fail("named and ordered connections are mixed")
+                        named = False
+                        if self.peek() in (",", ")"):
+                            connections.append(None)
+                        else:
+                            connections.append(self.parse_expression())
+                    token = self.take()
+                    if token == ")":
+                        break
+                    if token != ",":
+                        self.fail(f"expected ',' or ')' in connections, found {token!r}",
+                                  self.position - 1)
+            else:
+                self.take()
+            module.instances.append((cell_name, instance_name, bool(named), connections, start))
+            token = self.take()
+            if token == ";":
+                return
+            if token != ",":
+                self.fail(f"expected ';' after instance, found {token!r}", self.position - 1)
+
+    def parse_expression(self):
+        """('concat', parts) | ('names', [..]) | ('select', name, left, right) | ('const', bits)."""
+        token = self.peek()
+        if token == "{":
+            self.take()
+            if self.peek(1) == "{" and self.peek().isdigit():
+                count = self.integer()
+                self.expect("{")
+                inner = self.parse_concat_items()
+                self.expect("}")
+                self.expect("}")
+                return ("concat", inner * count)
+            parts = self.parse_concat_items()
+            self.expect("}")
+            return ("concat", parts)
+        if "'" in token:
+            self.take()
+            return ("const", _constant_bits(token, self))
+        if token.isdigit():
+            self.take()
+            value = int(token)
+            return ("const", [int(bit) for bit in format(value, "032b")])
+        name = self.identifier()
+        if self.peek() == "[":
+            self.take()
+            left = self.integer()
+            right = left
+            if self.peek() == ":":
+                self.take()
+                right = self.integer()
+            self.expect("]")
+            return ("select", name, left, right)
+        return ("name", name)
+
+    def parse_concat_items(self):
+        parts = [self.parse_expression()]
+        while self.peek() == ",":
+            self.take()
+            parts.append(self.parse_expression())
+        return parts
+
+
+def _constant_bits(token, parser):
+    match = _SIZED_NUMBER.fullmatch(token)
+    if not match:
+        parser.fail(f"bad constant {token!r}", parser.position - 1)
+    width_text, base, digits = match.groups()
+    digits = digits.replace("_", "").lower()
+    base = base.lower()
+    bits_per_digit = {"b": 1, "o": 3, "h": 4}.get(base)
+    bits = []
+    if bits_per_digit is None:
+        if any(ch in "xz?" for ch in digits):
+            bits = [None] * max(len(digits), 1)
+        else:
+            bits = [int(bit) for bit in format(int(digits), "b")]
+    else:
+        for digit in digits:
+            if digit in "xz?":
+                bits.extend([None] * bits_per_digit)
+            else:
+                bits.extend(int(bit) for bit in format(int(digit, 16), f"0{bits_per_digit}b"))
+    width = int(width_text) if width_text else max(len(bits), 32)
+    if len(bits) < width:
+        pad = None if bits and bits[0] is None else 0
+        bits = [pad] * (width - len(bits)) + bits
+    return bits[len(bits) - width:]
+
+
+class Design:
+    """A flat design with hierarchy kept for names."""
+
+    def __init__(self, top, library):
+        self.top = top
+        self.library = library
+        self.files = []
+
+        self.inst_name = []
+        self.inst_cell = []
+        self.inst_pins = []
+        self.inst_parent = []
+
+        self.pin_name = []
+        self.pin_inst = None
+        self.pin_lib = []
+        self.pin_dir = []
+        self.pin_net = None
+
+        self.net_name = []
+        self.net_drivers = []
+        self.net_loads = []
+        self.net_const = []
+
+        self.ports = {}
+        self.port_dir = {}
+        self.port_bus = {}
+
+        self.hier_insts = {}
+        self.hier_pins = {}
+        self.hier_pin_dir = {}
+        self.net_lookup = {}
+        self.merged_nets = {}
+
+        self.physical_count = {}
+        self._inst_index = None
+        self._pin_index = None
+
+    @property
+    def num_pins(self):
+        return len(self.pin_name)
+
+    @property
+    def num_nets(self):
+        return len(self.net_name)
+
+    @property
+    def num_insts(self):
+        return len(self.inst_name)
+
+    def lookup_pin(self, name):
+        if self._pin_index is None:
+            self._pin_index = {}
+            for index, pin_name in enumerate(self.pin_name):
+                self._pin_index.setdefault(pin_name, index)
+        return self._pin_index.get(name)
+
+    def lookup_inst(self, name):
+        if self._inst_index is None:
+            self._inst_index = {}
+            for index, inst_name in enumerate(self.inst_name):
+                self._inst_index.setdefault(inst_name, index)
+        return self._inst_index.get(name)
+
+    def lookup_net(self, name):
+        return self.net_lookup.get(name)
+
+    def __getstate__(self):
+        state = dict(self.__dict__)
+        state["_inst_index"] = None
+        state["_pin_index"] = None
+        return state
+
+
+class _Elaborator:
+    def __init__(self, modules, library, top, physical_cells, parsers):
+        self.modules = modules
+        self.parsers = parsers
+        self.library = library
+        self.top = top
+        self.physical_cells = set(physical_cells or ())
+
+        # Keep one net for each scope and local name
+        self.hnet_name = []
+        self.hnet_depth = []
+        self.hnet_merged = []
+        self.hnet_escaped = set()
+        self.hnet_const = {}
+        self.union = []
+
+        self.design = Design(top, library)
+        self.pin_hnet = []
+        self.pin_inst = []
+        self.cell_pin_lists = {}
+
+    # Join hierarchical nets
+
+    def find(self, net):
+        union = self.union
+        root = net
+        while union[root] != root:
+            root = union[root]
+        while union[net] != root:
+            union[net], net = root, union[net]
+        return root
+
+    def join(self, first, second):
+        first = self.find(first)
+        second = self.find(second)
+        if first != second:
+            if first < second:
+                self.union[second] = first
+            else:
+                self.union[first] = second
+
+    def new_net(self, prefix, local, depth):
+        net = len(self.hnet_name)
+        self.hnet_name.append(prefix + printed(local))
+        if local.endswith("\\]"):
+            self.hnet_escaped.add(net)
+        self.hnet_depth.append(depth)
+        self.hnet_merged.append(-1)
+        self.union.append(net)
+        return net
+
+    def bind(self, scope, local):
+        """Net of a local name in a scope, made on first use, following assign merges."""
+        nets = scope[1]
+        net = nets.get(local)
+        if net is None:
+            net = nets[local] = self.new_net(scope[0], local, scope[2])
+            if local == ZERO_NET:
+                self.hnet_const[net] = 0
+            elif local == ONE_NET:
+                self.hnet_const[net] = 1
+            return net
+        merged = self.hnet_merged
+        while merged[net] >= 0:
+            net = merged[net]
+        return net
+
+    def expression_bits(self, module, expression):
+        kind = expression[0]
+        if kind == "name":
+            return module.bits(expression[1])
+        if kind == "select":
+            _, name, left, right = expression
+            step = 1 if right >= left else -1
+            return [f"{name}[{index}]" for index in range(left, right + step, step)]
+        if kind == "const":
+            return [ONE_NET if bit == 1 else ZERO_NET for bit in expression[1]]
+        if kind == "names":
+            return list(expression[1])
+        bits = []
+        for part in expression[1]:
+            bits.extend(self.expression_bits(module, part))
+        return bits
+
+    def cell_pins(self, cell):
+        entry = self.cell_pin_lists.get(cell.name)
+        if entry is None:
+            pins = []
+            for pin in cell.pins.values():
+                pins.append((pin.name, pin.direction))
+            # Ordered connections follow the Liberty declaration, pg_pin groups included.
+            ordered = [name for name in cell.port_order
+                       if name in cell.buses or name in cell.pg_pins
+                       or (name in cell.pins and cell.pins[name].direction != "internal")]
+            entry = self.cell_pin_lists[cell.name] = (pins, ordered)
+        return entry
+
+    def run(self):
+        module = self.modules.get(self.top)
+        if module is None:
+            raise InputError(f"top module {self.top} not found in the netlist",
+                             next(iter(self.parsers), None))
+        design = self.design
+        scope = ("", {}, 0)
+
+        # Make the top ports
+        for port in module.ports:
+            direction = module.directions.get(port)
+            if direction is None:
+                raise InputError(f"port {port} of {module.name} has no direction", module.file,
+                                 self.line_of(module, module.token))
+            bits = module.bits(port)
+            if len(bits) > 1 or module.declarations.get(port) is not None:
+                design.port_bus[printed(port)] = [printed(bit) for bit in bits]
+            for bit in bits:
+                net = self.bind(scope, bit)
+                name = printed(bit)
+                pin = len(design.pin_name)
+                design.pin_name.append(name)
+                design.pin_lib.append(name)
+                design.pin_dir.append(direction)
+                self.pin_inst.append(-1)
+                self.pin_hnet.append(net)
+                design.ports[name] = pin
+                design.port_dir[name] = direction
+
+        self.elaborate(module, scope, [self.top])
+        self.finish()
+        return design
+
+    def elaborate(self, module, scope, stack):
+        prefix = scope[0]
+        depth = scope[2]
+        design = self.design
+        library_cells = self.library.cells
+        modules = self.modules
+
+        for name, value in module.supplies.items():
+            for bit in module.bits(name):
+                self.hnet_const[self.bind(scope, bit)] = value
+
+        for cell_name, instance_name, named, connections, token_index in module.instances:
+            cell = library_cells.get(printed(cell_name))
+            full_name = prefix + printed(instance_name)
+            if cell is not None:
+                if cell.kind == "physical":
+                    design.physical_count[printed(cell_name)] = (
+                        design.physical_count.get(printed(cell_name), 0) + 1)
+                    continue
+                self.make_leaf(module, scope, cell, full_name, named, connections, token_index)
+                continue
+            child = modules.get(cell_name)
+            if child is None:
+                if cell_name in self.physical_cells or not connections:
+                    design.physical_count[printed(cell_name)] = (
+                        design.physical_count.get(printed(cell_name), 0) + 1)
+                    continue
+                raise InputError(f"cell {cell_name} of instance {full_name} is not in the "
+                                 "Liberty files or the netlist", module.file,
+                                 self.line_of(module, token_index))
+            if cell_name in stack:
+                raise InputError(f"module {cell_name} instantiates itself", module.file,
+                                 self.line_of(module, token_index))
+            design.hier_insts[full_name] = cell_name
+            child_scope = (full_name + "/", {}, depth + 1)
+
+            # Connect child port nets to the parent nets
+            if named:
+                pairs = []
+                for port, expression in connections:
+                    if port not in child.ports:
+                        raise InputError(f"module {cell_name} has no port {port}", module.file,
+                                         self.line_of(module, token_index))
+                    pairs.append((port, expression))
+            else:
+                if len(connections) > len(child.ports):
+                    raise InputError(f"instance {full_name} has more connections than module "
+                                     f"{cell_name} has ports", module.file,
+                                     self.line_of(module, token_index))
+                pairs = list(zip(child.ports, connections))
+            for port in child.ports:
+                direction = child.directions.get(port, "inout")
+                for bit in child.bits(port):
+                    design.hier_pin_dir[full_name + "/" + printed(bit)] = direction
+            connected = set()
+            for port, expression in pairs:
+                port_bits = child.bits(port)
+                connected.add(port)
+                if expression is None:
+                    for bit in port_bits:
+                        design.hier_pins[full_name + "/" + printed(bit)] = self.bind(child_scope,
+                                                                                     bit)
+                    continue
+                net_bits = self.expression_bits(module, expression)
+                if len(net_bits) != len(port_bits):
+                    raise InputError(f"instance {full_name} port {port} is {len(port_bits)} bits "
+                                     f"but its net is {len(net_bits)} bits", module.file,
+                                     self.line_of(module, token_index))
+                for bit, net_bit in zip(port_bits, net_bits):
+                    parent_net = self.bind(scope, net_bit)
+                    child_net = self.bind(child_scope, bit)
+                    self.join(parent_net, child_net)
+                    design.hier_pins[full_name + "/" + printed(bit)] = child_net
+            for port in child.ports:
+                if port not in connected:
+                    for bit in child.bits(port):
+                        design.hier_pins[full_name + "/" + printed(bit)] = self.bind(child_scope,
+                                                                                     bit)
+            self.elaborate(child, child_scope, stack + [cell_name])
+
+        # Merge left into right as OpenSTA does: the right-hand net keeps its name.
+        for left, right, token_index in module.assigns:
+            left_bits = self.expression_bits(module, left)
+            right_bits = self.expression_bits(module, right)
+            if len(left_bits) != len(right_bits):
+                if right[0] == "const" and len(right_bits) > len(left_bits):
+                    right_bits = right_bits[len(right_bits) - len(left_bits):]
+                else:
+                    raise InputError(f"assign of {len(right_bits)} bits to {len(left_bits)} bits",
+                                     module.file, self.line_of(module, token_index))
+            for left_bit, right_bit in zip(left_bits, right_bits):
+                left_net = self.bind(scope, left_bit)
+                right_net = self.bind(scope, right_bit)
+                if left_net != right_net:
+                    self.hnet_merged[left_net] = right_net
+                    self.join(left_net, right_net)
+
+    def line_of(self, module, token_index):
+        parser = self.parsers.get(module.file)
+        return parser.line_of(token_index) if parser else None
+
+    def make_leaf(self, module, scope, cell, full_name, named, connections, token_index):
+        design = self.design
+        instance = len(design.inst_name)
+        design.inst_name.append(full_name)
+        design.inst_cell.append(cell.name)
+        design.inst_parent.append(scope[0][:-1])
+        pins, ordered = self.cell_pins(cell)
+        bound = {}
+        if named:
+            for port, expression in connections:
+                if expression is None:
+                    continue
+                port = printed(port)
+                bits = self.expression_bits(module, expression)
+                members = cell.buses.get(port)
+                if members is None:
+                    if port not in cell.pins:
+                        if port in cell.pg_pins:
+                            continue
+                        raise InputError(f"cell {cell.name} of instance {full_name} has no pin "
+                                         f"{port}", module.file, self.line_of(module, token_index))
+                    members = [port]
+                if len(bits) != len(members):
+                    raise InputError(f"instance {full_name} pin {port} is {len(members)} bits "
+                                     f"but its net is {len(bits)} bits", module.file,
+                                     self.line_of(module, token_index))
+                for member, bit in zip(members, bits):
+                    bound[member] = bit
+        else:
+            if len(connections) > len(ordered):
+                raise InputError(f"instance {full_name} has more connections than cell "
+                                 f"{cell.name} has pins", module.file,
+                                 self.line_of(module, token_index))
+            for port, expression in zip(ordered, connections):
+                if expression is None or port in cell.pg_pins:
+                    continue
+                bits = self.expression_bits(module, expression)
+                members = cell.buses.get(port, [port])
+                if len(bits) != len(members):
+                    raise InputError(f"instance {full_name} pin {port} is {len(members)} bits "
+                                     f"but its net is {len(bits)} bits", module.file,
+                                     self.line_of(module, token_index))
+                for member, bit in zip(members, bits):
+                    bound[member] = bit
+
+        instance_pins = {}
+        pin_name = design.pin_name
+        prefix = full_name + "/"
+        for name, direction in pins:
+            pin = len(pin_name)
+            pin_name.append(prefix + name)
+            design.pin_lib.append(name)
+            design.pin_dir.append(direction)
+            self.pin_inst.append(instance)
+            bit = bound.get(name)
+            self.pin_hnet.append(-1 if bit is None else self.bind(scope, bit))
+            instance_pins[name] = pin
+        design.inst_pins.append(instance_pins)
+
+    def finish(self):
+        design = self.design
+        count = len(self.hnet_name)
+
+        # Name each flat net after its shallowest surviving name
+        roots = [self.find(net) for net in range(count)]
+        best = {}
+        for net in range(count):
+            if self.hnet_merged[net] >= 0:
+                continue
+            root = roots[net]
+            current = best.get(root)
+            if current is None or self.hnet_depth[net] < self.hnet_depth[current]:
+                best[root] = net
+        flat_of_root = {}
+        for root in sorted(best, key=lambda root: best[root]):
+            flat_of_root[root] = len(design.net_name)
+            design.net_name.append(self.hnet_name[best[root]])
+        flat = [flat_of_root.get(root, -1) for root in roots]
+        for net in range(count):
+            if flat[net] < 0:
+                root = roots[net]
+                flat_of_root[root] = len(design.net_name)
+                design.net_name.append(self.hnet_name[net])
+                flat[net] = flat_of_root[root]
+
+        # Index every hierarchical net name
+        for net in range(count):
+            name = self.hnet_name[net]
+            if self.hnet_merged[net] >= 0:
+                design.merged_nets.setdefault(name, flat[net])
+            else:
+                design.net_lookup.setdefault(name, flat[net])
+        design.hier_pins = {name: flat[net] for name, net in design.hier_pins.items()}
+
+        # Record escaped names that only look like bus bits
+        design.escaped_net_names = {self.hnet_name[net] for net in self.hnet_escaped}
+
+        # Mark constant nets
+        net_const = [None] * len(design.net_name)
+        for net, value in self.hnet_const.items():
+            if net_const[flat[net]] is None:
+                net_const[flat[net]] = value
+        design.net_const = net_const
+
+        # Sort pins into drivers and loads
+        pin_hnet = np.asarray(self.pin_hnet, dtype=np.int64)
+        flat_array = np.asarray(flat + [-1], dtype=np.int32)
+        design.pin_net = flat_array[pin_hnet].astype(np.int32)
+        design.pin_inst = np.asarray(self.pin_inst, dtype=np.int32)
+        drivers = [[] for _ in design.net_name]
+        loads = [[] for _ in design.net_name]
+        pin_net = design.pin_net.tolist()
+        pin_inst = self.pin_inst
+        for pin, (net, direction) in enumerate(zip(pin_net, design.pin_dir)):
+            if net < 0:
+                continue
+            top_port = pin_inst[pin] < 0
+            if direction == "input":
+                (drivers if top_port else loads)[net].append(pin)
+            elif direction == "output":
+                (loads if top_port else drivers)[net].append(pin)
+            elif direction == "inout":
+                drivers[net].append(pin)
+                loads[net].append(pin)
+        design.net_drivers = drivers
+        design.net_loads = loads
+
+
+def _read_netlist_text(path):
+    path = str(path)
+    if not os.path.isfile(path):
+        raise InputError("netlist file not found", path)
+    with open(path, "rb") as handle:
+        data = handle.read()
+    if data[:2] == b"\x1f\x8b":
+        data = gzip.decompress(data)
+    return data.decode("latin-1")
+
+
+def read_verilog(paths, top, library, physical_cells=None):
+    """Read structural Verilog files and elaborate the top module into a flat Design."""
+    if isinstance(paths, (str, os.PathLike)):
+        paths = [paths]
+    modules = {}
+    parsers = {}
+    for path in paths:
+        parser = _Parser(_read_netlist_text(path), path)
+        parsers[str(path)] = parser
+        for module in parser.parse():
+            modules[module.name] = module
+    elaborator = _Elaborator(modules, library, top, physical_cells, parsers)
+    design = elaborator.run()
+    design.files = [str(path) for path in paths]
+    return design
+
+
+# Routed databases
+
+_ODB_SCRIPT = """\
+read_db {odb}
+write_verilog {netlist}
+"""
+
+
+def read_odb(odb_path, library_paths=None, cache_dir=None):
+    """Write the netlist of a routed database once into the cache and return [its path].
+
+    OpenROAD writes fill, tap and decap instances with no connections, and read_verilog drops
+    and counts those. The Liberty files are not needed to write the netlist.
+    """
+    odb_path = str(odb_path)
+    if not os.path.isfile(odb_path):
+        raise InputError("OpenROAD database not found", odb_path)
+    key = content_key([odb_path], "odb-1")
+    folder = cache_root(cache_dir) / "odb" / key
+    netlist = folder / "netlist.v"
+    if netlist.is_file():
+        return [str(netlist)]
+
+    openroad = shutil.which("openroad")
+    if openroad is None:
+        raise InputError("openroad is not on PATH, so the database cannot be read", odb_path)
+    folder.mkdir(parents=True, exist_ok=True)
+    work = Path(tempfile.mkdtemp(dir=folder, prefix=".run-"))
+    script = work / "write_netlist.tcl"
+    script.write_text(_ODB_SCRIPT.format(odb=_tcl_quote(os.path.abspath(odb_path)),
+                                         netlist=_tcl_quote(str(work / "netlist.v"))))
+    result = subprocess.run([openroad, "-exit", "-no_init", "-no_splash", str(script)],
+                            capture_output=True, text=True, cwd=work)
+    if result.returncode != 0 or not (work / "netlist.v").is_file():
+        message = (result.stdout + result.stderr).strip().splitlines()[-5:]
+        shutil.rmtree(work, ignore_errors=True)
+        raise InputError("openroad could not write the netlist: " + " | ".join(message), odb_path)
+    os.replace(work / "netlist.v", netlist)
+    shutil.rmtree(work, ignore_errors=True)
+    return [str(netlist)]
+
+
+def _tcl_quote(text):
+    if any(ch in text for ch in "{}\\"):
+        raise InputError("path holds a brace or backslash, which the OpenROAD script cannot quote",
+                         text)
+    return "{" + text + "}"

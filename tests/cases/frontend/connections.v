@@ -1,0 +1,32 @@
+module sub (a, y, k);
+  input [1:0] a;
+  output y;
+  output [1:0] k;
+  AND2x2_ASAP7_75t_R g (.A(a[0]), .B(a[1]), .Y(y));
+  assign k = 2'b10;
+endmodule
+module top (in, in2, out, out2, o3, o4, o5);
+  input in;
+  input [3:0] in2;
+  output out;
+  output out2;
+  output [1:0] o3;
+  output o4;
+  output o5;
+  supply0 vss;
+  supply1 vdd;
+  tri tw;
+  wire \w[2] ;
+  wire [3:0] w;
+  wire [1:0] kk;
+  assign out = in;
+  INVx1_ASAP7_75t_R \a\b  (.A(in2[0]), .Y(\w[2] ));
+  INVx1_ASAP7_75t_R i2 (.A(\w[2] ), .Y(w[2]));
+  INVx1_ASAP7_75t_R i3 (.A(w[2]), .Y(out2));
+  sub u_s (.a(in2[3:2]), .y(tw), .k(kk));
+  sub u_t (.a({tw, vdd}), .y(o3[0]), .k());
+  AND2x2_ASAP7_75t_R i4 (.A(1'bx), .B(vss), .Y(o3[1]));
+  AND2x2_ASAP7_75t_R i5 (kk[1], kk[0], o4);
+  INVx1_ASAP7_75t_R i6 (.A(), .Y());
+  assign o5 = in2[1];
+endmodule
