@@ -1,0 +1,41 @@
+# SDC command procs
+
+namespace eval ::maypole {
+    variable names
+}
+
+# Route every SDC command to the checker with the caller's frame
+foreach name {
+    create_clock create_generated_clock set_clock_groups set_clock_latency
+    set_clock_uncertainty set_clock_transition set_propagated_clock set_clock_sense
+    set_input_delay set_output_delay
+    set_false_path set_multicycle_path set_max_delay set_min_delay
+    set_case_analysis set_logic_zero set_logic_one set_disable_timing
+    get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins
+    all_inputs all_outputs all_clocks all_registers current_design
+    set_load set_driving_cell set_input_transition set_timing_derate
+    set_max_transition set_max_fanout set_max_capacitance set_units
+    set_operating_conditions set_wire_load_model group_path
+} {
+    proc ::$name {args} "::maypole::call $name \[info frame -1\] \$args"
+}
+
+# Resolve a sourced file the way the timer does, then read it
+rename ::source ::maypole::tcl_source
+proc ::source {args} {
+    set resolved [::maypole::call source [info frame -1] $args]
+    uplevel 1 [list ::maypole::tcl_source {*}$resolved]
+}
+
+# Reject anything else
+proc ::unknown {args} {
+    ::maypole::call unknown [info frame -1] $args
+}
+
+# Keep the checker alive if a file calls exit
+if {[info commands ::exit] ne ""} {
+    rename ::exit ::maypole::tcl_exit
+}
+proc ::exit {args} {
+    ::maypole::call exit [info frame -1] $args
+}

@@ -1,0 +1,3 @@
+# sourced from lines.sdc
+
+set_false_path -through [get_pins u_buf/A]
