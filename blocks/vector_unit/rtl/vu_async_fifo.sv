@@ -1,0 +1,89 @@
+// Asynchronous FIFO with Gray pointers
+module vu_async_fifo #(
+  parameter int WIDTH = 18,
+  parameter int DEPTH = 8
+) (
+  input  logic             wclk,
+  input  logic             wrst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] wdata,
+  output logic             full,
+
+  input  logic             rclk,
+  input  logic             rrst_n,
+  input  logic             pop,
+  output logic [WIDTH-1:0] rdata,
+  output logic             empty
+);
+
+  localparam int AW = $clog2(DEPTH);
+
+  logic [WIDTH-1:0] mem_q [DEPTH];
+
+  logic [AW:0] wgray_q, wbin, wbin_next, wgray_next;
+  logic [AW:0] rgray_q, rbin, rbin_next, rgray_next;
+  logic [AW:0] rgray_wclk, wgray_rclk;
+  logic        full_q, empty_q;
+
+  // Only the Gray count is stored, so no binary register can merge with its top bit
+  function automatic logic [AW:0] gray_to_bin(logic [AW:0] gray);
+    for (int i = AW; i >= 0; i--)
+      gray_to_bin[i] = (i == AW) ? gray[i] : gray_to_bin[i+1] ^ gray[i];
+  endfunction
+
+  // Write side
+  assign wbin       = gray_to_bin(wgray_q);
+  assign wbin_next  = wbin + {{AW{1'b0}}, push & ~full_q};
+  assign wgray_next = (wbin_next >> 1) ^ wbin_next;
+
+  always_ff @(posedge wclk or negedge wrst_n) begin
+    if (!wrst_n) begin
+      wgray_q <= '0;
+      full_q  <= 1'b0;
+    end else begin
+      wgray_q <= wgray_next;
+      full_q  <= wgray_next == {~rgray_wclk[AW:AW-1], rgray_wclk[AW-2:0]};
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (push && !full_q) mem_q[wbin[AW-1:0]] <= wdata;
+  end
+
+  assign full = full_q;
+
+  // Read pointer into the write clock
+  vu_sync #(.WIDTH(AW + 1)) u_rptr_sync (
+    .clk   (wclk),
+    .rst_n (wrst_n),
+    .d     (rgray_q),
+    .sync2_q (rgray_wclk)
+  );
+
+  // Read side
+  assign rbin       = gray_to_bin(rgray_q);
+  assign rbin_next  = rbin + {{AW{1'b0}}, pop & ~empty_q};
+  assign rgray_next = (rbin_next >> 1) ^ rbin_next;
+
+  always_ff @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n) begin
+      rgray_q <= '0;
+      empty_q <= 1'b1;
+    end else begin
+      rgray_q <= rgray_next;
+      empty_q <= rgray_next == wgray_rclk;
+    end
+  end
+
+  assign rdata = mem_q[rbin[AW-1:0]];
+  assign empty = empty_q;
+
+  // Write pointer into the read clock
+  vu_sync #(.WIDTH(AW + 1)) u_wptr_sync (
+    .clk   (rclk),
+    .rst_n (rrst_n),
+    .d     (wgray_q),
+    .sync2_q (wgray_rclk)
+  );
+
+endmodule
