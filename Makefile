@@ -5,6 +5,8 @@ PYTHON ?= python3
 
 include blocks/vector_unit/vector_unit.mk
 include blocks/vector_unit/tb/tb.mk
+include tests/tests.mk
+include tests/cases/catalog/catalog.mk
 
 .PHONY: help ci
 
