@@ -50,13 +50,27 @@ class Expr:
     def __hash__(self):
         return hash(self.tree)
 
-    # Evaluate operator by operator, as OpenSTA's constant propagation does. A mux with an
-    # unknown select therefore stays unknown even when both data inputs agree.
+    # Settle an unknown result by trying every value of the unknown pins, because OpenSTA's
+    # constant propagation is exact: a mux whose data inputs agree gives that value under an
+    # unknown select.
     def eval3(self, values):
         function = self._compiled
         if function is None:
             function = self._compiled = _compile_tree(self.tree)
-        return function(values)
+        result = function(values)
+        if result is not None:
+            return result
+        unknown = [pin for pin in self.pins if values.get(pin) is None]
+        if not unknown or len(unknown) > 10:
+            return None
+        trial = dict(values)
+        seen = set()
+        for bits in itertools.product((0, 1), repeat=len(unknown)):
+            trial.update(zip(unknown, bits))
+            seen.add(function(trial))
+            if len(seen) > 1:
+                return None
+        return seen.pop()
 
     def constant(self):
         """0 or 1 when the function is a constant, else None."""

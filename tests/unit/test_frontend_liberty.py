@@ -16,7 +16,7 @@ def test_expression_three_valued():
     mux = compile_function("(!S*A0)+(S*A1)")
     assert mux.pins == {"S", "A0", "A1"}
     assert mux.eval3({"S": 0, "A0": 1, "A1": None}) == 1
-    assert mux.eval3({"S": None, "A0": 1, "A1": 1}) is None
+    assert mux.eval3({"S": None, "A0": 1, "A1": 1}) == 1
     assert mux.eval3({"S": None, "A0": 0, "A1": 1}) is None
     assert compile_function("A B'").eval3({"A": 1, "B": 0}) == 1
     assert compile_function("A ^ B").eval3({"A": 1, "B": None}) is None

@@ -1,0 +1,299 @@
+"""maypole command line"""
+
+import argparse
+import os
+import sys
+import time
+import traceback
+from pathlib import Path
+
+from .errors import InputError
+from .findings import apply_waivers, exit_status, tool_check, write_findings_json, write_report
+from .reach import ModeInput
+
+STAGE_BUDGETS = {
+    "netlist and Liberty": 60.0,
+    "SDC evaluation and matching": 60.0,
+    "constants, loops and clocks": 60.0,
+    "exception objects, paths and overrides": 240.0,
+    "crossings and Gray proofs": 60.0,
+    "modes": 10.0,
+    "reports": 60.0,
+}
+
+
+class Profile:
+    def __init__(self, enabled):
+        self.enabled = enabled
+        self.times = {}
+        self.started = time.monotonic()
+
+    def add(self, stage, seconds):
+        self.times[stage] = self.times.get(stage, 0.0) + seconds
+
+    def lines(self):
+        lines = ["stage\tseconds\tbudget"]
+        for stage, seconds in self.times.items():
+            budget = STAGE_BUDGETS.get(stage)
+            budget_text = f"{budget:.0f}" if budget is not None else "-"
+            lines.append(f"{stage}\t{seconds:.1f}\t{budget_text}")
+        lines.append(f"total\t{time.monotonic() - self.started:.1f}\t-")
+        return lines
+
+
+class Timed:
+    def __init__(self, profile, stage):
+        self.profile = profile
+        self.stage = stage
+
+    def __enter__(self):
+        self.start = time.monotonic()
+        return self
+
+    def __exit__(self, *exc):
+        self.profile.add(self.stage, time.monotonic() - self.start)
+        return False
+
+
+def _cache_dir():
+    return Path(os.environ.get("MAYPOLE_CACHE", Path.home() / ".cache" / "maypole"))
+
+
+def _say(text):
+    print(f"maypole: {text}", flush=True)
+
+
+class Run:
+    """One loaded drop: configuration, Liberty, design and timing graph."""
+
+    def __init__(self, config_path, profile):
+        from .config import load_config
+        from .graph import TimingGraph
+        from .liberty import read_liberty
+        from .netlist import read_odb, read_verilog
+
+        self.profile = profile
+        self.config = load_config(config_path)
+        design_config = self.config.design
+        with Timed(profile, "netlist and Liberty"):
+            cache = _cache_dir()
+            self.library = read_liberty(design_config.liberty, cache_dir=cache / "liberty")
+            if design_config.odb:
+                self.netlist = read_odb(design_config.odb, design_config.liberty,
+                                        cache / "odb")
+            else:
+                self.netlist = list(design_config.netlist)
+            self.design = read_verilog(self.netlist, design_config.top, self.library)
+            self.graph = TimingGraph(self.design, self.library)
+        _say(f"read {design_config.top}: {len(self.design.inst_name)} instances, "
+             f"{len(self.design.pin_name)} pins")
+        self._arcs = None
+
+    def modes(self, wanted):
+        modes = self.config.modes
+        if wanted:
+            names = [mode.name for mode in modes]
+            for name in wanted:
+                if name not in names:
+                    raise InputError(f"mode {name} is not in the configuration",
+                                     self.config.path)
+            modes = [mode for mode in modes if mode.name in wanted]
+        return modes
+
+    def arcs(self):
+        from .modes import GraphArcs
+        if self._arcs is None:
+            self._arcs = GraphArcs(self.design, self.library, self.graph)
+        return self._arcs
+
+    def constraints(self, mode):
+        from .sdc import evaluate_mode
+        with Timed(self.profile, "SDC evaluation and matching"):
+            return evaluate_mode(self.design, self.library, mode.name, mode.sdc)
+
+    def clock_network(self, mode, constraints):
+        from .clocks import ClockNetwork
+        from .modes import ModeState
+        with Timed(self.profile, "constants, loops and clocks"):
+            state = ModeState(self.design, self.library, self.graph, constraints,
+                              arcs=self.arcs(), name=mode.name)
+            return state, ClockNetwork(state, self.config.options)
+
+
+def _clock_stage(run, mode, constraints, out_dir, findings):
+    """Clock table and clock rules of one mode; a crash becomes a TOOL-CHECK finding."""
+    from .clocks import ClockRules, write_clock_table
+    try:
+        state, network = run.clock_network(mode, constraints)
+        rows = write_clock_table(out_dir / "clocks" / f"{mode.name}.tsv", network)
+        with Timed(run.profile, "constants, loops and clocks"):
+            findings.extend(ClockRules(network, mode.name, run.config.options).run())
+        _say(f"mode {mode.name}: {rows} clock table rows, {len(state.loops)} loops")
+        return network
+    except InputError:
+        raise
+    except Exception as error:
+        findings.append(tool_check(mode.name, "the clock network check",
+                                   f"{type(error).__name__}: {error}"))
+        traceback.print_exc(file=sys.stderr)
+        return None
+
+
+def _rule_stages(run, checked, findings):
+    """Exception, crossing and mode rules over every mode whose clocks could be traced."""
+    from .crossings import check_crossings
+    from .exceptions import check_exceptions
+    from .modecompare import compare_modes
+    stages = (("exception objects, paths and overrides", check_exceptions),
+              ("crossings and Gray proofs", check_crossings),
+              ("modes", compare_modes))
+    for stage, check in stages:
+        with Timed(run.profile, stage):
+            found = check(run.design, run.library, run.graph, checked, run.config.options)
+        findings.extend(found)
+        _say(f"{stage}: {len(found)} findings")
+
+
+def command_check(args):
+    profile = Profile(args.profile)
+    out_dir = Path(args.out)
+    out_dir.mkdir(parents=True, exist_ok=True)
+    run = Run(args.config, profile)
+    modes = run.modes(args.mode)
+    findings = []
+
+    checked = []
+    for mode in modes:
+        _say(f"mode {mode.name}: evaluating {len(mode.sdc)} SDC files")
+        constraints = run.constraints(mode)
+        network = _clock_stage(run, mode, constraints, out_dir, findings)
+        if network is not None:
+            checked.append(ModeInput(mode.name, constraints, network.mode, network))
+        else:
+            findings.append(tool_check(mode.name, "the exception, crossing and mode checks",
+                                       "the clock network of this mode could not be traced"))
+    _rule_stages(run, checked, findings)
+
+    if args.previous:
+        findings.append(tool_check(None, "the comparison with the previous drop",
+                                   "this release does not map drops yet",
+                                   objects=[str(args.previous)]))
+
+    with Timed(profile, "reports"):
+        uses = apply_waivers(findings, run.config.waivers, run.config.path)
+        mode_names = [mode.name for mode in modes]
+        write_findings_json(out_dir / "findings.json", run.config.path, mode_names, findings,
+                            uses)
+        write_report(out_dir / "report.txt", run.config.path, mode_names, findings, uses)
+    if args.profile:
+        (out_dir / "profile.txt").write_text("\n".join(profile.lines()) + "\n")
+        print("\n".join(profile.lines()))
+    status = exit_status(findings)
+    _say(f"{len(findings)} findings written to {out_dir}, exit status {status}")
+    return status
+
+
+def command_clocks(args):
+    profile = Profile(False)
+    out_dir = Path(args.out)
+    run = Run(args.config, profile)
+    failed = False
+    for mode in run.modes(args.mode):
+        findings = []
+        constraints = run.constraints(mode)
+        if _clock_stage_table_only(run, mode, constraints, out_dir, findings) is None:
+            failed = True
+        for finding in findings:
+            print(f"maypole: {finding.rule}: {finding.reason}", file=sys.stderr)
+    return 1 if failed else 0
+
+
+def _clock_stage_table_only(run, mode, constraints, out_dir, findings):
+    from .clocks import write_clock_table
+    try:
+        state, network = run.clock_network(mode, constraints)
+        rows = write_clock_table(out_dir / "clocks" / f"{mode.name}.tsv", network)
+        _say(f"mode {mode.name}: {rows} clock table rows")
+        return network
+    except InputError:
+        raise
+    except Exception as error:
+        findings.append(tool_check(mode.name, "the clock network",
+                                   f"{type(error).__name__}: {error}"))
+        traceback.print_exc(file=sys.stderr)
+        return None
+
+
+def command_timer_compare(args):
+    from .timer import compare_modes, timer_hazards
+    profile = Profile(False)
+    out_dir = Path(args.out)
+    run = Run(args.config, profile)
+    jobs = []
+    failed = False
+    for mode in run.modes(args.mode):
+        findings = []
+        constraints = run.constraints(mode)
+        network = _clock_stage_table_only(run, mode, constraints, out_dir, findings)
+        if network is None:
+            failed = True
+            for finding in findings:
+                print(f"maypole: {finding.rule}: {finding.reason}", file=sys.stderr)
+            continue
+        hazards = timer_hazards(constraints, run.design, run.library)
+        jobs.append((mode.name, network.clock_sets(), run.config.design.liberty, run.netlist,
+                     run.config.design.top, mode.sdc, hazards))
+    _say(f"running sta on {len(jobs)} modes")
+    results = compare_modes(jobs, out_dir / "timer_compare")
+    for mode, (lines, error) in sorted(results.items()):
+        if error is not None:
+            failed = True
+            print(f"maypole: timer-compare {mode}: {error}", file=sys.stderr)
+        elif lines:
+            failed = True
+            _say(f"mode {mode}: {len(lines)} pins differ from sta")
+            for line in lines[:10]:
+                print(f"  {line}")
+        else:
+            _say(f"mode {mode}: no difference from sta")
+    return 1 if failed else 0
+
+
+def build_parser():
+    parser = argparse.ArgumentParser(prog="maypole",
+                                     description="Constraint sign-off checker")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    check = commands.add_parser("check", help="every check in every mode")
+    check.add_argument("config")
+    check.add_argument("--mode", action="append", default=[])
+    check.add_argument("--previous", default=None)
+    check.add_argument("--out", default="maypole_out")
+    check.add_argument("--profile", action="store_true")
+    check.set_defaults(handler=command_check)
+
+    clocks = commands.add_parser("clocks", help="the clock arrival table only")
+    clocks.add_argument("config")
+    clocks.add_argument("--mode", action="append", default=[])
+    clocks.add_argument("--out", default="maypole_out")
+    clocks.set_defaults(handler=command_clocks)
+
+    compare = commands.add_parser("timer-compare", help="compare clocks with sta")
+    compare.add_argument("config")
+    compare.add_argument("--mode", action="append", default=[])
+    compare.add_argument("--out", default="maypole_out")
+    compare.set_defaults(handler=command_timer_compare)
+    return parser
+
+
+def main(argv=None):
+    args = build_parser().parse_args(argv)
+    try:
+        return args.handler(args)
+    except InputError as error:
+        print(f"maypole: error: {error}", file=sys.stderr)
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())

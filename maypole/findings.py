@@ -1,0 +1,188 @@
+"""Findings, waivers and reports"""
+
+import json
+import re
+from dataclasses import dataclass, field
+from pathlib import Path
+
+from . import __version__
+
+SEVERITIES = ("error", "warning", "info")
+SEVERITY_RANK = {name: rank for rank, name in enumerate(SEVERITIES)}
+
+
+@dataclass
+class Finding:
+    severity: str
+    rule: str
+    mode: str | None
+    file: str | None
+    line: int | None
+    objects: list
+    reason: str
+    waiver: str | None = None
+
+    def as_dict(self):
+        return {"severity": self.severity, "rule": self.rule, "mode": self.mode,
+                "file": self.file, "line": self.line, "objects": list(self.objects),
+                "reason": self.reason, "waiver": self.waiver}
+
+    def sort_key(self):
+        return (self.mode or "", self.rule, SEVERITY_RANK.get(self.severity, 9),
+                self.file or "", self.line or 0, list(self.objects), self.reason)
+
+
+@dataclass
+class WaiverUse:
+    rule: str
+    modes: list | None
+    objects: str
+    reason: str
+    covered: list = field(default_factory=list)
+    moved: bool = False
+    file: str | None = None
+    line: int | None = None
+
+    def as_dict(self):
+        return {"rule": self.rule, "modes": self.modes, "objects": self.objects,
+                "reason": self.reason, "covered": list(self.covered), "moved": self.moved}
+
+
+def tool_check(mode, what, error, file=None, line=None, objects=None):
+    """The error finding that stands in for a check that could not run."""
+    return Finding("error", "TOOL-CHECK", mode, file, line, list(objects or []),
+                   f"{what} could not run: {error}")
+
+
+def pattern_regex(pattern):
+    """Object patterns match '*' and '?' only, so that bus brackets stay literal."""
+    parts = []
+    for character in pattern:
+        if character == "*":
+            parts.append(".*")
+        elif character == "?":
+            parts.append(".")
+        else:
+            parts.append(re.escape(character))
+    return re.compile("".join(parts) + r"\Z", re.DOTALL)
+
+
+def _field(waiver, name, default=None):
+    if isinstance(waiver, dict):
+        return waiver.get(name, default)
+    return getattr(waiver, name, default)
+
+
+def apply_waivers(findings, waivers, config_path=None):
+    """Mark each finding a waiver covers, and return one WaiverUse for each waiver."""
+    uses = []
+    for waiver in waivers or []:
+        modes = _field(waiver, "modes")
+        use = WaiverUse(rule=_field(waiver, "rule"), modes=list(modes) if modes else None,
+                        objects=_field(waiver, "objects", "*"),
+                        reason=_field(waiver, "reason", ""),
+                        file=_field(waiver, "file", None), line=_field(waiver, "line"))
+        if use.file is None and use.line is not None:
+            use.file = str(config_path) if config_path is not None else None
+        if use.file is None:
+            use.line = None
+        regex = pattern_regex(use.objects)
+        for finding in findings:
+            if finding.rule != use.rule:
+                continue
+            if use.modes and finding.mode not in use.modes:
+                continue
+            if not any(regex.match(name) for name in finding.objects):
+                continue
+            if finding.waiver is None:
+                finding.waiver = use.reason
+            where = f"{finding.mode}: " if finding.mode else ""
+            use.covered.append(where + ", ".join(finding.objects))
+        uses.append(use)
+
+    # Report waivers that matched nothing
+    for use in uses:
+        if not use.covered:
+            modes = ", ".join(use.modes) if use.modes else "every mode"
+            findings.append(Finding(
+                "warning", "WAIVER-UNUSED", None, use.file, use.line, [use.objects],
+                f"waiver of {use.rule} in {modes} for '{use.objects}' covered nothing in this "
+                f"drop"))
+    return uses
+
+
+def summary(findings):
+    counts = {name: 0 for name in SEVERITIES}
+    counts["waived"] = 0
+    for finding in findings:
+        if finding.waiver is not None:
+            counts["waived"] += 1
+        else:
+            counts[finding.severity] = counts.get(finding.severity, 0) + 1
+    return counts
+
+
+def exit_status(findings):
+    return 1 if any(finding.severity == "error" and finding.waiver is None
+                    for finding in findings) else 0
+
+
+def write_findings_json(path, config, modes, findings, waiver_uses):
+    document = {
+        "tool": "maypole",
+        "version": __version__,
+        "config": str(config) if config is not None else None,
+        "modes": list(modes),
+        "summary": summary(findings),
+        "findings": [finding.as_dict() for finding in sorted(findings, key=Finding.sort_key)],
+        "waivers": [use.as_dict() for use in waiver_uses],
+    }
+    Path(path).write_text(json.dumps(document, indent=2) + "\n")
+
+
+def _location(finding):
+    if finding.file is None:
+        return "-"
+    if finding.line is None:
+        return finding.file
+    return f"{finding.file}:{finding.line}"
+
+
+def write_report(path, config, modes, findings, waiver_uses):
+    counts = summary(findings)
+    lines = [f"maypole {__version__} report for {config}",
+             f"modes: {', '.join(modes)}",
+             "findings: " + ", ".join(f"{counts[name]} {name}" for name in SEVERITIES)
+             + f", {counts['waived']} waived", ""]
+
+    # Group by mode, then rule
+    groups = {}
+    for finding in sorted(findings, key=Finding.sort_key):
+        groups.setdefault(finding.mode or "(all modes)", {}).setdefault(finding.rule, []) \
+            .append(finding)
+    for mode in sorted(groups):
+        lines.append(f"== mode {mode}")
+        for rule in sorted(groups[mode]):
+            entries = groups[mode][rule]
+            lines.append(f"-- {rule} ({len(entries)})")
+            for finding in entries:
+                state = f"{finding.severity}, waived" if finding.waiver is not None \
+                    else finding.severity
+                lines.append(f"  [{state}] {_location(finding)}  {' '.join(finding.objects)}")
+                lines.append(f"      {finding.reason}")
+                if finding.waiver is not None:
+                    lines.append(f"      waiver: {finding.waiver}")
+        lines.append("")
+
+    # List every waiver with what it covered
+    lines.append("== waivers")
+    if not waiver_uses:
+        lines.append("  none")
+    for use in waiver_uses:
+        modes_text = ", ".join(use.modes) if use.modes else "every mode"
+        lines.append(f"  {use.rule} in {modes_text} for '{use.objects}' "
+                     f"({len(use.covered)} covered{', moved' if use.moved else ''})")
+        lines.append(f"      reason: {use.reason}")
+        for covered in use.covered:
+            lines.append(f"      covers {covered}")
+    Path(path).write_text("\n".join(lines) + "\n")
