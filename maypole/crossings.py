@@ -1,0 +1,1213 @@
+"""Clock-domain crossing rules"""
+
+import hashlib
+import sys
+import traceback
+from collections import deque
+
+import numpy as np
+
+from .exceptions import Points, listed, trace
+from .findings import Finding, tool_check
+from .modes import SENSE_NONE, UNKNOWN
+from .reach import bit_pins, mode_inputs, mode_view, to_bits
+
+DEFAULT_SYNC_STAGES = 2
+DEFAULT_GRAY_TRANSITIONS = 1000000
+MAX_GROWTH = 24
+MAX_FREE_INITIAL = 6
+MAX_PAIR_LEAVES = 8
+
+
+def check_crossings(design, library, graph, modes, options=None):
+    """Crossing, synchronizer and Gray-pointer rules in every mode."""
+    findings = []
+    proofs = {}
+    views = []
+    for mode in mode_inputs(modes):
+        try:
+            view = mode_view(design, library, graph, mode)
+            views.append(view)
+            findings.extend(_ModeCrossings(view, options, proofs).run())
+        except Exception as error:
+            traceback.print_exc(file=sys.stderr)
+            findings.append(tool_check(mode.name, "the crossing checks",
+                                       f"{type(error).__name__}: {error}"))
+    return findings
+
+
+def _option(options, name, default):
+    if options is None:
+        return default
+    if isinstance(options, dict):
+        return options.get(name, default)
+    return getattr(options, name, default)
+
+
+# Netlist helpers
+
+class Netlist:
+    """Drivers, loads, registers and transparent cells of a design."""
+
+    def __init__(self, view):
+        self.view = view
+        self.design = view.design
+        self.cells = view.library.cells
+        design = self.design
+        self.transparent = {}
+        for inst, cell_name in enumerate(design.inst_cell):
+            cell = self.cells[cell_name]
+            if cell.kind in ("buffer", "inverter"):
+                pins = design.inst_pins[inst]
+                inputs = [pins[name] for name in cell.inputs() if name in pins]
+                outputs = [pins[name] for name in cell.outputs() if name in pins]
+                if len(inputs) == 1 and len(outputs) == 1:
+                    self.transparent[inst] = (inputs[0], outputs[0], cell.kind == "inverter")
+
+    def cell(self, inst):
+        return self.cells[self.design.inst_cell[inst]]
+
+    def driver(self, pin):
+        """The single driver of the net a load pin sits on, or None."""
+        design = self.design
+        net = int(design.pin_net[pin])
+        if net < 0:
+            return None
+        drivers = design.net_drivers[net]
+        return drivers[0] if len(drivers) == 1 else None
+
+    def loads(self, pin):
+        design = self.design
+        net = int(design.pin_net[pin])
+        if net < 0:
+            return []
+        return [load for load in design.net_loads[net] if load != pin]
+
+    def trace_back(self, pin):
+        """Driver of a load pin through buffers and inverters: (pin, inverted, cells)."""
+        inverted = False
+        cells = []
+        seen = set()
+        current = self.driver(pin)
+        while current is not None and current not in seen:
+            seen.add(current)
+            inst = int(self.design.pin_inst[current])
+            entry = self.transparent.get(inst)
+            if entry is None or entry[1] != current:
+                return current, inverted, cells
+            cells.append(inst)
+            inverted ^= entry[2]
+            current = self.driver(entry[0])
+        return current, inverted, cells
+
+    def trace_forward(self, pin):
+        """Final loads of an output pin through buffers and inverters."""
+        finals = []
+        stack = [(pin, False)]
+        seen = set()
+        while stack:
+            current, inverted = stack.pop()
+            for load in self.loads(current):
+                if load in seen:
+                    continue
+                seen.add(load)
+                inst = int(self.design.pin_inst[load])
+                entry = self.transparent.get(inst)
+                if entry is not None and entry[0] == load:
+                    stack.append((entry[1], inverted ^ entry[2]))
+                else:
+                    finals.append((load, inverted))
+        return finals
+
+    def data_pin(self, inst):
+        """The one non-constant data pin of a flip-flop, or None."""
+        cell = self.cell(inst)
+        seq = cell.seq
+        if cell.kind != "flop" or seq is None or seq.next_state is None or seq.banks:
+            return None
+        pins = self.design.inst_pins[inst]
+        data = [pins[name] for name in seq.next_state.pins if name in pins
+                and not self.view.constant[pins[name]]]
+        return data[0] if len(data) == 1 else None
+
+    def constant_data(self, inst):
+        cell = self.cell(inst)
+        seq = cell.seq
+        if cell.kind != "flop" or seq is None or seq.next_state is None:
+            return False
+        pins = self.design.inst_pins[inst]
+        names = [name for name in seq.next_state.pins if name in pins]
+        return bool(names) and all(self.view.constant[pins[name]] for name in names)
+
+    def outputs(self, inst):
+        pins = self.design.inst_pins[inst]
+        cell = self.cell(inst)
+        return [pins[name] for name in cell.outputs() if name in pins]
+
+    def reset_pins(self, inst):
+        """Non-constant pins of a register's asynchronous clear and preset."""
+        seq = self.cell(inst).seq
+        pins = self.design.inst_pins[inst]
+        found = []
+        for expr in (seq.clear, seq.preset) if seq is not None else ():
+            if expr is None:
+                continue
+            for name in expr.pins:
+                pin = pins.get(name)
+                if pin is not None and not self.view.constant[pin]:
+                    found.append(pin)
+        return found
+
+    def clock_pin(self, inst):
+        seq = self.cell(inst).seq
+        if seq is None or seq.clock_pin is None:
+            return None
+        return self.design.inst_pins[inst].get(seq.clock_pin)
+
+
+class Chain:
+    """A synchronizer: a foreign source register and the stages that follow it."""
+
+    def __init__(self, source, stages, hops, kind):
+        self.source = source
+        self.stages = stages
+        self.hops = hops
+        self.kind = kind
+
+    @property
+    def last(self):
+        return self.stages[-1]
+
+
+class _ModeCrossings:
+
+    def __init__(self, view, options, proofs):
+        self.view = view
+        self.design = view.design
+        self.mode = view.name
+        self.options = options
+        self.proofs = proofs
+        self.sync_stages = int(_option(options, "sync_stages", DEFAULT_SYNC_STAGES))
+        self.max_transitions = int(_option(options, "gray_max_transitions",
+                                           DEFAULT_GRAY_TRANSITIONS))
+        self.netlist = Netlist(view)
+        self.findings = []
+        self.functions = view.state.arcs.functions
+
+    def finding(self, severity, rule, command, objects, reason):
+        file = getattr(command, "file", None)
+        line = getattr(command, "line", None)
+        self.findings.append(Finding(severity, rule, self.mode, file, line, list(objects),
+                                     reason))
+
+    def name(self, pin):
+        return self.design.pin_name[pin]
+
+    def inst_name(self, inst):
+        return self.design.inst_name[inst]
+
+    def run(self):
+        self.find_domains()
+        self.find_synchronizers()
+        self.find_crossings()
+        self.check_waived()
+        self.check_hops()
+        self.check_gray()
+        return self.findings
+
+    # Register domains
+
+    def find_domains(self):
+        view = self.view
+        netlist = self.netlist
+        self.clocks_of = {}
+        self.roots_of = {}
+        for inst, cell_name in enumerate(self.design.inst_cell):
+            cell = netlist.cells[cell_name]
+            if cell.kind not in ("flop", "latch", "macro"):
+                continue
+            clocks = set()
+            for pin_name in cell.clock_pins:
+                pin = self.design.inst_pins[inst].get(pin_name)
+                if pin is not None:
+                    clocks |= view.start_clocks.get(pin, set()) or {
+                        view.network.clock_names[index]
+                        for index, _ in view.network.arrivals.get(pin, ())}
+            if clocks:
+                self.clocks_of[inst] = frozenset(clocks)
+                self.roots_of[inst] = frozenset(view.root(clock) for clock in clocks)
+
+    def foreign(self, first, second):
+        roots_first = self.roots_of.get(first)
+        roots_second = self.roots_of.get(second)
+        return bool(roots_first and roots_second and not roots_first & roots_second)
+
+    # Synchronizers
+
+    def find_synchronizers(self):
+        netlist = self.netlist
+        design = self.design
+        self.chains = []
+        self.first_stage = {}
+        self.reset_sync = set()
+        for inst in sorted(self.roots_of):
+            if netlist.cell(inst).kind != "flop":
+                continue
+            if netlist.constant_data(inst) and netlist.reset_pins(inst):
+                stages, _ = self.follow(inst)
+                if len(stages) >= self.sync_stages:
+                    self.reset_sync.update(stages)
+                continue
+            data = netlist.data_pin(inst)
+            if data is None:
+                continue
+            driver, _, cells = netlist.trace_back(data)
+            if driver is None:
+                continue
+            source = int(design.pin_inst[driver])
+            if source < 0 or netlist.cell(source).kind != "flop":
+                continue
+            if driver not in self.view.launch_to_set or not self.foreign(source, inst):
+                continue
+            stages, hops = self.follow(inst)
+            entry_hop = [driver] + [pin for cell in reversed(cells)
+                                    for pin in netlist.transparent[cell][:2]] + [data]
+            chain = Chain(source, stages, [entry_hop] + hops,
+                          "data" if len(stages) >= self.sync_stages else "short")
+            self.first_stage[inst] = chain
+            if chain.kind == "data":
+                self.chains.append(chain)
+
+    def follow(self, inst):
+        """Stages that follow a first stage, each feeding only the next."""
+        netlist = self.netlist
+        stages = [inst]
+        hops = []
+        current = inst
+        while True:
+            finals = []
+            for output in netlist.outputs(current):
+                finals.extend((output, load, inverted)
+                              for load, inverted in netlist.trace_forward(output))
+            if len(finals) != 1:
+                break
+            output, load, _ = finals[0]
+            following = int(self.design.pin_inst[load])
+            if following < 0 or following in stages or netlist.data_pin(following) != load:
+                break
+            if self.clocks_of.get(following) != self.clocks_of.get(inst):
+                break
+            _, _, cells = netlist.trace_back(load)
+            hops.append([output] + [pin for cell in reversed(cells)
+                                    for pin in netlist.transparent[cell][:2]] + [load])
+            stages.append(following)
+            current = following
+        return stages, hops
+
+    # Crossing endpoints and their waivers
+
+    def find_crossings(self):
+        view = self.view
+        self.pairs = {}
+        for launch in sorted(name for name in view.launch_starts if name is not None):
+            if launch not in view.clocks:
+                continue
+            starts = view.launch_starts[launch]
+            reached = view.forward(view.seeds_of(sorted(starts)))
+            for capture, mask in view.capture_masks.items():
+                if capture is None or capture not in view.clocks:
+                    continue
+                if view.root(capture) == view.root(launch):
+                    continue
+                ends = reached & mask
+                if ends.any():
+                    self.pairs[(launch, capture)] = ends
+
+        # Exceptions that waive crossings
+        waivers = []
+        for exception in getattr(view.constraints, "exceptions", []) or []:
+            if exception.kind == "false" and exception.setup:
+                waivers.append(exception)
+            elif exception.kind == "max_delay":
+                waivers.append(exception)
+        traced = [(exception, trace(view, Points(view, exception))) for exception in waivers]
+
+        self.waived = {}
+        for (launch, capture), ends in sorted(self.pairs.items()):
+            group = view.group_between(launch, capture)
+            end_bits = to_bits(ends)
+            if group is not None:
+                self.waive(end_bits, launch, capture, group.command)
+                continue
+            covered = 0
+            for exception, paths in traced:
+                entry = paths.pairs.get((launch, capture))
+                if entry is None:
+                    continue
+                bits = entry[1] & end_bits & ~covered
+                if bits:
+                    self.waive(bits, launch, capture, exception.command)
+                    covered |= bits
+            left = end_bits & ~covered
+            if left:
+                self.report_timed(launch, capture, bit_pins(left))
+
+    def waive(self, bits, launch, capture, command):
+        for pin in bit_pins(bits):
+            entry = self.waived.setdefault(pin, {})
+            entry.setdefault((self.view.root(launch), self.view.root(capture)),
+                             (launch, capture, command))
+
+    def report_timed(self, launch, capture, ends):
+        view = self.view
+        related = [group for group in view.groups
+                   if any(view.root(launch) in {view.root(name) for name in members}
+                          for members in group.groups)
+                   and any(view.root(capture) in {view.root(name) for name in members}
+                           for members in group.groups)]
+        if related:
+            command = related[0].command
+            note = (f"; set_clock_groups covers other clocks of these roots, but the timer's "
+                    f"groups do not take in generated clocks, so {launch} and {capture} must "
+                    f"be named")
+        else:
+            clock = view.clocks.get(capture)
+            command = getattr(clock, "command", None) or clock
+            note = ""
+        self.finding("error", "XING-TIMED", command,
+                     [f"clock:{launch}", f"clock:{capture}"]
+                     + [self.name(pin) for pin in ends[:4]],
+                     f"{len(ends)} endpoints of {capture} are reached from {launch}, a clock of "
+                     f"another root ({view.root(launch)} against {view.root(capture)}), and no "
+                     f"clock group or exception removes the pair, so the timer still times "
+                     f"it{note}")
+
+    # Where waived crossings land
+
+    def check_waived(self):
+        design = self.design
+        netlist = self.netlist
+        view = self.view
+        pending = {}
+        self.synced = {}
+        for pin, entries in sorted(self.waived.items()):
+            inst = int(design.pin_inst[pin])
+            kind = view.end_kind.get(pin)
+            for roots, (launch, capture, command) in entries.items():
+                chain = self.first_stage.get(inst)
+                if kind == "data" and chain is not None and netlist.data_pin(inst) == pin:
+                    if chain.kind == "data":
+                        self.synced[inst] = (chain, command)
+                        continue
+                    self.finding("error", "XING-NO-SYNC", command,
+                                 [self.name(pin), self.inst_name(chain.source)],
+                                 f"the crossing from {launch} to {capture} lands on "
+                                 f"{self.inst_name(inst)}, a synchronizer of {len(chain.stages)} "
+                                 f"stage{'s' if len(chain.stages) > 1 else ''} where "
+                                 f"{self.sync_stages} are required")
+                    continue
+                if kind == "recovery" and inst in self.reset_sync:
+                    continue
+                pending.setdefault(roots, []).append((pin, launch, capture, command))
+        for roots, ends in sorted(pending.items()):
+            self.check_held(roots, ends)
+
+    def control_registers(self, root):
+        """Registers of a domain that are synchronizer outputs or load from one."""
+        view = self.view
+        controls = {}
+        for chain in self.chains:
+            if self.roots_of.get(chain.last) and root not in self.roots_of[chain.last]:
+                continue
+            for output in self.netlist.outputs(chain.last):
+                controls.setdefault(output, chain)
+            seeds = np.asarray(self.netlist.outputs(chain.last), dtype=np.int64)
+            reached = view.forward(seeds)
+            for pin in np.nonzero(reached & view.end_mask)[0].tolist():
+                inst = int(self.design.pin_inst[pin])
+                if inst < 0 or root not in self.roots_of.get(inst, ()):
+                    continue
+                if self.netlist.data_pin(inst) != pin:
+                    continue
+                for output in self.netlist.outputs(inst):
+                    controls.setdefault(output, chain)
+        return controls
+
+    def check_held(self, roots, ends):
+        source_root, target_root = roots
+        view = self.view
+        controls = self.control_registers(target_root)
+        cone = Cone(view, [pin for pin, _, _, _ in ends])
+        foreign = set()
+        ports = set()
+        for leaf in cone.leaves:
+            inst = int(self.design.pin_inst[leaf])
+            if inst >= 0:
+                if source_root in self.roots_of.get(inst, ()):
+                    foreign.add(leaf)
+            elif source_root in {view.root(clock)
+                                 for clock in view.start_clocks.get(leaf, ()) if clock}:
+                ports.add(leaf)
+        synchronized = {pin for chain in self.chains for pin in self.netlist.outputs(chain.last)}
+
+        def ranked(leaves):
+            return sorted((leaf for leaf in leaves if leaf in controls),
+                          key=lambda leaf: (leaf not in synchronized, leaf))
+
+        remaining = {pin for pin, _, _, _ in ends
+                     if foreign & set(self.sources_of(pin, foreign))}
+        gated = {}
+
+        def attempt(trial, targets):
+            tainted = cone.tainted(dict(trial), foreign, targets)
+            for pin in list(targets):
+                if pin not in tainted:
+                    gated[pin] = trial
+                    remaining.discard(pin)
+
+        # Try single enables, widest first
+        singles = [((leaf, value),) for leaf in ranked(cone.leaves) for value in (1, 0)]
+        while remaining:
+            best, best_held = None, set()
+            for trial in singles:
+                held = remaining - cone.tainted(dict(trial), foreign, remaining)
+                if len(held) > len(best_held):
+                    best, best_held = trial, held
+            if best is None:
+                break
+            for pin in best_held:
+                gated[pin] = best
+            remaining -= best_held
+
+        # Try pairs with a synchronizer output
+        tried = set()
+        for pin in sorted(remaining):
+            if pin not in remaining:
+                continue
+            own = view.backward(np.asarray([pin], dtype=np.int64))
+            candidates = ranked(leaf for leaf in cone.leaves if own[leaf])
+            firsts = [leaf for leaf in candidates if leaf in synchronized][:MAX_PAIR_LEAVES]
+            for first in firsts:
+                for second in candidates[:4 * MAX_PAIR_LEAVES]:
+                    if second == first or pin not in remaining:
+                        continue
+                    for values in ((0, 0), (1, 1), (0, 1), (1, 0)):
+                        trial = ((first, values[0]), (second, values[1]))
+                        if trial in tried or pin not in remaining:
+                            continue
+                        tried.add(trial)
+                        attempt(trial, set(remaining))
+
+        # Report by synchronizer, port or endpoint
+        by_chain = {}
+        by_port = {}
+        for pin, launch, capture, command in ends:
+            sources = self.sources_of(pin, foreign | ports)
+            from_ports = [source for source in sources if source in ports]
+            for port in from_ports:
+                by_port.setdefault((port, launch, capture), [command, []])[1].append(pin)
+            trial = gated.get(pin)
+            if trial is not None:
+                chain = controls[trial[0][0]]
+                key = (id(chain), command.file, command.line)
+                entry = by_chain.setdefault(key, [chain, command, launch, capture, [], trial])
+                entry[4].append(pin)
+                continue
+            registers = [source for source in sources if source not in ports]
+            if registers or not from_ports:
+                self.finding("error", "XING-NO-SYNC", command,
+                             [self.name(pin)] + [self.name(source) for source in registers[:3]],
+                             f"the crossing from {launch} to {capture} lands on "
+                             f"{self.name(pin)}, which is neither a synchronizer stage nor a "
+                             f"Gray pointer bit, and no enable from a synchronizer of "
+                             f"{capture} holds its data")
+        for (port, launch, capture), (command, pins) in sorted(by_port.items()):
+            delay = self.input_delay_command(port, launch) or command
+            self.finding("error", "XING-NO-SYNC", delay,
+                         [self.name(port)] + [self.name(pin) for pin in pins[:6]],
+                         f"input {self.name(port)} is timed to {launch} but reaches "
+                         f"{len(pins)} endpoints of {capture}, a clock of another root, with no "
+                         f"synchronizer, and the waiver at {command.file}:{command.line} leaves "
+                         f"the crossing untimed")
+        for chain, command, launch, capture, pins, trial in by_chain.values():
+            gate = " and ".join(f"{self.name(leaf)} = {value}" for leaf, value in trial)
+            self.finding("warning", "XING-HELD-DATA", command,
+                         [self.inst_name(chain.last)] + [self.name(pin) for pin in pins[:6]],
+                         f"{len(pins)} endpoints of {capture} take data from {launch} only "
+                         f"while an enable from synchronizer {self.inst_name(chain.last)} "
+                         f"allows it (held when {gate}), so the data must stay stable until "
+                         f"that synchronizer has passed the request")
+
+    def sources_of(self, pin, foreign):
+        reached = self.view.backward(np.asarray([pin], dtype=np.int64))
+        return sorted(leaf for leaf in foreign if reached[leaf])
+
+    def input_delay_command(self, port, clock):
+        for delay in getattr(self.view.constraints, "io_delays", []) or []:
+            if delay.direction == "input" and delay.port == port and delay.clock == clock:
+                return delay.command
+        return None
+
+    # Exceptions on synchronizer hops
+
+    def check_hops(self):
+        view = self.view
+        exceptions = [exception for exception in
+                      getattr(view.constraints, "exceptions", []) or []
+                      if exception.kind == "false" and exception.setup]
+        if not exceptions:
+            return
+        resolved = [(exception, Points(view, exception)) for exception in exceptions]
+        for chain in self.chains:
+            for position, hop in enumerate(chain.hops[1:], start=1):
+                first = chain.stages[position - 1]
+                second = chain.stages[position]
+                clock_pin = self.netlist.clock_pin(first)
+                launch = self.clocks_of.get(first, frozenset())
+                capture = self.clocks_of.get(second, frozenset())
+                for exception, points in resolved:
+                    if self.matches_hop(points, clock_pin, hop, launch, capture):
+                        self.finding("error", "XING-SYNC-HOP", exception.command,
+                                     [self.name(hop[-1]), self.name(hop[0])],
+                                     f"the false path removes timing from the hop between "
+                                     f"synchronizer stages {self.inst_name(first)} and "
+                                     f"{self.inst_name(second)}, which must settle within one "
+                                     f"cycle of {listed(sorted(capture))}")
+
+    def matches_hop(self, points, clock_pin, hop, launch, capture):
+        if points.has_from:
+            if clock_pin not in points.from_starts and not launch & points.from_clocks:
+                return False
+        position = 0
+        for mask in points.thru_masks:
+            while position < len(hop) and not mask[hop[position]]:
+                position += 1
+            if position >= len(hop):
+                return False
+        end = hop[-1]
+        if points.has_to:
+            if not points.to_mask[end] and not capture & points.to_clocks:
+                return False
+        return True
+
+    # Gray pointers
+
+    def check_gray(self):
+        view = self.view
+        by_target = {}
+        for inst, (chain, command) in self.synced.items():
+            target = self.roots_of.get(inst)
+            source = self.roots_of.get(chain.source)
+            if not target or not source:
+                continue
+            by_target.setdefault((min(source), min(target)), []).append((chain, command))
+        for (source_root, target_root), entries in sorted(by_target.items()):
+            if len(entries) < 2:
+                continue
+            reach = []
+            for chain, command in entries:
+                seeds = np.asarray(self.netlist.outputs(chain.last), dtype=np.int64)
+                reach.append(view.forward(seeds) & view.end_mask)
+
+            # Join bits that meet again
+            parent = list(range(len(entries)))
+
+            def find(index):
+                while parent[index] != index:
+                    parent[index] = parent[parent[index]]
+                    index = parent[index]
+                return index
+
+            for first in range(len(entries)):
+                for second in range(first + 1, len(entries)):
+                    if find(first) != find(second) and (reach[first] & reach[second]).any():
+                        parent[find(first)] = find(second)
+            groups = {}
+            for index in range(len(entries)):
+                groups.setdefault(find(index), []).append(index)
+            for members in groups.values():
+                if len(members) < 2:
+                    continue
+                counts = np.sum([reach[index] for index in members], axis=0)
+                meet_pins = np.nonzero(counts >= 2)[0].tolist()
+                chains = [entries[index][0] for index in members]
+                command = entries[members[0]][1]
+                self.prove_group(chains, command, meet_pins, source_root)
+
+    def prove_group(self, chains, command, meet_pins, source_root):
+        sources = sorted({chain.source for chain in chains})
+        names = [self.inst_name(inst) for inst in sources]
+        proof = GrayProof(self, sources, source_root)
+        key = proof.key()
+        result = self.proofs.get(key)
+        if result is None:
+            result = proof.run()
+            self.proofs[key] = result
+        status, detail = result
+        if status == "proven":
+            return
+        meet = self.name(meet_pins[0]) if meet_pins else "the destination logic"
+        if status == "counterexample":
+            reason = (f"{len(sources)} bits synchronized from {source_root} meet again at "
+                      f"{meet}, but they can change together on one source clock edge: "
+                      f"{detail}")
+        else:
+            reason = (f"{len(sources)} bits synchronized from {source_root} meet again at "
+                      f"{meet}, and the proof that they change one at a time could not be "
+                      f"made: {detail}")
+        self.finding("error", "XING-GRAY", command, names[:MAX_PAIR_LEAVES], reason)
+
+
+# Ternary evaluation of a combinational cone
+
+class Cone:
+    """The combinational fan-in of some load pins, evaluated in three-valued logic."""
+
+    def __init__(self, view, targets):
+        self.view = view
+        design = view.design
+        self.design = design
+        self.functions = view.state.arcs.functions
+        cells = view.library.cells
+        value = view.state.value
+        self.targets = list(targets)
+        self.const = {}
+        self.driver = {}
+        self.order = []
+        self.leaves = set()
+        self.inputs_of = {}
+        launch = view.launch_to_set
+
+        # Walk back to registers and ports
+        seen_loads = set()
+        seen_drivers = set()
+        stack = list(self.targets)
+        while stack:
+            load = stack.pop()
+            if load in seen_loads:
+                continue
+            seen_loads.add(load)
+            if value[load] != UNKNOWN:
+                self.const[load] = int(value[load])
+                continue
+            inst = int(design.pin_inst[load])
+            if inst < 0 and design.pin_dir[load] in ("input", "inout"):
+                driver = load
+            else:
+                net = int(design.pin_net[load])
+                drivers = design.net_drivers[net] if net >= 0 else []
+                driver = drivers[0] if len(drivers) == 1 else None
+            if driver is None:
+                continue
+            self.driver[load] = driver
+            if driver not in seen_drivers:
+                seen_drivers.add(driver)
+                stack.extend(self._expand(driver, cells, launch))
+
+        # Order the cell outputs
+        self.order = self._topological(seen_drivers)
+
+    def _expand(self, driver, cells, launch):
+        design = self.design
+        inst = int(design.pin_inst[driver])
+        if inst < 0 or driver in launch:
+            self.leaves.add(driver)
+            return []
+        cell = cells[design.inst_cell[inst]]
+        lib_pin = cell.pins.get(design.pin_lib[driver])
+        if lib_pin is None or lib_pin.function is None or lib_pin.three_state is not None \
+                or cell.kind in ("flop", "latch", "macro", "clock_gate"):
+            self.leaves.add(driver)
+            return []
+        pins = design.inst_pins[inst]
+        inputs = [(name, pins[name]) for name in sorted(lib_pin.function.pins) if name in pins]
+        self.inputs_of[driver] = (lib_pin.function, inputs)
+        return [pin for _, pin in inputs]
+
+    def _topological(self, drivers):
+        order = []
+        done = set()
+        for start in sorted(drivers):
+            if start in done or start not in self.inputs_of:
+                continue
+            stack = [(start, False)]
+            active = set()
+            while stack:
+                pin, expanded = stack.pop()
+                if expanded:
+                    active.discard(pin)
+                    if pin not in done:
+                        done.add(pin)
+                        order.append(pin)
+                    continue
+                if pin in done or pin in active:
+                    continue
+                active.add(pin)
+                stack.append((pin, True))
+                for _, load in self.inputs_of[pin][1]:
+                    source = self.driver.get(load)
+                    if source is not None and source in self.inputs_of and source not in done \
+                            and source not in active:
+                        stack.append((source, False))
+        return order
+
+    def load_value(self, load, values):
+        constant = self.const.get(load)
+        if constant is not None:
+            return constant
+        source = self.driver.get(load)
+        return None if source is None else values.get(source)
+
+    def evaluate(self, leaf_values):
+        values = dict(leaf_values)
+        functions = self.functions
+        inputs_of = self.inputs_of
+        const = self.const
+        driver = self.driver
+        for pin in self.order:
+            expr, inputs = inputs_of[pin]
+            known = {}
+            for name, load in inputs:
+                value = const.get(load)
+                if value is None:
+                    source = driver.get(load)
+                    value = values.get(source) if source is not None else None
+                if value is not None:
+                    known[name] = value
+            values[pin] = functions.value(expr, known)
+        return values
+
+    def tainted(self, leaf_values, foreign, targets):
+        """Target loads that foreign leaves can still reach under some leaf values."""
+        values = self.evaluate(leaf_values)
+        marked = set(leaf for leaf in foreign if values.get(leaf) is None)
+        functions = self.functions
+        for pin in self.order:
+            if values.get(pin) is not None:
+                continue
+            expr, inputs = self.inputs_of[pin]
+            known = None
+            for name, load in inputs:
+                source = self.driver.get(load)
+                if source is None or source not in marked:
+                    continue
+                if known is None:
+                    known = {}
+                    for other, other_load in inputs:
+                        value = self.load_value(other_load, values)
+                        if value is not None:
+                            known[other] = value
+                if functions.sense(expr, name, known) != SENSE_NONE:
+                    marked.add(pin)
+                    break
+        return {load for load in targets if self.driver.get(load) in marked}
+
+    def compile(self):
+        """A generated function that evaluates the cone in dual-rail ternary logic."""
+        leaves = sorted(self.leaves)
+        self.index = {pin: position for position, pin in enumerate(leaves)}
+        for pin in self.order:
+            self.index[pin] = len(self.index)
+        lines = ["def run(T, F):"]
+        lines += [f" t{position} = T[{position}]; f{position} = F[{position}]"
+                  for position in range(len(leaves))]
+        temporary = [0]
+
+        def operand(name, inputs):
+            load = inputs.get(name)
+            if load is None:
+                return "1", "1"
+            constant = self.const.get(load)
+            if constant is not None:
+                return ("1", "0") if constant else ("0", "1")
+            source = self.driver.get(load)
+            if source is None or source not in self.index:
+                return "1", "1"
+            position = self.index[source]
+            return f"t{position}", f"f{position}"
+
+        def node(tree, inputs):
+            kind = tree[0]
+            if kind == "c":
+                return ("1", "0") if tree[1] else ("0", "1")
+            if kind == "v":
+                return operand(tree[1], inputs)
+            if kind == "not":
+                true, false = node(tree[1], inputs)
+                return false, true
+            first = node(tree[1], inputs)
+            second = node(tree[2], inputs)
+            temporary[0] += 1
+            name = f"x{temporary[0]}"
+            if kind == "and":
+                true = f"{first[0]} & {second[0]}"
+                false = f"{first[1]} | {second[1]}"
+            elif kind == "or":
+                true = f"{first[0]} | {second[0]}"
+                false = f"{first[1]} & {second[1]}"
+            else:
+                true = f"({first[0]} & {second[1]}) | ({first[1]} & {second[0]})"
+                false = f"({first[0]} & {second[0]}) | ({first[1]} & {second[1]})"
+            lines.append(f" {name}t = {true}; {name}f = {false}")
+            return f"{name}t", f"{name}f"
+
+        for pin in self.order:
+            expr, inputs = self.inputs_of[pin]
+            true, false = node(expr.tree, dict(inputs))
+            position = self.index[pin]
+            lines.append(f" t{position} = T[{position}] = {true}; "
+                         f"f{position} = F[{position}] = {false}")
+        lines.append(" return None")
+        scope = {}
+        exec(compile("\n".join(lines), "<cone>", "exec"), scope)
+        self.run = scope["run"]
+        self.leaf_order = leaves
+
+    def relevant_leaves(self, loads, values, free):
+        """Free leaves that unknown loads still depend on, through sensitive inputs."""
+        functions = self.functions
+        found = set()
+        seen = set()
+        stack = [self.driver.get(load) for load in loads]
+        while stack:
+            pin = stack.pop()
+            if pin is None or pin in seen:
+                continue
+            seen.add(pin)
+            if values.get(pin) is not None:
+                continue
+            if pin in free:
+                found.add(pin)
+                continue
+            entry = self.inputs_of.get(pin)
+            if entry is None:
+                continue
+            expr, inputs = entry
+            known = {}
+            unknown = []
+            for name, input_load in inputs:
+                value = self.load_value(input_load, values)
+                if value is None:
+                    unknown.append((name, input_load))
+                else:
+                    known[name] = value
+            for name, input_load in unknown:
+                if functions.sense(expr, name, known) != SENSE_NONE:
+                    stack.append(self.driver.get(input_load))
+        return found
+
+
+class _Values:
+    """Ternary pin values read from the dual-rail arrays of a compiled cone."""
+
+    __slots__ = ("index", "true", "false")
+
+    def __init__(self, index, true, false):
+        self.index = index
+        self.true = true
+        self.false = false
+
+    def get(self, pin, default=None):
+        position = self.index.get(pin)
+        if position is None:
+            return default
+        true, false = self.true[position], self.false[position]
+        if true and not false:
+            return 1
+        if false and not true:
+            return 0
+        return default
+
+
+class GrayProof:
+    """Explicit search of a pointer's reachable states, growing the model on demand."""
+
+    def __init__(self, crossings, sources, source_root):
+        self.crossings = crossings
+        self.view = crossings.view
+        self.design = crossings.design
+        self.netlist = crossings.netlist
+        self.functions = crossings.functions
+        self.sources = list(sources)
+        self.source_root = source_root
+        self.limit = crossings.max_transitions
+        self.model = list(self.sources)
+        self.transitions = 0
+
+    def key(self):
+        design = self.design
+        digest = hashlib.blake2b(digest_size=16)
+        digest.update(repr(sorted(self.sources)).encode())
+        targets = [self.netlist.data_pin(inst) for inst in self.sources]
+        cone = Cone(self.view, [pin for pin in targets if pin is not None])
+        digest.update(repr(sorted(cone.const.items())).encode())
+        digest.update(repr(sorted((pin, design.inst_cell[int(design.pin_inst[pin])])
+                                  for pin in cone.order)).encode())
+        digest.update(repr(sorted(cone.leaves)).encode())
+        return digest.hexdigest()
+
+    def run(self):
+        for _ in range(MAX_GROWTH):
+            outcome = self.search()
+            if outcome[0] != "grow":
+                return outcome
+            added = [inst for inst in outcome[1] if inst not in self.model]
+            if not added:
+                return "undecided", "the counterexample depends on registers already modelled"
+            self.model.extend(added)
+        return "undecided", f"the model grew past {MAX_GROWTH} steps"
+
+    # Model
+
+    def build(self):
+        netlist = self.netlist
+        design = self.design
+        self.data = {}
+        self.next_state = {}
+        for inst in self.model:
+            cell = netlist.cell(inst)
+            seq = cell.seq
+            if cell.kind != "flop" or seq is None or seq.next_state is None:
+                return f"{design.inst_name[inst]} is not a flip-flop"
+            pins = design.inst_pins[inst]
+            self.data[inst] = [(name, pins[name]) for name in sorted(seq.next_state.pins)
+                               if name in pins]
+            self.next_state[inst] = seq.next_state
+        targets = [pin for entries in self.data.values() for _, pin in entries]
+        self.cone = Cone(self.view, targets)
+        self.cone.compile()
+        self.outputs = {inst: netlist.outputs(inst) for inst in self.model}
+        model_outputs = {pin for pins in self.outputs.values() for pin in pins}
+        self.free = {leaf for leaf in self.cone.leaves if leaf not in model_outputs}
+
+        # Resets held inactive
+        self.held = {}
+        self.initial = {}
+        unknown_initial = []
+        for inst in self.model:
+            found = self.async_reset(inst)
+            if found is None:
+                found = self.sync_reset(inst)
+            if found is None:
+                if inst in self.sources:
+                    return (f"{design.inst_name[inst]} has neither an asynchronous nor a "
+                            f"recognizable synchronous reset")
+                unknown_initial.append(inst)
+                continue
+            state, held = found
+            self.initial[inst] = state
+            self.held.update(held)
+        if len(unknown_initial) > MAX_FREE_INITIAL:
+            return (f"{len(unknown_initial)} modelled registers have no reset, too many "
+                    f"initial states")
+        self.unknown_initial = unknown_initial
+        for pin in list(self.held):
+            self.free.discard(pin)
+
+        # Split on inputs before registers of the pointer's own domain, so that a
+        # counterexample grows the model only by registers it cannot do without.
+        roots = self.crossings.roots_of
+        self.priority = {}
+        for leaf in self.free:
+            inst = int(design.pin_inst[leaf])
+            growable = inst >= 0 and self.source_root in roots.get(inst, ())
+            self.priority[leaf] = (growable, leaf)
+        return None
+
+    def async_reset(self, inst):
+        design = self.design
+        seq = self.netlist.cell(inst).seq
+        pins = design.inst_pins[inst]
+        state = None
+        held = {}
+        for expr, value in ((seq.clear, 0), (seq.preset, 1)):
+            if expr is None:
+                continue
+            names = [name for name in expr.pins if name in pins
+                     and not self.view.constant[pins[name]]]
+            if not names:
+                continue
+            fixed = {name: int(self.view.state.value[pins[name]]) for name in expr.pins
+                     if name in pins and self.view.constant[pins[name]]}
+            active = None
+            for bits in range(1 << len(names)):
+                trial = dict(fixed)
+                trial.update({name: (bits >> index) & 1 for index, name in enumerate(names)})
+                if self.functions.value(expr, trial) == 1:
+                    active = trial
+                    break
+            if active is None:
+                continue
+            for name in names:
+                driver = self.netlist.driver(pins[name])
+                if driver is not None:
+                    held[driver] = 1 - active[name]
+            state = value if state is None else state
+        if state is None:
+            return None
+        return state, held
+
+    def sync_reset(self, inst):
+        cone = Cone(self.view, [pin for _, pin in self.data[inst]])
+        expr = self.next_state[inst]
+        for leaf in sorted(cone.leaves):
+            for value in (0, 1):
+                values = cone.evaluate({leaf: value})
+                known = {}
+                for name, pin in self.data[inst]:
+                    result = cone.load_value(pin, values)
+                    if result is not None:
+                        known[name] = result
+                state = self.functions.value(expr, known)
+                if state is not None:
+                    return state, {leaf: 1 - value}
+        return None
+
+    def output_values(self, state):
+        values = {}
+        for position, inst in enumerate(self.model):
+            cell = self.netlist.cell(inst)
+            seq = cell.seq
+            bit = state[position]
+            variables = {seq.state_vars[0]: bit}
+            if len(seq.state_vars) > 1 and seq.state_vars[1]:
+                variables[seq.state_vars[1]] = 1 - bit
+            pins = self.design.inst_pins[inst]
+            for name in cell.outputs():
+                lib_pin = cell.pins[name]
+                if name in pins and lib_pin.function is not None:
+                    values[pins[name]] = self.functions.value(lib_pin.function, variables)
+        return values
+
+    # Search
+
+    def evaluate(self, fixed):
+        cone = self.cone
+        size = len(cone.index)
+        true = [1] * size
+        false = [1] * size
+        for pin, value in fixed.items():
+            position = cone.index.get(pin)
+            if position is not None and position < len(cone.leaf_order) and value is not None:
+                true[position] = value
+                false[position] = 1 - value
+        cone.run(true, false)
+        return _Values(cone.index, true, false)
+
+    def next_bits(self, values):
+        result = []
+        for inst in self.model:
+            known = {}
+            for name, pin in self.data[inst]:
+                value = self.cone.load_value(pin, values)
+                if value is not None:
+                    known[name] = value
+            result.append(self.functions.value(self.next_state[inst], known))
+        return result
+
+    def successors(self, state):
+        """(next state, free leaves assigned) for every relevant input split."""
+        base = self.output_values(state)
+        base.update(self.held)
+        result = []
+        stack = [{}]
+        while stack:
+            assigned = stack.pop()
+            fixed = dict(base)
+            fixed.update(assigned)
+            values = self.evaluate(fixed)
+            bits = self.next_bits(values)
+            self.transitions += 1
+            if self.transitions > self.limit:
+                return None
+            if None not in bits:
+                result.append((tuple(bits), assigned))
+                continue
+            loads = [pin for inst, bit in zip(self.model, bits) if bit is None
+                     for _, pin in self.data[inst] if self.cone.load_value(pin, values) is None]
+            leaves = self.cone.relevant_leaves(loads, values, self.free)
+            leaves.difference_update(assigned)
+            if not leaves:
+                inst = self.model[bits.index(None)]
+                raise _Undecided(f"the next state of {self.design.inst_name[inst]} could not "
+                                 f"be evaluated")
+            leaf = min(leaves, key=self.priority.__getitem__)
+            for value in (1, 0):
+                split = dict(assigned)
+                split[leaf] = value
+                stack.append(split)
+        return result
+
+    def search(self):
+        problem = self.build()
+        if problem is not None:
+            return "undecided", problem
+        source_positions = [self.model.index(inst) for inst in self.sources]
+        base = [self.initial.get(inst, 0) for inst in self.model]
+        free_positions = [self.model.index(inst) for inst in self.unknown_initial]
+        initial_states = []
+        for bits in range(1 << len(free_positions)):
+            state = list(base)
+            for index, position in enumerate(free_positions):
+                state[position] = (bits >> index) & 1
+            initial_states.append(tuple(state))
+
+        parent = {state: None for state in initial_states}
+        queue = deque(initial_states)
+        try:
+            while queue:
+                state = queue.popleft()
+                following = self.successors(state)
+                if following is None:
+                    return "undecided", (f"the search passed gray_max_transitions "
+                                         f"({self.limit}) transitions")
+                violations = []
+                for next_state, assigned in following:
+                    changed = [position for position in source_positions
+                               if state[position] != next_state[position]]
+                    if len(changed) > 1:
+                        violations.append((len(self.growable(assigned)), assigned, changed))
+                if violations:
+                    _, assigned, changed = min(violations, key=lambda item: item[0])
+                    return self.counterexample(state, assigned, parent, changed)
+                for next_state, assigned in following:
+                    if next_state not in parent:
+                        parent[next_state] = (state, assigned)
+                        queue.append(next_state)
+        except _Undecided as error:
+            return "undecided", str(error)
+        return "proven", f"{len(parent)} states"
+
+    def growable(self, split):
+        """Freed registers of the pointer's own domain that an input split assigns."""
+        design = self.design
+        roots = self.crossings.roots_of
+        found = set()
+        for leaf in split:
+            inst = int(design.pin_inst[leaf])
+            if inst >= 0 and self.source_root in roots.get(inst, ()) and inst not in self.model:
+                found.add(inst)
+        return found
+
+    def counterexample(self, state, assigned, parent, changed):
+        """Grow the model by the freed registers the violation used, or report it."""
+        needed = self.growable(assigned)
+        steps = 1
+        step = parent.get(state)
+        path_needed = set()
+        while step is not None:
+            previous, previous_assigned = step
+            path_needed |= self.growable(previous_assigned)
+            step = parent.get(previous)
+            steps += 1
+        if needed:
+            return "grow", sorted(needed)
+        if path_needed:
+            return "grow", sorted(path_needed)
+        bits = [self.design.inst_name[self.model[position]] for position in changed]
+        return "counterexample", (f"{listed(bits, 4)} change together on the clock edge "
+                                  f"{steps} cycles after reset")
+
+
+class _Undecided(Exception):
+    pass
