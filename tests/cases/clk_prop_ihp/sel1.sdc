@@ -1,0 +1,2 @@
+# Mux holds clk_b
+set_case_analysis 1 [get_ports sel]

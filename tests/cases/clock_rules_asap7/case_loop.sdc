@@ -1,0 +1,2 @@
+# Loop held open
+set_case_analysis 1 [get_ports lp_dis]
