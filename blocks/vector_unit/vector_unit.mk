@@ -18,7 +18,7 @@ VU_ORFS_MAKE  = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(VU_DIR)/flow/config.mk \
 .PHONY: vu-drops vu-reva vu-reva-synth vu-revb vu-reduced-synth vu-parent vu-stage-reva \
         vu-stage-revb vu-stage-reduced
 
-vu-drops: vu-reva vu-revb vu-parent
+vu-drops: vu-reva vu-revb vu-reduced-synth vu-parent
 
 # Stage the inputs of one variant: NAME, RTL folder
 define vu_stage
@@ -27,7 +27,7 @@ define vu_stage
 	    $(foreach d,$(call VU_ORFS_DIRS,$(1)),--clean $(d)) --clean $(VU_DROPS)/$(1) \
 	    --flatten-sdc $(VU_DIR)/sdc/func.sdc func.sdc \
 	    $(VU_DIR)/flow/config.mk $(VU_DIR)/flow/keep_clock_cells.tcl \
-	    $(addprefix $(2)/,$(VU_RTL_NAMES)) $(3)
+	    $(addprefix $(2)/,$(VU_RTL_NAMES))
 endef
 
 vu-stage-reva:
@@ -85,3 +85,30 @@ vu-parent:
 vu-baseline:
 	FLOW_HOME=$(FLOW_HOME) python3 $(VU_DIR)/scripts/baseline.py --drops $(VU_DROPS) \
 	    --out $(VU_BUILD)/baseline --jobs 2
+
+# Figures of the revision A run: cells and slack per stage, placement picture
+VU_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
+               asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+               asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+               asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz fakeram7_256x32.lib)
+VU_STAGES  = 1_synth:1_synth.sdc:0 2_floorplan:2_floorplan.sdc:0 3_place:3_place.sdc:0 \
+             4_cts:4_cts.sdc:1 5_route:5_route.sdc:1 6_final:6_1_fill.sdc:1
+
+.PHONY: vu-record
+vu-record:
+	mkdir -p $(VU_BUILD)/record
+	cd $(VU_BUILD)/record && rm -f stages.txt && for entry in $(VU_STAGES); do \
+	    stage=$${entry%%:*}; rest=$${entry#*:}; sdc=$${rest%%:*}; tree=$${rest#*:}; \
+	    VU_DB=$(call VU_RESULTS,revA)/$$stage.odb openroad -no_init -no_splash -exit -threads 2 \
+	        $(VU_DIR)/scripts/stage_cells.tcl | grep '^stage_cells' >> stages.txt; \
+	    spef=$(call VU_RESULTS,revA)/$$stage.spef; test -f $$spef || spef=; \
+	    VU_LIBERTY="$(VU_LIBERTY)" VU_DB=$(call VU_RESULTS,revA)/$$stage.odb \
+	        VU_SDC=$(call VU_RESULTS,revA)/$$sdc VU_PROPAGATED=$$tree VU_SPEF=$$spef \
+	        FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads 2 \
+	        $(VU_DIR)/scripts/stage_timing.tcl > timing_$$stage.txt; \
+	    grep '^stage_timing' timing_$$stage.txt >> stages.txt; \
+	done
+	VU_DB=$(call VU_RESULTS,revA)/6_final.odb VU_PPM=$(VU_BUILD)/record/placement.ppm \
+	    openroad -no_init -no_splash -exit -threads 2 $(VU_DIR)/scripts/placement_picture.tcl
+	convert $(VU_BUILD)/record/placement.ppm $(VU_BUILD)/record/placement.png
+	cat $(VU_BUILD)/record/stages.txt

@@ -23,7 +23,7 @@ export CORE_UTILIZATION   = 30
 export MACRO_PLACE_HALO   = 8 8
 export CORE_ASPECT_RATIO  = 1
 export CORE_MARGIN        = 2
-export PRE_FLOORPLAN_TCL  = $(VU_SRC)/keep_clock_cells.tcl
+export POST_PDN_TCL      = $(VU_SRC)/keep_clock_cells.tcl
 
 # Reports: the mode input selects the lane clock, so skip the metrics reports
 export SKIP_REPORT_METRICS = 1
