@@ -14,3 +14,30 @@ help:
 	@echo "make unit              unit tests"
 	@echo "make ci                what CI runs"
 	@echo "make vu-drops          full-size vector unit drops (hours, outside CI)"
+
+# Checker on the reduced vector unit
+VU_CHECKS := blocks/vector_unit/checks
+CI_OUT    := build/ci
+
+.PHONY: vu-reduced-check vu-reduced-expected catalog-reduced planted ci
+
+vu-reduced-check: vu-reduced-synth
+	@mkdir -p $(CI_OUT)
+	$(PYTHON) -m maypole check $(VU_CHECKS)/reduced_synth.toml --out $(CI_OUT)/reduced --profile
+	$(PYTHON) scripts/expected.py $(CI_OUT)/reduced $(VU_CHECKS)/expected/reduced_synth.txt
+	$(PYTHON) -m maypole timer-compare $(VU_CHECKS)/reduced_synth.toml --out $(CI_OUT)/reduced
+
+vu-reduced-expected:
+	$(PYTHON) -m maypole check $(VU_CHECKS)/reduced_synth.toml --out $(CI_OUT)/reduced
+	$(PYTHON) scripts/expected.py --update $(CI_OUT)/reduced $(VU_CHECKS)/expected/reduced_synth.txt
+
+catalog-reduced: vu-reduced-synth
+	$(MAKE) catalog-qualify CATALOG_CONFIGURATION=reduced CATALOG_JOBS=$(CI_JOBS)
+	$(MAKE) catalog-score CATALOG_CONFIGURATION=reduced CATALOG_JOBS=$(CI_JOBS)
+
+planted:
+	$(PYTHON) scripts/plant_bugs.py run
+
+CI_JOBS ?= 6
+
+ci: catalog-lock-check unit vu-tb vu-reduced-check catalog-reduced planted
