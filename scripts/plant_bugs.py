@@ -170,6 +170,17 @@ def run(args):
         sys.exit("the planted-bug table is empty")
     work = ROOT / "build" / "planted"
     failures = 0
+
+    # Run each check on a clean copy first, because a check that fails anyway catches nothing
+    clean = work / "clean"
+    copy_tree(clean)
+    env = dict(os.environ, PYTHONPATH=str(clean), MAYPOLE_ROOT=str(clean))
+    for check in sorted({row["check"] for row in rows}):
+        result = subprocess.run(check, shell=True, cwd=clean, env=env, capture_output=True, text=True)
+        if result.returncode != 0:
+            print(result.stdout[-2000:], result.stderr[-2000:])
+            sys.exit(f"'{check}' fails on a clean copy, so it cannot show a planted bug")
+        print(f"clean copy passes '{check}'")
     for row in rows:
         if args.ids and row["id"] not in args.ids:
             continue
