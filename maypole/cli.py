@@ -8,7 +8,7 @@ import traceback
 from pathlib import Path
 
 from .errors import InputError
-from .findings import apply_waivers, exit_status, tool_check, write_findings_json, write_report
+from .findings import exit_status, tool_check, write_findings_json, write_report
 from .reach import ModeInput
 
 STAGE_BUDGETS = {
@@ -18,6 +18,7 @@ STAGE_BUDGETS = {
     "exception objects, paths and overrides": 240.0,
     "crossings and Gray proofs": 60.0,
     "modes": 10.0,
+    "snapshot and drop comparison": 30.0,
     "reports": 60.0,
 }
 
@@ -154,9 +155,40 @@ def _rule_stages(run, checked, findings):
         _say(f"{stage}: {len(found)} findings")
 
 
+def _drop_stage(run, checked, previous, out_dir, findings):
+    """Snapshot of this drop and, given the previous one, the map and the drop rules."""
+    from .drops import compare_drops
+    from .mapping import build_map
+    from .snapshot import take_snapshot
+    from .waivers import reanchor
+
+    current = take_snapshot(run.design, run.library, run.graph, checked, netlist=run.netlist,
+                            config=str(run.config.path))
+    _say(f"snapshot: {len(current.keys)} key points")
+    if previous is None:
+        return current, reanchor(run.config.waivers)
+
+    drop_map = build_map(previous, current)
+    drop_map.write_table(out_dir / "map.tsv")
+    figures = drop_map.summary()
+    _say(f"map from {previous.label}: {figures['by_name']} by name, "
+         f"{figures['by_normalized_name']} by normalized name, {figures['by_structure']} by "
+         f"structure, {figures['ambiguous_old']} ambiguous, {figures['removed']} removed, "
+         f"{figures['added']} added, {figures['role_changes']} role changes")
+    found = drop_map.findings() + compare_drops(previous, current, drop_map)
+    findings.extend(found)
+    _say(f"drop rules: {len(found)} findings")
+    return current, reanchor(run.config.waivers, previous, drop_map)
+
+
 def command_check(args):
+    from .snapshot import SNAPSHOT_FILE, read_snapshot
+    from .waivers import apply as apply_anchored_waivers
+    from .waivers import record as record_waivers
+
     profile = Profile(args.profile)
     out_dir = Path(args.out)
+    previous = read_snapshot(args.previous) if args.previous else None
     out_dir.mkdir(parents=True, exist_ok=True)
     run = Run(args.config, profile)
     modes = run.modes(args.mode)
@@ -174,13 +206,13 @@ def command_check(args):
                                        "the clock network of this mode could not be traced"))
     _rule_stages(run, checked, findings)
 
-    if args.previous:
-        findings.append(tool_check(None, "the comparison with the previous drop",
-                                   "this release does not map drops yet",
-                                   objects=[str(args.previous)]))
+    with Timed(profile, "snapshot and drop comparison"):
+        current, waivers = _drop_stage(run, checked, previous, out_dir, findings)
 
     with Timed(profile, "reports"):
-        uses = apply_waivers(findings, run.config.waivers, run.config.path)
+        uses = apply_anchored_waivers(findings, waivers, run.config.path)
+        record_waivers(current, waivers, uses)
+        current.write(out_dir / SNAPSHOT_FILE)
         mode_names = [mode.name for mode in modes]
         write_findings_json(out_dir / "findings.json", run.config.path, mode_names, findings,
                             uses)
@@ -259,6 +291,29 @@ def command_timer_compare(args):
     return 1 if failed else 0
 
 
+def command_map(args):
+    from .mapping import build_map
+    from .snapshot import read_snapshot, snapshot_path
+    old = read_snapshot(args.old)
+    new = read_snapshot(args.new)
+    drop_map = build_map(old, new)
+    out_dir = Path(args.out) if args.out else snapshot_path(args.new).parent
+    out_dir.mkdir(parents=True, exist_ok=True)
+    drop_map.write_table(out_dir / "map.tsv")
+    figures = drop_map.summary()
+    _say(f"{figures['old']} key points in {old.label}, {figures['new']} in {new.label}")
+    _say(f"mapped by name {figures['by_name']}, by normalized name "
+         f"{figures['by_normalized_name']}, by structure {figures['by_structure']}")
+    _say(f"unmapped: {figures['ambiguous_old']} ambiguous, {figures['removed']} removed, "
+         f"{figures['added']} added; {figures['role_changes']} role changes")
+    _say(f"registers mapped by name: {figures['registers_by_name']} of "
+         f"{figures['registers']}")
+    for finding in drop_map.findings():
+        print(f"maypole: {finding.severity} {finding.rule}: {finding.reason}")
+    _say(f"map written to {out_dir / 'map.tsv'}")
+    return 0
+
+
 def build_parser():
     parser = argparse.ArgumentParser(prog="maypole",
                                      description="Constraint sign-off checker")
@@ -277,6 +332,13 @@ def build_parser():
     clocks.add_argument("--mode", action="append", default=[])
     clocks.add_argument("--out", default="maypole_out")
     clocks.set_defaults(handler=command_clocks)
+
+    mapping = commands.add_parser("map", help="the key-point map between two drops")
+    mapping.add_argument("old")
+    mapping.add_argument("new")
+    mapping.add_argument("--out", default=None,
+                         help="folder for map.tsv, by default the NEW output folder")
+    mapping.set_defaults(handler=command_map)
 
     compare = commands.add_parser("timer-compare", help="compare clocks with sta")
     compare.add_argument("config")

@@ -50,9 +50,8 @@ def run_key(work, config_text, mode_args, previous_key):
 
 def check(work, config_text, base, modes, previous=None):
     """Run maypole check on a prepared drop, reusing a stored result with the same inputs."""
+    # Check every mode, as a block owner would, because mode comparison needs them all
     mode_args = []
-    for mode in modes:
-        mode_args += ["--mode", mode]
     key = run_key(work, config_text, mode_args, previous["key"] if previous else None)
     stored = catalog.BUILD / "score-cache" / key
     if (stored / "result.json").is_file():
@@ -62,7 +61,7 @@ def check(work, config_text, base, modes, previous=None):
     if out.exists():
         shutil.rmtree(out)
     config = work / f"{base}.toml"
-    command = ["maypole", "check", str(config), "--out", str(out)] + mode_args
+    command = [sys.executable, "-m", "maypole", "check", str(config), "--out", str(out)] + mode_args
     if previous:
         command += ["--previous", previous["out"]]
     start = time.time()

@@ -1,0 +1,145 @@
+"""Waivers that follow their logic between drops"""
+
+from .findings import Finding, WaiverUse, pattern_regex
+
+
+def _key(rule, modes, objects):
+    return (rule, tuple(sorted(modes)) if modes else None, objects)
+
+
+def _field(waiver, name, default=None):
+    if isinstance(waiver, dict):
+        return waiver.get(name, default)
+    return getattr(waiver, name, default)
+
+
+class AnchoredWaiver:
+    """A configured waiver tied to the objects it covered in the previous drop.
+
+    An object is covered when it is the image of an object the waiver covered before, or when
+    it matches the pattern and either is new logic or had a name that matched the pattern in
+    the previous drop too. A name that moved onto other logic therefore loses the waiver, and
+    renamed logic keeps it.
+    """
+
+    def __init__(self, waiver, record=None, drop_map=None):
+        self.rule = _field(waiver, "rule")
+        modes = _field(waiver, "modes")
+        self.modes = list(modes) if modes else None
+        self.objects = _field(waiver, "objects", "*")
+        self.reason = _field(waiver, "reason", "")
+        self.file = _field(waiver, "file")
+        self.line = _field(waiver, "line")
+        self.record = record
+        self.drop_map = drop_map
+        self.regex = pattern_regex(self.objects)
+        self.ties = {}
+        self.lost = []
+        self.elsewhere = {}
+        self.matched = set()
+        if record is not None and drop_map is not None:
+            for name in record.get("tied", []):
+                image = drop_map.map_name(name)
+                if image is None:
+                    self.lost.append(name)
+                else:
+                    self.ties[image] = name
+
+    @property
+    def key(self):
+        return _key(self.rule, self.modes, self.objects)
+
+    def origin(self, name):
+        """(covered, name in the previous drop or None) for one finding object."""
+        if name in self.ties:
+            return True, self.ties[name]
+        if not self.regex.match(name):
+            return False, None
+        if self.record is None or self.drop_map is None:
+            return True, None
+        before = self.drop_map.unmap_name(name)
+        if before is None or self.regex.match(before):
+            return True, before
+        self.elsewhere[name] = before
+        return False, before
+
+
+def reanchor(waivers, previous=None, drop_map=None):
+    """Tie each configured waiver to what it covered in the previous drop's snapshot."""
+    records = {}
+    if previous is not None:
+        for record in previous.waivers:
+            records[_key(record["rule"], record.get("modes"), record["objects"])] = record
+    anchored = []
+    for waiver in waivers or []:
+        probe = AnchoredWaiver(waiver)
+        anchored.append(AnchoredWaiver(waiver, records.get(probe.key), drop_map))
+    return anchored
+
+
+def apply(findings, anchored, config_path=None):
+    """Mark each finding an anchored waiver covers and return one WaiverUse for each waiver.
+
+    This keeps the contract of findings.apply_waivers (first waiver's reason on the finding,
+    a WAIVER-UNUSED warning for a waiver that covers nothing) and adds the names that moved.
+    """
+    uses = []
+    for waiver in anchored:
+        use = WaiverUse(rule=waiver.rule, modes=waiver.modes, objects=waiver.objects,
+                        reason=waiver.reason, file=waiver.file, line=waiver.line)
+        if use.file is None and use.line is not None and config_path is not None:
+            use.file = str(config_path)
+        if use.file is None:
+            use.line = None
+        for finding in findings:
+            if finding.rule != waiver.rule:
+                continue
+            if waiver.modes and finding.mode not in waiver.modes:
+                continue
+            texts = []
+            hit = False
+            for name in finding.objects:
+                covered, before = waiver.origin(name)
+                if covered:
+                    hit = True
+                    waiver.matched.add(name)
+                    if before is not None and before != name:
+                        use.moved = True
+                        texts.append(f"{name} (was {before})")
+                        continue
+                texts.append(name)
+            if not hit:
+                continue
+            if finding.waiver is None:
+                finding.waiver = waiver.reason
+            where = f"{finding.mode}: " if finding.mode else ""
+            use.covered.append(where + ", ".join(texts))
+        uses.append(use)
+
+    # Report waivers that matched nothing
+    for waiver, use in zip(anchored, uses):
+        if use.covered:
+            continue
+        modes = ", ".join(use.modes) if use.modes else "every mode"
+        reason = (f"waiver of {use.rule} in {modes} for '{use.objects}' covered nothing in this "
+                  f"drop")
+        if waiver.elsewhere:
+            moved = [f"{name} (was {before})" for name, before in sorted(waiver.elsewhere.items())]
+            reason += (f"; its pattern now matches other logic, which it does not cover: "
+                       f"{', '.join(moved[:4])}")
+        if waiver.lost:
+            reason += f"; it covered {', '.join(waiver.lost[:4])}, which this drop lacks"
+        findings.append(Finding("warning", "WAIVER-UNUSED", None, use.file, use.line,
+                                [use.objects], reason))
+    return uses
+
+
+def record(snapshot, anchored, uses, label=None):
+    """Store each waiver and the objects it is tied to, in this drop's names."""
+    snapshot.waivers.clear()
+    for waiver, use in zip(anchored, uses):
+        first = waiver.record.get("first") if waiver.record else None
+        snapshot.waivers.append({
+            "rule": waiver.rule, "modes": waiver.modes, "objects": waiver.objects,
+            "reason": waiver.reason, "first": first or label or snapshot.label,
+            "tied": sorted(set(waiver.ties) | waiver.matched), "moved": use.moved})

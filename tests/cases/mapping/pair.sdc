@@ -1,0 +1,2 @@
+# Pair clock
+create_clock -name clk -period 500 [get_ports clk]
