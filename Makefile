@@ -40,4 +40,5 @@ planted:
 
 CI_JOBS ?= 6
 
-ci: catalog-lock-check unit vu-tb vu-reduced-check catalog-reduced planted
+ci:
+	bash scripts/ci_phases.sh catalog-lock-check unit vu-tb vu-reduced-check catalog-reduced planted
