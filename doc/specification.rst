@@ -38,7 +38,8 @@ drop.
      - runs ``sta`` on the same inputs, dumps the timer's clocks on every register clock pin, and
        compares them with the checker's table. Exit status 1 on any difference
    * - ``maypole map OLD NEW``
-     - the key-point map between two drops (two output folders)
+     - the key-point map between two drops (two output folders of ``check``), written to
+       ``map.tsv`` in ``--out DIR`` (default the NEW folder)
    * - ``maypole confirm CONFIG``
      - re-times the parent for each boundary finding of the last ``check``
 
@@ -163,6 +164,8 @@ A run writes into its output folder:
      - the clock arrivals on every register clock pin in that mode
    * - ``snapshot.json``
      - what the next drop is compared with (``--previous``)
+   * - ``map.tsv``
+     - with ``--previous``, how each key point of the previous drop maps onto this one
    * - ``profile.txt``
      - each stage's time against its budget, with ``--profile``
 
@@ -316,8 +319,9 @@ Exceptions, case values and modes
        a clock group.
    * - EXC-COVERAGE-CHANGED
      - error
-     - Against the previous drop, the exception covers other logic, by mapped identity, even where
-       it matches as many objects as before.
+     - Against the previous drop, the exception now covers logic that it did not cover before,
+       by mapped identity, even where it matches as many objects as before. Coverage that is
+       only lost is reported by SDC-SHRUNK.
    * - EXC-MCP-NO-HOLD
      - warning
      - A setup multicycle has no matching hold multicycle.
@@ -414,7 +418,8 @@ Drops, waivers and the checker itself
        another stage, say).
    * - MAP-UNMAPPED
      - info
-     - A key point could not be mapped between the drops without ambiguity.
+     - A key point could not be mapped between the drops without ambiguity, or it was added or
+       removed.
    * - WAIVER-UNUSED
      - warning
      - A waiver covered nothing in this drop.
@@ -462,7 +467,9 @@ Supported SDC
 
 The SDC files are evaluated by a Tcl 8.6 interpreter, so variables, ``foreach``, ``expr``,
 ``if``, ``proc`` and ``source`` behave as in the timer. Each SDC command records the file and line
-it was called from.
+it was called from. Note that OpenSTA resolves a relative ``source`` path from the working
+directory, not from the folder of the sourcing file, and so does the checker. A file that sources
+a neighbour should build the path from ``[info script]``.
 
 .. list-table::
    :header-rows: 1
