@@ -1,0 +1,3 @@
+# Two-cycle path into r_mc_dst
+set_multicycle_path 2 -setup -from [get_cells r_mc_src] -to [get_cells r_mc_dst]
+set_multicycle_path 1 -hold -from [get_cells r_mc_src] -to [get_cells r_mc_dst]

@@ -1,0 +1,2 @@
+# Scan clock exists in scan mode only
+set_clock_groups -asynchronous -group {clk_a} -group {clk_scan}
