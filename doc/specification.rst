@@ -402,6 +402,12 @@ Block against parent
      - error
      - The parent's constant at a block pin differs from the block's case value.
 
+A boundary finding points at the SDC line of the side that holds the defect. Where one side holds
+a pin or clock alike in two modes that the other side tells apart, that side is taken to be the
+one in error (the parent keeps ``lp_mode`` at 0 in a mode whose block mode holds 1, while the
+parent's other mode also holds 0, say). Otherwise the finding points at the block's line, and
+the reason names the parent's line too.
+
 Drops, waivers and the checker itself
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

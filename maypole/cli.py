@@ -181,6 +181,26 @@ def _drop_stage(run, checked, previous, out_dir, findings):
     return current, reanchor(run.config.waivers, previous, drop_map)
 
 
+def _boundary_stage(run, modes, checked, out_dir, findings):
+    """Block against parent in each parent mode whose block mode was checked."""
+    from .boundary import check_boundary
+    if run.config.parent is None:
+        return
+    block_modes = {mode.name: (mode.constraints, mode.network) for mode in checked}
+    with Timed(run.profile, "boundary"):
+        try:
+            found = check_boundary(run.config, run.library, run.design, run.netlist,
+                                   block_modes, out_dir, wanted=[mode.name for mode in modes],
+                                   say=_say)
+        except InputError:
+            raise
+        except Exception as error:
+            traceback.print_exc(file=sys.stderr)
+            found = [tool_check(None, "the boundary checks", f"{type(error).__name__}: {error}")]
+    findings.extend(found)
+    _say(f"boundary: {len(found)} findings")
+
+
 def command_check(args):
     from .snapshot import SNAPSHOT_FILE, read_snapshot
     from .waivers import apply as apply_anchored_waivers
@@ -205,6 +225,7 @@ def command_check(args):
             findings.append(tool_check(mode.name, "the exception, crossing and mode checks",
                                        "the clock network of this mode could not be traced"))
     _rule_stages(run, checked, findings)
+    _boundary_stage(run, modes, checked, out_dir, findings)
 
     with Timed(profile, "snapshot and drop comparison"):
         current, waivers = _drop_stage(run, checked, previous, out_dir, findings)
@@ -314,6 +335,11 @@ def command_map(args):
     return 0
 
 
+def command_confirm(args):
+    from .confirm import confirm_boundary
+    return confirm_boundary(args.config, args.out, say=_say)
+
+
 def build_parser():
     parser = argparse.ArgumentParser(prog="maypole",
                                      description="Constraint sign-off checker")
@@ -345,6 +371,10 @@ def build_parser():
     compare.add_argument("--mode", action="append", default=[])
     compare.add_argument("--out", default="maypole_out")
     compare.set_defaults(handler=command_timer_compare)
+    confirm = commands.add_parser("confirm", help="re-time the parent for each boundary finding")
+    confirm.add_argument("config")
+    confirm.add_argument("--out", default="maypole_out")
+    confirm.set_defaults(handler=command_confirm)
     return parser
 
 
