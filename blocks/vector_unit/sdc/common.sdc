@@ -21,7 +21,7 @@ set_input_delay -clock clk_core -min 0 $core_inputs
 # Core stream outputs
 set core_outputs [get_ports {vin_ready vout_valid vout_data[*]}]
 set_output_delay -clock clk_core -max [expr {0.3 * $core_period}] $core_outputs
-set_output_delay -clock clk_core -min 0 $core_outputs
+set_output_delay -clock clk_core -min -20 $core_outputs ;# covers the hold time of the wrapper registers on vout_data[1:0]
 
 # Register bus inputs
 set rbus_inputs [get_ports {rbus_valid rbus_write rbus_addr[*] rbus_wdata[*] rst_rbus_n}]
