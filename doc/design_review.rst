@@ -4,7 +4,7 @@ Design review
 The checker's plan was read against its requirements by reviewers who had no part in it, and
 they worked concrete cases through it step by step. Each row below is a case on which the plan
 gave a wrong result, with its severity, the fix now in the plan and the test or run that covers
-it. A row whose last column says *open* has its fix specified but no covering test landed yet.
+it. A row whose last column says *open* has its fix specified but no covering run yet.
 
 Rows O1 to B4 come from the first review, rows R1 to R6 from a second one.
 
@@ -24,20 +24,23 @@ Rows O1 to B4 come from the first review, rows R1 to R6 from a second one.
      - high
      - Propagate on (pin, clock, sense, route). A route ends where a branch point would repeat.
        Both routes are named in CLK-RECONVERGE.
-     - open
+     - ``tests/unit/test_icg_bypass.py``: the bypass with and without a case value and 0 to 4 buffers on each branch give identical tables and both routes named
+
    * - O2
      - ASAP7 flip-flops have only QN, so every synchronizer hop runs through an inverter, and a
        rule that allowed buffers only rejected every real synchronizer.
      - high
      - Single-input cells whose function is the input or its complement are transparent, with
        polarity tracked.
-     - open
+     - ``test_review_O2_*`` in ``tests/unit/test_crossing_rules.py``; 0 errors on every clean vector unit drop (runs/vector_unit/checker.md)
+
    * - O3
      - ``get_cells -hierarchical *sync*`` matched full paths, unlike OpenSTA, which matches each
        instance's local name at every level.
      - high
      - Match exactly as OpenSTA does, level by level.
-     - open
+     - ``tests/unit/test_object_matching.py``: pattern tables on a three-level and a flat escaped netlist against sta. Three hierarchical-net cases are known misses
+
    * - O4
      - A block input budget was compared with the raw parent arrival, so a pessimistic budget was
        flagged and then confirmed like a real defect.
@@ -45,7 +48,8 @@ Rows O1 to B4 come from the first review, rows R1 to R6 from a second one.
      - Compare with data arrival less the clock arrival at the block's clock pin (inputs) or with
        the external requirement (outputs). Error only where optimistic, warning with the margin
        where pessimistic, and confirm in the stated direction.
-     - open
+     - ``test_review_O4_*`` in ``tests/unit/test_boundary_rules.py``. The confirmation of the pessimistic case is a known miss
+
    * - O5
      - A 16-entry FIFO pointer's cone held 21 state bits, over the proof's limit, and a synchronous
        reset counted as no reset.
@@ -53,7 +57,8 @@ Rows O1 to B4 come from the first review, rows R1 to R6 from a second one.
      - Start the proof from the pointer's own feedback loop with other registers free, grow the
        cone only on a counterexample that needs a freed register, accept a recognized synchronous
        reset, bound by transitions and cache by cone hash.
-     - open
+     - ``test_review_O5_*`` in ``tests/unit/test_crossing_rules.py``: pointers of 8, 16 and 64 entries, both resets, and a binary pointer
+
    * - L1
      - In ``switch`` mode an asynchronous group names ``clk_core`` and ``clk_div`` but not the
        generated ``lane_core`` and ``lane_div``, so OpenSTA still times those crossings and the
@@ -61,7 +66,8 @@ Rows O1 to B4 come from the first review, rows R1 to R6 from a second one.
      - high
      - Judge crossings on the exact clock pairs that the timer uses. A crossing still timed is
        XING-TIMED, naming the uncovered pair.
-     - open
+     - ``test_review_L1_*`` in ``tests/unit/test_crossing_rules.py``, checked with sta; catalog row VU-016
+
    * - L2
      - Revision B renamed synchronizer stages so that ``sync_q`` became the second stage. The
        unchanged false path then matched as many pins as before and untimed the hop that must
@@ -69,74 +75,85 @@ Rows O1 to B4 come from the first review, rows R1 to R6 from a second one.
      - high
      - Accept a name match only where the structure agrees, report MAP-ROLE, compare exception
        coverage by mapped identity (EXC-COVERAGE-CHANGED), and make XING-SYNC-HOP an error.
-     - open
+     - ``test_review_L2_renamed_stage_keeps_false_path`` in ``tests/unit/test_drop_rules.py``; catalog row VU-019
+
    * - L3
      - A block clock period that differs from the parent's divided clock could never be
        confirmed, because no data path runs through a clock pin.
      - high
      - Confirm clock and derivation findings on the endpoints clocked through that port or by that
        generated clock, and case values on the endpoints whose clocks or paths change.
-     - open
+     - ``test_review_L3_*`` in ``tests/unit/test_boundary_rules.py``; catalog rows VU-038 and VU-039 (VU-039 is a miss in func)
+
    * - L4
      - A toggle divider with a preset simulated from reset gives edges {3 5 7}, so a correct
        ``-divide_by 2`` was an error, and a divider without reset stayed unknown.
      - medium
      - Compare ratio, duty and edge type modulo whole master periods, phase only between dividers
        that share a root and a reset, and simulate a divider without reset from every state.
-     - open
+     - ``tests/unit/test_divider.py``
+
    * - B1
      - Exception sweeps as Python integers updated bit by bit took the full check far past
        10 minutes.
      - high
      - Compressed sparse rows, a bytearray per sweep, reachability shared between modes, a stage
        budget table printed by ``--profile``.
-     - open
+     - ``maypole check --profile`` on the routed revision A: 7.6 s in three modes (runs/vector_unit/checker.md)
+
    * - B2
      - CI needed about 164 CPU-minutes serially for the catalog and the planted bugs.
      - high
      - Parse once per drop, check SDC variants in a batch, run rows in a process pool, cache by
        content, and print each CI phase's wall and CPU time.
-     - open
+     - the phase times that ``make ci`` prints: about 3 minutes in a clean clone
+
    * - B3
      - A release run took about 19 hours serially, and a stop lost every row in flight.
      - high
      - The batch command, a pool beside the flows, and results stored by input hash so that a
        stopped run resumes.
-     - open
+     - open: no timed release run from a clean checkout has been made
+
    * - B4
      - Rows added later could lift the defect-catalog figure, and CI ran a different catalog from
        the full-size one.
      - medium
      - Score the first batch on its own, fail CI on an edit to an existing row, write rows on
        names that both configurations share, and report the reduced figure separately.
-     - open
+     - ``scripts/catalog_score.py`` figures per batch and for the reduced rows, and ``make catalog-lock-check`` in CI
+
    * - R1
      - In ``lowpower`` a group between ``clk_core`` and the core/2 clock untimes every
        control-to-lane path. Both clocks have one root, so no crossing rule looked at them.
      - high
      - GROUP-SAME-ROOT: a clock group that removes register paths between clocks of one root is an
        error, unless both clocks exist only downstream of one mux and enter it by different inputs.
-     - open
+     - ``test_review_R1_*`` in ``tests/unit/test_exception_rules.py``; catalog row VU-026
+
    * - R2
      - A binary pointer synchronized bit by bit passed as separate valid synchronizers.
      - high
      - Synchronized bits from one source domain whose outputs reconverge in the destination are
        grouped, and each group needs the one-bit-change proof (XING-GRAY).
-     - open
+     - ``test_review_R2_*`` in ``tests/unit/test_crossing_rules.py``
+
    * - R3
      - Reachability shared between modes ignored a ``set_disable_timing`` that only one mode has,
        and the answer depended on the order of the modes.
      - high
      - Share a reachability result only where the set of enabled arcs in the cone is identical in
        both modes, whatever disabled them.
-     - open
+     - ``test_review_R3_*`` in ``tests/unit/test_mode_rules.py``, in both mode orders
+
    * - R4
      - For block pins fed straight from a parent port, only the delay values were compared, so a
        hold budget optimistic by the clock's insertion delay passed.
      - high
      - Compare the timer's data arrival at the block pin less the clock arrival at the block's
        clock pin for every pin, direct or registered, inputs and outputs alike.
-     - open
+     - ``test_review_R4_direct_port_hold_budget_is_optimistic`` in ``tests/unit/test_boundary_rules.py``
+
    * - R5
      - A reset of ``clk_rbus`` alone returned the FIFO's write pointer to 0 while the read pointer
        stayed at 5, and the core replayed stale entries.
@@ -144,7 +161,8 @@ Rows O1 to B4 come from the first review, rows R1 to R6 from a second one.
      - A reset of either domain clears both sides of the FIFO and the handshake, and no port
        accepts a transfer until both sides have confirmed it. The testbench resets each domain
        alone in mid-traffic.
-     - open
+     - ``make vu-tb``: each reset alone in mid-traffic, the FIFO with both pointers at 5, and an access in the first cycle after each reset
+
    * - R6
      - One added debug register spread a signature difference over many rounds of refinement, so
        unchanged registers far away lost their name match and their waivers.
@@ -152,4 +170,4 @@ Rows O1 to B4 come from the first review, rows R1 to R6 from a second one.
      - Use name matches as provisional anchors, check each against its immediate neighbours
        expressed through the anchors, tolerate local additions, and refine fully only the points
        that names leave unmatched.
-     - open
+     - ``test_review_R6_*`` in ``tests/unit/test_drop_rules.py`` and ``tests/unit/test_mapping.py``

@@ -1,0 +1,40 @@
+# Defect catalog, first batch
+
+The first batch of the vector unit's defect catalog (`tests/cases/catalog/vector_unit/`) was
+written and committed before the checker's rules. It holds 53 defective drops, 15 on the clock
+network, 22 on exceptions and modes and 16 on the block against its parent. A row qualifies when
+sta's `check_setup -verbose` and its SDC reading print nothing new on the defective drop against
+the clean one (`make catalog-qualify`). 52 rows qualify. VU-003 does not, because removing the
+master of `lane_div` changes the timer's multiple-clock warning from 2,748 pins to 2,519.
+
+`make catalog-score` runs `maypole check` in every mode on each qualifying row, with the previous
+drop where the row names one, and counts a row as flagged when a finding of the expected rule
+names the expected object in each expected mode at the expected SDC file and line.
+
+| set | rows | flagged | share |
+| --- | --- | --- | --- |
+| first batch, full size | 52 | 50 | 96% |
+| rows that apply to the reduced configuration | 30 | 30 | 100% |
+
+The per-row tables are `catalog_score_full.tsv` and `catalog_score_reduced.tsv`, copied from the
+scoring run. The two misses are the same kind:
+
+| row | expected | found | cause |
+| --- | --- | --- | --- |
+| VU-039 | BND-DERIVATION in func (block `clk_div` divided by 4) | BND-DERIVATION in lowpower and switch | In func the case value on `lp_mode` leaves `clk_div` without a register, so the mismatch changes no slack and the rule does not report it in that mode |
+| VU-051 | BND-DERIVATION in func at the parent's line (parent `clk_div` divided by 4) | BND-DERIVATION in lowpower and switch at the block's line | Same mode reason. The parent's clock also agrees with its own divider check, so the finding points at the block |
+
+Before the boundary rules existed the full figure was 33 of 52, and 35 of 52 once the scorer
+checked every mode instead of the expected ones only, because mode comparison needs all modes.
+
+## Boundary confirmation
+
+`maypole confirm` re-timed the parent for every boundary finding of the 16 priority-3 rows. Each
+finding of those rows was confirmed, that is, slack or path changed at the port in the stated
+direction when the block's value replaced the parent's (about 40 to 110 s a row).
+
+## Not run
+
+Rows of a second batch do not exist yet. No row covers a binary pointer synchronized bit by bit,
+because synthesis of the block keeps no binary pointer register; the rule is covered by a unit
+test only.
