@@ -3,6 +3,7 @@
 import csv
 import importlib.util
 import re
+import shutil
 
 import pytest
 
@@ -288,3 +289,35 @@ def test_gray_counter_bits_reconverge_proven():
     print_findings(report["findings"])
     assert not findings_of(report, "XING-GRAY")
     assert result.returncode == 0
+
+
+# Gray proof per mode
+
+POINTER_CASE = CASES / "pointer_modes_asap7"
+
+
+def check_pointer_modes(order):
+    workdir = fresh_dir("test_pointer_modes", "-".join(order))
+    for name in ("pointer.v", "clocks.sdc", "gray.sdc", "binary.sdc"):
+        shutil.copy(POINTER_CASE / name, workdir / name)
+    text = (POINTER_CASE / "config.toml").read_text()
+    head, *modes = text.split("[[mode]]")
+    by_name = {block.split('"')[1]: block for block in modes}
+    (workdir / "config.toml").write_text(head + "".join("[[mode]]" + by_name[name]
+                                                        for name in order))
+    result = run_maypole("check", workdir / "config.toml", "--out", workdir / "out", cwd=workdir)
+    assert result.returncode in (0, 1), result.stderr
+    return read_findings(workdir / "out")
+
+
+# A proof made in one mode must not stand for another mode whose case value changes the cone
+def test_binary_mode_fails_after_gray_mode_proved():
+    report = check_pointer_modes(["gray", "binary"])
+    assert not findings_of(report, "XING-GRAY", "gray")
+    assert findings_of(report, "XING-GRAY", "binary")
+
+
+def test_gray_mode_proves_after_binary_mode_failed():
+    report = check_pointer_modes(["binary", "gray"])
+    assert not findings_of(report, "XING-GRAY", "gray")
+    assert findings_of(report, "XING-GRAY", "binary")

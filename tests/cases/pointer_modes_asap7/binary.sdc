@@ -1,0 +1,2 @@
+# Binary count
+set_case_analysis 1 [get_ports sel]
