@@ -1,12 +1,14 @@
 """Boundary finding confirmation"""
 
 import json
+import shutil
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from .boundary import RECORD_FILE, STA_WORKERS, TimerError, _tcl_word, run_sta
 from .config import load_config
 from .errors import InputError
+from .findings import tool_check
 
 SLACK_EPSILON = 0.0005
 CONFIRM_JSON = "confirm.json"
@@ -16,11 +18,13 @@ CONFIRM_TEXT = "confirm.txt"
 # is and once with the block's value put in place of the parent's, and comparing what the
 # timer reports at the finding's port.
 #
-# I/O delay: the parent-side loads of an output, or the block-side loads of an input, are
-# disconnected from the port's net, and the block's own set_input_delay or set_output_delay is
-# put on the block side of the cut, relative to the parent clock that reaches the block's clock
-# pin (-reference_pin at that pin). The worst path through the port is compared with the worst
-# path from or to the cut, for the analysis and data edge of the finding.
+# I/O delay: the block-side loads of an input are moved onto a new top-level port that carries
+# the block's own set_input_delay, and an output gets the block's set_output_delay on its
+# drivers. The parent's loads of an output stay connected, so that the drivers see the load
+# they had, and the probe times only paths that end at the drivers. Either delay is relative
+# to the parent clock that reaches the block's clock pin (-reference_pin at that pin). The worst
+# path through the port is compared with the worst path from the new port or to the drivers,
+# for the analysis and data edge of the finding.
 #
 # Boundary exception: the block's exception is applied with -through the block pin, and the
 # parent exception that the block lacks is removed with unset_path_exceptions. The worst paths
@@ -59,12 +63,8 @@ def _time(value):
     return f"[sta::time_sta_ui {value * 1e-9:.9e}]"
 
 
-def _disconnect(names):
-    lines = []
-    for name in names:
-        lines.append(f"set pin [sta::find_pin {_tcl_word(name)}]")
-        lines.append("disconnect_pin [get_nets -of_objects $pin] $pin")
-    return lines
+def _list(names):
+    return "[list " + " ".join(_tcl_word(name) for name in names) + "]"
 
 
 def _delay_lines(command, delays, target):
@@ -107,11 +107,12 @@ class Plan:
                 self.problem = (f"a delay of {pin['port']} names a block clock that no parent "
                                 f"clock matches")
             if pin["direction"] == "input":
-                self.edits += _disconnect(pin["side"])
-                self.edits += _delay_lines("set_input_delay", pin["delays"], _find(pin["side"]))
-                self.variant.append(["from", probe] + pin["side"])
+                port = f"maypole_cut_{self.index}_{number}"
+                self.edits.append(f"cut_input {port} {_list(pin['side'])}")
+                self.edits += _delay_lines("set_input_delay", pin["delays"],
+                                           f"[get_ports {port}]")
+                self.variant.append(["from", probe, port])
             else:
-                self.edits += _disconnect(pin["side"])
                 self.edits += _delay_lines("set_output_delay", pin["delays"],
                                            _find(pin["drivers"]))
                 self.variant.append(["to", probe] + pin["drivers"])
@@ -210,7 +211,7 @@ class Plan:
 
 # Comparisons
 
-def _path_change(before, after):
+def _path_change(before, after, lost_is_better=True):
     """Judge one probe's worst paths: a vanished path counts as better, a new one as worse."""
     lines = []
     better = worse = 0
@@ -224,7 +225,7 @@ def _path_change(before, after):
             worse += 1
             lines.append(f"{label}: no path before, {new['slack'] * 1000:.1f} ps to {new['end']}")
         elif new is None:
-            better += 1
+            better += lost_is_better
             lines.append(f"{label}: {old['slack'] * 1000:.1f} ps to {old['end']} before, "
                          f"no timed path with the block's value")
         else:
@@ -259,7 +260,12 @@ def evaluate_io(plan, baseline, variant):
         wanted = [(pin["mm"], rf) for rf in edges]
         before = {key: baseline.paths.get(probe, {}).get(key) for key in wanted}
         after = {key: variant.paths.get(probe, {}).get(key) for key in wanted}
-        better, worse, changes = _path_change(before, after)
+
+        # Count a lost path as better only where the block gives no delay, since otherwise the
+        # loss means that the block's delay never reached the timer
+        delayed = any(delay["clock"] and delay["min_max"] == pin["mm"]
+                      for delay in pin["delays"])
+        better, worse, changes = _path_change(before, after, lost_is_better=not delayed)
         if not _judge(record["direction"], better, worse):
             confirmed = False
         lines += [f"{pin['port']} {change}" for change in changes] or \
@@ -397,6 +403,17 @@ def confirm_boundary(config_path, out_dir, say=print):
         plans.append((plan, result))
     say(f"confirm: {len(results)} boundary findings, {len(plans)} to re-time")
 
+    # Find the timer before starting any run
+    tool_checks = []
+    timer = "sta"
+    if plans and shutil.which(timer) is None:
+        problem = f"the timer {timer} is not on PATH"
+        tool_checks.append(tool_check(None, "the boundary confirmation", problem,
+                                      objects=[timer]))
+        for _, result in plans:
+            result["problem"] = problem
+        plans = []
+
     # Time each parent mode once as it is and once for each finding
     work = out_dir / "confirm"
     jobs = {}
@@ -406,13 +423,14 @@ def confirm_boundary(config_path, out_dir, say=print):
                       for probe in plan.baseline]
             jobs[("baseline", name)] = pool.submit(
                 run_sta, config.liberty, netlist, config.parent.top, modes[name].sdc, probes,
-                work / f"{name}_baseline")
+                work / f"{name}_baseline", sta=timer)
         for plan, _ in plans:
             mode = modes[plan.record["parent_mode"]]
             jobs[("variant", plan.index)] = pool.submit(
                 run_sta, config.liberty, netlist, config.parent.top, mode.sdc, plan.variant,
-                work / f"finding_{plan.index}", edits=plan.edits)
+                work / f"finding_{plan.index}", edits=plan.edits, sta=timer)
         for plan, result in plans:
+            finding = result["finding"]
             try:
                 baseline = jobs[("baseline", plan.record["parent_mode"])].result()
                 variant = jobs[("variant", plan.index)].result()
@@ -422,21 +440,33 @@ def confirm_boundary(config_path, out_dir, say=print):
             result["confirmed"], result["changes"] = evaluate(plan, baseline, variant)
             result["edits"] = plan.edits
             state = "confirmed" if result["confirmed"] else "not confirmed"
-            finding = result["finding"]
             say(f"confirm: {finding['rule']} {finding['mode']} "
                 f"{' '.join(finding['objects'][:3])}: {state}")
 
-    write_results(out_dir, config, results)
+    # Report every finding that could not be re-timed
+    if not tool_checks:
+        for result in results:
+            finding = result["finding"]
+            if result["problem"]:
+                tool_checks.append(tool_check(
+                    finding["mode"], f"the confirmation of {finding['rule']}",
+                    result["problem"], finding["file"], finding["line"], finding["objects"]))
+    for item in tool_checks:
+        say(f"confirm: {item.severity} {item.rule} {item.mode or '-'}: {item.reason}")
+
+    write_results(out_dir, config, results, tool_checks)
     unconfirmed = [result for result in results if not result["confirmed"]]
     say(f"confirm: {len(results) - len(unconfirmed)} of {len(results)} boundary findings "
         f"confirmed, written to {out_dir / CONFIRM_TEXT}")
-    return 1 if unconfirmed else 0
+    return 1 if unconfirmed or tool_checks else 0
 
 
-def write_results(out_dir, config, results):
+def write_results(out_dir, config, results, tool_checks):
     document = {"config": config.path,
                 "summary": {"findings": len(results),
-                            "confirmed": sum(1 for result in results if result["confirmed"])},
+                            "confirmed": sum(1 for result in results if result["confirmed"]),
+                            "tool_checks": len(tool_checks)},
+                "findings": [item.as_dict() for item in tool_checks],
                 "results": [{"rule": result["finding"]["rule"], "mode": result["finding"]["mode"],
                              "file": result["finding"]["file"], "line": result["finding"]["line"],
                              "objects": result["finding"]["objects"],
@@ -449,6 +479,10 @@ def write_results(out_dir, config, results):
     lines = [f"maypole confirm for {config.path}",
              f"{document['summary']['confirmed']} of {len(results)} boundary findings confirmed",
              ""]
+    for item in tool_checks:
+        where = f"{item.file}:{item.line}" if item.file else "-"
+        lines += [f"[{item.severity}] {item.rule} {item.mode or '-'} {where}  "
+                  f"{' '.join(item.objects)}", f"    {item.reason}", ""]
     for result in results:
         finding = result["finding"]
         where = f"{finding['file']}:{finding['line']}" if finding["file"] else "-"

@@ -15,6 +15,31 @@ proc find_object {name} {
   return $pin
 }
 
+# Move the block-side loads of an input onto a new top-level port. An input delay on the cut
+# load pins themselves times nothing. With -reference_pin the timer seeds no arrival there, and
+# without it a path that starts on a register's D pin also ends there and is never reported.
+proc cut_input {port names} {
+  make_port $port input
+  set net [make_net $port]
+  if {$net eq "0" || ![connect_pin $net $port]} {
+    error "cannot make the input port $port"
+  }
+  foreach name $names {
+    set pin [find_object $name]
+    if {$pin eq ""} {
+      error "no pin named $name to move onto $port"
+    }
+    if {[$pin is_top_level_port]} {
+      set old [[$pin term] net]
+    } else {
+      set old [get_nets -of_objects $pin]
+    }
+    if {![disconnect_pin $old $pin] || ![connect_pin $net $pin]} {
+      error "cannot move $name onto the input port $port"
+    }
+  }
+}
+
 # Times leave the timer in seconds and are written in ns
 proc ns {value} {
   return [format %.6f [expr {$value * 1e9}]]
