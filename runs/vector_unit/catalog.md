@@ -29,9 +29,18 @@ checked every mode instead of the expected ones only, because mode comparison ne
 
 ## Boundary confirmation
 
-`maypole confirm` re-timed the parent for every boundary finding of the 16 priority-3 rows. Each
-finding of those rows was confirmed, that is, slack or path changed at the port in the stated
-direction when the block's value replaced the parent's (about 40 to 110 s a row).
+`maypole confirm` re-timed the parent for every boundary finding of the 16 priority-3 rows, each
+on a copy of its defective drop, and for the clean revision A with its parent. All 251 findings of
+the rows and all 18 of the clean drop (each a BND-IO-PESSIMISTIC warning) were confirmed: slack
+changed at the port in the stated direction when the block's value replaced the parent's, for
+example `vout_valid` moved by +450.0 ps against an optimistic margin of 450.0 ps (VU-044), and
+`vout_data[0]` by -521.2 ps against a pessimistic margin of 521.2 ps on the clean drop. The rows
+took about 20 minutes on 4 cores.
+
+An earlier version of confirm applied the block's input delay on the disconnected block pin. That
+left no path to time, so a pessimistic budget was never confirmed, while an optimistic one was
+counted as confirmed by the lost path. Inputs now move the block-side loads onto a new port that
+takes the block's delay, and a lost path no longer counts as a change.
 
 ## Not run
 
