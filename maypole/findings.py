@@ -67,50 +67,6 @@ def pattern_regex(pattern):
     return re.compile("".join(parts) + r"\Z", re.DOTALL)
 
 
-def _field(waiver, name, default=None):
-    if isinstance(waiver, dict):
-        return waiver.get(name, default)
-    return getattr(waiver, name, default)
-
-
-def apply_waivers(findings, waivers, config_path=None):
-    """Mark each finding a waiver covers, and return one WaiverUse for each waiver."""
-    uses = []
-    for waiver in waivers or []:
-        modes = _field(waiver, "modes")
-        use = WaiverUse(rule=_field(waiver, "rule"), modes=list(modes) if modes else None,
-                        objects=_field(waiver, "objects", "*"),
-                        reason=_field(waiver, "reason", ""),
-                        file=_field(waiver, "file", None), line=_field(waiver, "line"))
-        if use.file is None and use.line is not None:
-            use.file = str(config_path) if config_path is not None else None
-        if use.file is None:
-            use.line = None
-        regex = pattern_regex(use.objects)
-        for finding in findings:
-            if finding.rule != use.rule:
-                continue
-            if use.modes and finding.mode not in use.modes:
-                continue
-            if not any(regex.match(name) for name in finding.objects):
-                continue
-            if finding.waiver is None:
-                finding.waiver = use.reason
-            where = f"{finding.mode}: " if finding.mode else ""
-            use.covered.append(where + ", ".join(finding.objects))
-        uses.append(use)
-
-    # Report waivers that matched nothing
-    for use in uses:
-        if not use.covered:
-            modes = ", ".join(use.modes) if use.modes else "every mode"
-            findings.append(Finding(
-                "warning", "WAIVER-UNUSED", None, use.file, use.line, [use.objects],
-                f"waiver of {use.rule} in {modes} for '{use.objects}' covered nothing in this "
-                f"drop"))
-    return uses
-
-
 def summary(findings):
     counts = {name: 0 for name in SEVERITIES}
     counts["waived"] = 0

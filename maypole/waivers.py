@@ -80,8 +80,8 @@ def reanchor(waivers, previous=None, drop_map=None):
 def apply(findings, anchored, config_path=None):
     """Mark each finding an anchored waiver covers and return one WaiverUse for each waiver.
 
-    This keeps the contract of findings.apply_waivers (first waiver's reason on the finding,
-    a WAIVER-UNUSED warning for a waiver that covers nothing) and adds the names that moved.
+    The first waiver's reason goes on the finding, a waiver that covers nothing gives a
+    WAIVER-UNUSED warning, and names that moved since the previous drop are shown.
     """
     uses = []
     for waiver in anchored:
