@@ -14,6 +14,7 @@ help:
 	@echo "make unit              unit tests"
 	@echo "make ci                what CI runs"
 	@echo "make vu-drops          full-size vector unit drops (hours, outside CI)"
+	@echo "make vu-full-figures   the checker on every full-size drop and the full catalog"
 
 # Checker on the reduced vector unit
 VU_CHECKS := blocks/vector_unit/checks
@@ -42,3 +43,26 @@ CI_JOBS ?= 6
 
 ci:
 	bash scripts/ci_phases.sh catalog-lock-check unit vu-tb vu-reduced-check catalog-reduced planted
+
+# Checker on every full-size drop, outside CI
+VU_FULL_CHECKS := reva_synth reva_cts reva_route reva_route_odb revb_synth
+FULL_OUT       := build/full
+
+.PHONY: vu-check-drops vu-check-kept vu-full-figures
+
+vu-check-drops: vu-drops
+	$(MAKE) vu-check-kept
+
+# Same checks on the drops as they are kept, without rebuilding them
+vu-check-kept:
+	@mkdir -p $(FULL_OUT)
+	@for check in $(VU_FULL_CHECKS); do \
+	    echo "=== $$check"; \
+	    $(PYTHON) -m maypole check $(VU_CHECKS)/$$check.toml --out $(FULL_OUT)/$$check --profile || exit 1; \
+	    $(PYTHON) -m maypole timer-compare $(VU_CHECKS)/$$check.toml --out $(FULL_OUT)/$$check || exit 1; \
+	done
+	$(PYTHON) -m maypole confirm $(VU_CHECKS)/reva_synth.toml --out $(FULL_OUT)/reva_synth
+
+vu-full-figures: vu-check-drops
+	$(MAKE) catalog-qualify CATALOG_CONFIGURATION=full CATALOG_JOBS=8
+	$(MAKE) catalog-score CATALOG_CONFIGURATION=full CATALOG_JOBS=8
