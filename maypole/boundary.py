@@ -1423,7 +1423,8 @@ def exception_reset_tcl(exception, design):
                  if ref.kind == "pin" and not isinstance(ref.name, (int, np.integer))]
         cells = [design.inst_name[int(ref.name)] if isinstance(ref.name, (int, np.integer))
                  else str(ref.name) for ref in refs if ref.kind == "cell"]
-        nets = [design.net_name[int(ref.name)] for ref in refs if ref.kind == "net"]
+        nets = [design.net_name[int(ref.name)] if isinstance(ref.name, (int, np.integer))
+                else str(ref.name) for ref in refs if ref.kind == "net"]
         if pins:
             parts.append("[concat " + " ".join(f"[sta::find_pin {_tcl_word(name)}]"
                                                for name in pins) + "]")

@@ -141,7 +141,7 @@ class Points:
             net = (getattr(design, "hier_pins", None) or {}).get(ref.name)
             return list(design.net_loads[net]) if net is not None and net >= 0 else []
         if ref.kind == "net":
-            return list(design.net_loads[int(ref.name)])
+            return list(design.net_loads[design.net_of(ref.name)])
         if ref.kind == "cell":
             if isinstance(ref.name, (int, np.integer)):
                 return [pin for pin in design.inst_pins[ref.name].values()

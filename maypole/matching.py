@@ -317,7 +317,7 @@ class Node:
     """The top or a hierarchical instance, with its children, nets and ports by raw name."""
 
     __slots__ = ("path", "local", "raw", "parent", "children", "child_names", "nets",
-                 "net_names", "ports")
+                 "net_full_names", "net_names", "ports")
 
     def __init__(self, path, local, parent):
         self.path = path
@@ -327,8 +327,15 @@ class Node:
         self.children = {}
         self.child_names = None
         self.nets = {}
+        self.net_full_names = {}
         self.net_names = None
         self.ports = []
+
+
+def _add_net(node, raw, net, full_name):
+    if raw not in node.nets:
+        node.nets[raw] = net
+        node.net_full_names[raw] = full_name
 
 
 class Leaf(NamedTuple):
@@ -392,14 +399,14 @@ class NameIndex:
         for net, full in enumerate(design.net_name):
             node, local = self._owner(full)
             raw = escape_name(local) if full in escaped else escape_net_name(local)
-            node.nets.setdefault(raw, net)
+            _add_net(node, raw, net, full)
 
         # Keep every hierarchical net name, those merged by assign included, as the timer does.
         for table in ("net_lookup", "merged_nets"):
             for name, net in (getattr(design, table, None) or {}).items():
                 node, local = self._owner(name)
                 raw = escape_name(local) if name in escaped else escape_net_name(local)
-                node.nets.setdefault(raw, net)
+                _add_net(node, raw, net, name)
 
         ports_by_node = {}
         for name, net in (getattr(design, "hier_pins", None) or {}).items():
@@ -407,7 +414,7 @@ class NameIndex:
             if node is self.top:
                 continue
             ports_by_node.setdefault(node.path, []).append((port, net))
-            node.nets.setdefault(escape_net_name(port), net)
+            _add_net(node, escape_net_name(port), net, name)
         for path, ports in ports_by_node.items():
             node = self.nodes[path]
             nets = dict(ports)
@@ -767,6 +774,15 @@ class NameIndex:
             return node
         inst = self.design.lookup_inst(path)
         return self.leaf(inst) if inst is not None else None
+
+    def net_ref(self, segment):
+        """Name a net by its flat id where the segment holds the flat net's name, and by its
+        full hierarchical name otherwise, since the timer keeps one net for each level."""
+        net = int(segment.net)
+        full = segment.node.net_full_names.get(segment.raw)
+        if full is None or full == self.design.net_name[net]:
+            return ObjRef("net", net)
+        return ObjRef("net", full)
 
     def segment(self, node, net):
         if net is None or net < 0:

@@ -492,6 +492,13 @@ class Design:
     def lookup_net(self, name):
         return self.net_lookup.get(name)
 
+    def net_of(self, name):
+        """Flat net of a net object, named by its id or by a hierarchical net's full name."""
+        if not isinstance(name, str):
+            return int(name)
+        net = self.net_lookup.get(name)
+        return net if net is not None else self.merged_nets.get(name)
+
     def __getstate__(self):
         state = dict(self.__dict__)
         state["_inst_index"] = None

@@ -856,7 +856,7 @@ class _Evaluator:
         return ObjRef("cell", child.path), child
 
     def net_item(self, segment):
-        return ObjRef("net", int(segment.net)), segment
+        return self.index.net_ref(segment), segment
 
     def clocks_matching(self, pattern, matcher):
         names = [clock.name for clock in self.clock_list]
@@ -1322,7 +1322,7 @@ class _Evaluator:
         found = self.objects(command, "source_objects", options.rest[0], kinds, location)
         pins = [ref for ref, _ in found["port"]] + [ref for ref, _ in found["pin"]]
         for ref, _ in found["net"]:
-            drivers = self.design.net_drivers[ref.name]
+            drivers = self.design.net_drivers[self.design.net_of(ref.name)]
             if drivers:
                 pin = int(drivers[0])
                 pins.append(ObjRef("port" if int(self.design.pin_inst[pin]) < 0 else "pin", pin))

@@ -160,11 +160,7 @@ def maypole_objects(design, library, pattern, workdir):
     return names
 
 
-# Known misses, listed in the README's known issues: the timer keeps one net object per
-# hierarchy level, while the checker names a net by its top-most level only.
-HIERARCHICAL_NET_MISS = "nets inside hierarchical instances are reported by their top-most name"
-KNOWN_MISSES = {("hier", 28): HIERARCHICAL_NET_MISS, ("hier", 31): HIERARCHICAL_NET_MISS,
-                ("hier", 44): HIERARCHICAL_NET_MISS}
+KNOWN_MISSES = {}
 
 
 def cases():
