@@ -39,7 +39,7 @@ Rows O1 to B4 come from the first review, rows R1 to R6 from a second one.
        instance's local name at every level.
      - high
      - Match exactly as OpenSTA does, level by level.
-     - ``tests/unit/test_object_matching.py``: pattern tables on a three-level and a flat escaped netlist against sta. Three hierarchical-net cases are known misses
+     - ``tests/unit/test_object_matching.py``: pattern tables on a three-level and a flat escaped netlist against sta
 
    * - O4
      - A block input budget was compared with the raw parent arrival, so a pessimistic budget was

@@ -65,49 +65,47 @@ while building, with its reason.
    block's line. The test is kept as an expected failure.
 2. **Catalog misses VU-039 and VU-051.** BND-DERIVATION is not reported in func, where `clk_div`
    clocks no register, only in lowpower and switch.
-3. **Hierarchical nets.** The timer keeps one net object for each hierarchy level, while the checker
-   names a net by its top-most level, so `get_nets -hierarchical *`, `get_nets inst/*` and
-   `get_nets -of_objects` on a pin inside a submodule differ from sta on hierarchical netlists.
-   Three matching tests are expected failures. The flow's netlists are flat.
-4. **Clocks on hierarchical pins** are dropped by clock propagation, and a loop cut can differ from
-   sta's where a design has 100 or more loop roots, because sta then stops sorting them by name.
-5. **OpenSTA 3.1.0 hangs** on `create_generated_clock` without `-master_clock` when `-source` is a
+3. **Clocks on hierarchical pins** are dropped by clock propagation, and a loop cut can differ from
+   sta's where a design has 100 or more loop roots, because sta then stops sorting them by name. Below the top level, an escaped net such as `\w[2]` and bit 2 of a bus `w` print alike and
+   resolve to the first one read, and `get_nets -of_objects` on a pin whose level has two local
+   names on one flat net returns the first of them. No test netlist has either case.
+4. **OpenSTA 3.1.0 hangs** on `create_generated_clock` without `-master_clock` when `-source` is a
    pin of a cell with timing checks (a flop's clock pin, say). `timer-compare` refuses that form
    and fails the mode. The vector unit's SDC gives `-master_clock` everywhere.
-6. **Front end against sta.** A bus declared with a value, a width mismatch and an unknown pin are
+5. **Front end against sta.** A bus declared with a value, a width mismatch and an unknown pin are
    input errors, where sta only warns. Fill and tap cells are dropped, where sta lists them in
    `get_cells`. A reset pin with a pulse-width check on itself is not a clock pin. The IHP SRAMs'
    `A_BIST_CLK` counts as a macro clock pin, which sta does not mark, so timer-compare could differ
    there; no IHP block has been compared yet.
-7. **SDC subset.** `all_registers -clock`, `-rise_clock` and `-fall_clock` stop with an input error,
+6. **SDC subset.** `all_registers -clock`, `-rise_clock` and `-fall_clock` stop with an input error,
    an error inside `catch` still stops evaluation, and `info script` returns an absolute path.
-8. **Crossing limits.** Held data is judged with one set of synchronizer-driven registers, an input
+7. **Crossing limits.** Held data is judged with one set of synchronizer-driven registers, an input
     port is never taken as held data, a Gray group's source registers are stepped together even on
     different clocks of one root, and XING-SYNC-HOP looks at false paths only, not at maximum
     delays or multicycles. A synchronous-reset gate in front of or between synchronizer stages
     gives XING-NO-SYNC.
-9. **Drop map limits.** A mode whose clock network fails gets no snapshot entry, so the next drop
+8. **Drop map limits.** A mode whose clock network fails gets no snapshot entry, so the next drop
     reports TOOL-CHECK for it. Nets are followed by name only. The hierarchy part of the map has
     been run on a small case only.
-10. **Boundary not compared** for inout ports, block ports that the parent leaves unconnected, the
+9. **Boundary not compared** for inout ports, block ports that the parent leaves unconnected, the
     block's own clock latency and propagated-clock settings, and pin-level ideal latency in the
     parent. The reduced vector unit has no parent netlist, because the wrapper is written for the
     full-size ports, so the boundary rows run outside CI only.
-11. **Review case L1 on the vector unit.** No data path joins the lanes and the register bus, so the
+10. **Review case L1 on the vector unit.** No data path joins the lanes and the register bus, so the
     review's exact L1 drop is clean on this block. The catalog row VU-016 leaves `clk_core` out of
     the switch group instead, and a unit test covers L1 itself.
-12. **Binary pointer row.** Synthesis keeps no binary pointer register in the command FIFO, so the
+11. **Binary pointer row.** Synthesis keeps no binary pointer register in the command FIFO, so the
     catalog has no row for review case R2; a unit test covers it.
-13. **Vector unit figures.** It has 39,172 cells after synthesis against the estimate of 48,000, and
+12. **Vector unit figures.** It has 39,172 cells after synthesis against the estimate of 48,000, and
     was neither padded nor cut. Routed revision A misses hold by 62 ps after extraction (no timing
     closure is attempted). `check_setup -verbose` warns about 2,748 lane pins with multiple clocks
     in every mode, because it ignores the case value on `lp_mode`.
-14. **Output hold budget changed after routing.** Line 24 of `blocks/vector_unit/sdc/common.sdc`
+13. **Output hold budget changed after routing.** Line 24 of `blocks/vector_unit/sdc/common.sdc`
     moved the core outputs' `-min` delay from 0 to -20 ps after revision A was routed, to budget the
     wrapper's capture hold. The kept drops were not rebuilt; `make vu-drops` would rebuild them
     from the new SDC.
-15. **Not simulated.** The synthesized and routed netlists of the vector unit were not simulated,
+14. **Not simulated.** The synthesized and routed netlists of the vector unit were not simulated,
     and a change of `lp_mode` while running is not tested (switch mode is a timing mode only).
-16. **Not built yet.** The load-store unit on IHP SG13G2, revision C with renamed hierarchy, the
+15. **Not built yet.** The load-store unit on IHP SG13G2, revision C with renamed hierarchy, the
     timed release run from a clean checkout that is stopped and resumed, and a second catalog
     batch.
