@@ -27,8 +27,17 @@ proc ::source {args} {
     uplevel 1 [list ::maypole::tcl_source {*}$resolved]
 }
 
+# Pass an unbraced bus subscript through as the timer does, so q[0] reads as a name
+proc ::maypole::is_bus_subscript {subscript} {
+    return [expr {[string is integer $subscript] || [string match $subscript "*"]
+                  || [regexp {[0-9]+:[0-9]} $subscript]}]
+}
+
 # Reject anything else
 proc ::unknown {args} {
+    if {[llength $args] == 1 && [::maypole::is_bus_subscript [lindex $args 0]]} {
+        return "\[[lindex $args 0]\]"
+    }
     ::maypole::call unknown [info frame -1] $args
 }
 

@@ -153,6 +153,15 @@ def test_escaped_scalar_net_names_match_sta(library):
     assert compare(library, NAMES / "flat.v", "flat", ESCAPED_NET_PATTERNS) == []
 
 
+# Bus subscripts written without braces, which the timer reads as names
+UNBRACED_PATTERNS = ["get_ports din[1]", "get_ports din[*]", "get_ports din[3:0]",
+                     "get_ports dout[0]"]
+
+
+def test_unbraced_bus_subscripts_match_sta(library):
+    assert compare(library, NAMES / "flat.v", "flat", UNBRACED_PATTERNS) == []
+
+
 def evaluate(library, *files, netlist="hier.v", top="top"):
     design = read_verilog([NAMES / netlist], top, library)
     return evaluate_mode(design, library, "test", [str(EVAL / name) for name in files])
