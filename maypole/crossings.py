@@ -336,6 +336,10 @@ class _ModeCrossings:
         for (launch, capture), ends in sorted(self.pairs.items()):
             group = view.group_between(launch, capture)
             end_bits = to_bits(ends)
+
+            # Exclusive clocks never run together, so no data crosses between them
+            if group is not None and group.kind != "asynchronous":
+                continue
             if group is not None:
                 self.waive(end_bits, launch, capture, group.command)
                 continue

@@ -193,9 +193,14 @@ def run(args):
         lines = path.read_text().splitlines(keepends=True)
         number = int(row["line"])
         if number > len(lines) or line_sha(lines[number - 1]) != row["text_sha"]:
-            print(f"{row['id']}: FAIL, the drawn line of {row['file']}:{number} is gone or changed")
-            failures += 1
-            continue
+            # Follow the drawn line where edits above it have moved it, if it is unique
+            moved = [index + 1 for index, text in enumerate(lines) if line_sha(text) == row["text_sha"]]
+            if len(moved) != 1:
+                print(f"{row['id']}: FAIL, the drawn line of {row['file']}:{number} is gone or changed")
+                failures += 1
+                continue
+            print(f"{row['id']}: the drawn line moved from {number} to {moved[0]}")
+            number = moved[0]
         mutated = OPERATORS[row["operator"]](lines[number - 1])
         lines[number - 1] = mutated
         path.write_text("".join(lines))

@@ -321,3 +321,19 @@ def test_gray_mode_proves_after_binary_mode_failed():
     report = check_pointer_modes(["binary", "gray"])
     assert not findings_of(report, "XING-GRAY", "gray")
     assert findings_of(report, "XING-GRAY", "binary")
+
+
+# Two clocks on one port that a group makes exclusive never exchange data
+
+EXCLUSIVE_CASE = CASES / "exclusive_clocks_asap7"
+
+
+def test_exclusive_clocks_on_one_port_are_no_crossing():
+    workdir = fresh_dir("test_crossing_rules", "exclusive")
+    for name in ("clk_a7.v", "base.sdc", "add_group.sdc", "config.toml"):
+        shutil.copy(EXCLUSIVE_CASE / name, workdir / name)
+    result = run_maypole("check", workdir / "config.toml", "--out", workdir / "out", cwd=workdir)
+    assert result.returncode in (0, 1), result.stderr
+    report = read_findings(workdir / "out")
+    crossings = [finding for finding in report["findings"] if finding["rule"].startswith("XING")]
+    assert not crossings, crossings
