@@ -106,6 +106,23 @@ while building, with its reason.
     from the new SDC.
 14. **Not simulated.** The synthesized and routed netlists of the vector unit were not simulated,
     and a change of `lp_mode` while running is not tested (switch mode is a timing mode only).
-15. **Not built yet.** The load-store unit on IHP SG13G2, revision C with renamed hierarchy, the
+15. **Found by probing and not yet fixed.** Each has a reproducer that was run once:
+    - `-rise_from`, `-fall_from`, `-rise_to` and `-fall_to` are taken as their edge-free forms, so
+      an exception whose only paths have the other edge gets no EXC-NO-PATH.
+    - Two exceptions of one type on the same paths, where sta applies the more specific one, give
+      no EXC-OVERRIDDEN, and `set_max_delay -reset_path` after a false path is reported as
+      overridden by that false path, which sta removes.
+    - `set_disable_timing` and `set_case_analysis` on a hierarchical pin are not applied to the
+      leaf arcs, so EXC-NO-PATH and CASE-CONFLICT are missed there.
+    - A block input delay given on the wrong clock is classed BND-IO-OPTIMISTIC, while the timer
+      shows the block's value to be pessimistic, so `maypole confirm` cannot confirm it.
+    - EXC-MCP-NO-HOLD fires when the hold check of that path is already false-pathed.
+    - `set_units -time ns` on a ps library gives no warning, where sta prints one and keeps ps.
+    - A mode whose SDC defines no clock passes with CLK-UNCLOCKED warnings only.
+    - Command abbreviations, which sta accepts when unique, are input errors.
+    - Three reasons read oddly: CLK-DERIVATION prints the same waveform on both sides when only
+      the edge differs, DISABLE-NO-ARC counts a library cell as an instance, and `sdc = []` is
+      reported as not a list.
+16. **Not built yet.** The load-store unit on IHP SG13G2, revision C with renamed hierarchy, the
     timed release run from a clean checkout that is stopped and resumed, and a second catalog
     batch.
