@@ -2,8 +2,9 @@
 
 These runs put maypole on every drop of the vector unit that `make vu-drops` builds: revision A
 synthesized, after clock-tree synthesis and routed, revision B synthesized, and the reduced
-configuration. The configurations are in `blocks/vector_unit/checks/`. Figures come from the
-commit named at the end of each section, on the 15-core machine with a warm Liberty cache.
+configuration. The configurations are in `blocks/vector_unit/checks/`. The figures were last
+reproduced by `make vu-check-kept` with the checker of commit 88210d8, on the 15-core machine with
+a warm Liberty cache.
 
 ## Clock agreement with the timer
 
@@ -27,8 +28,8 @@ changed no answer. The timer-compare run took 12 s on the routed database.
 
 ## Clean drops
 
-On every drop above, in every mode, `maypole check` gave no error. Each drop gave the same
-warnings, two a mode:
+On every drop above, in every mode, `maypole check` gave no error. With the parent wrapper, each
+full-size drop gave 24 warnings and 10 info findings. Six warnings are held data, two a mode:
 
 ```
 warning XING-HELD-DATA func func.sdc:8 99 endpoints of clk_core take data from clk_rbus only
@@ -38,28 +39,33 @@ warning XING-HELD-DATA func func.sdc:8 28 endpoints of clk_rbus take data from c
 ```
 
 Both are the design's own scheme: the command FIFO's storage is read only behind the
-synchronized write pointer, and the status word is held while the request toggles. The ten
-MODE-DIFF findings (info) state that the lane clocks and the `lp_mode` case value differ between
-modes, which is the intent of the modes.
+synchronized write pointer, and the status word is held while the request toggles. The other 18
+are BND-IO-PESSIMISTIC, six a mode, each giving the margin that the block could give back (the
+`rbus_wdata` input budget of 600 ps against at most 108.2 ps that the wrapper's register leaves, for
+example). `maypole confirm` confirmed all 18 on revision A synthesized. The ten MODE-DIFF findings
+(info) state that the lane clocks and the `lp_mode` case value differ between modes, which is the
+intent of the modes.
 
 ## Run time
 
-`maypole check --profile` on the routed revision A (40,808 cells, 142,774 pins), three modes, one
-process:
+`maypole check --profile` on the routed revision A (40,808 cells, 142,774 pins) with its parent
+wrapper, three modes, one process:
 
 | stage | seconds | budget |
 | --- | --- | --- |
-| netlist and Liberty | 2.2 | 60 |
-| SDC evaluation and matching | 0.3 | 60 |
-| constants, loops and clocks | 1.5 | 60 |
+| netlist and Liberty | 3.1 | 60 |
+| SDC evaluation and matching | 0.4 | 60 |
+| constants, loops and clocks | 1.7 | 60 |
 | exception objects, paths and overrides | 0.3 | 240 |
-| crossings and Gray proofs | 2.5 | 60 |
+| crossings and Gray proofs | 3.1 | 60 |
 | modes | 0.0 | 10 |
-| snapshot and drop comparison | 0.6 | 30 |
-| reports | 0.0 | 60 |
-| total | 7.6 | 600 |
+| boundary (two sta runs a mode) | 12.9 | - |
+| snapshot and drop comparison | 0.8 | 30 |
+| reports | 0.5 | 60 |
+| total | 23.1 | 600 |
 
-With a cold Liberty cache the first stage takes about 2 s more. The block's SDC has about 60
+Without the parent the same check took 11.3 s (7.6 s in an earlier run on a quieter machine).
+`maypole confirm` took about 50 s on revision A synthesized. The block's SDC has about 60
 commands a mode, so the exception stages are light here. A generated SDC with 300 exceptions took
 3.6 to 5.1 s for the exception rules over three modes on the synthesized netlist.
 
