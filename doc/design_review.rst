@@ -99,14 +99,14 @@ Rows O1 to B4 come from the first review, rows R1 to R6 from a second one.
      - high
      - Compressed sparse rows, a bytearray per sweep, reachability shared between modes, a stage
        budget table printed by ``--profile``.
-     - ``maypole check --profile`` on the routed revision A: 7.6 s in three modes (runs/vector_unit/checker.md)
+     - ``maypole check --profile`` on the routed revision A: 23.1 s in three modes with the parent (runs/vector_unit/checker.md)
 
    * - B2
      - CI needed about 164 CPU-minutes serially for the catalog and the planted bugs.
      - high
      - Parse once per drop, check SDC variants in a batch, run rows in a process pool, cache by
        content, and print each CI phase's wall and CPU time.
-     - the phase times that ``make ci`` prints: about 3 minutes in a clean clone
+     - the phase times that ``make ci`` prints: under 5 minutes in a clean clone
 
    * - B3
      - A release run took about 19 hours serially, and a stop lost every row in flight.
