@@ -34,7 +34,7 @@ The picture shows the SRAMs in blue, cell density in grey and the clock cells in
 
 | attempt | failure | cause | fix |
 | --- | --- | --- | --- |
-| sta on the synthesized netlist | `report_wns` and `check_setup` never returned | `create_generated_clock -source u_clkdiv/CLK` without `-master_clock`: OpenSTA searches forward for the master and loops on the register's clock pin (OpenSTA issue 141, "Dead Loop in ensureMaster") | `-master_clock clk_core` on every generated clock |
+| sta on the synthesized netlist | `report_wns` and `check_setup` never returned | `create_generated_clock -source u_clkdiv/CLK` without `-master_clock`: OpenSTA searches forward for the master and loops on the register's clock pin (reported to OpenSTA as "Dead Loop in ensureMaster") | `-master_clock clk_core` on every generated clock |
 | synthesis at 1,000 ps | -1,023 ps from the SRAM read through a 16x16 multiplier | one cycle for the 218 ps SRAM access and the whole multiplier | multiplier split into two 16x8 products summed with the accumulator one stage later, and `clk_core` at 1,800 ps (+59 ps at synthesis) |
 | flow 1 | `MPL-0065 The movable cells do not fit in the macro placement area` | 12 SRAMs with 10 um halos took 21,000 of the 22,200 um2 core at 40% utilization | `CORE_UTILIZATION = 30`, `MACRO_PLACE_HALO = 8 8` |
 | flow 2 | `RSZ-3006 Failed to insert buffer before loads for net core_rst_n` in global placement | `u_clkdiv` was dont_touch and is a load of the core reset net | dont_touch only on `u_clkdiv_buf`, which global placement would remove, set after the power grid because `global_connect` skips dont_touch cells, and a check that all 16 clock cells keep their masters |
