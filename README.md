@@ -32,6 +32,8 @@ prints the wall and CPU time of each phase.
 | `make vu-reduced-synth` | synthesizes the reduced vector unit with the stock flow |
 | `make ci` | all of the above, the checker on the reduced vector unit, the defect catalog rows that apply to it, and the planted bugs |
 | `make vu-drops` | the full-size drops of the vector unit (hours, outside CI) |
+| `make vu-full-figures` | the checker, timer-compare and confirm on every full-size drop, and the full catalog (rebuilds the drops first where their inputs changed) |
+| `make vu-check-kept` | the same checks on the drops as they are kept |
 
 ## Status
 

@@ -36,7 +36,7 @@ the rows and all 18 of the clean drop (each a BND-IO-PESSIMISTIC warning) were c
 changed at the port in the stated direction when the block's value replaced the parent's, for
 example `vout_valid` moved by +450.0 ps against an optimistic margin of 450.0 ps (VU-044), and
 `vout_data[0]` by -521.2 ps against a pessimistic margin of 521.2 ps on the clean drop. The rows
-took about 20 minutes on 4 cores.
+took about 20 minutes on 4 cores, with the checker of commit 78c16a1.
 
 An earlier version of confirm applied the block's input delay on the disconnected block pin. That
 left no path to time, so a pessimistic budget was never confirmed, while an optimistic one was
