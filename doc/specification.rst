@@ -309,6 +309,9 @@ Exceptions, case values and modes
      - warning
      - Against the previous drop, a pattern matches fewer objects, and the finding says what the
        lost objects became.
+   * - SDC-UNITS
+     - warning
+     - ``set_units`` differs from the library units, which the timer keeps.
    * - EXC-NO-PATH
      - error
      - No timed path exists from a ``-from`` startpoint through each ``-through`` group in order
@@ -498,8 +501,10 @@ a neighbour should build the path from ``[info script]``.
        ``all_registers``, ``current_design``
    * - recorded only
      - ``set_load``, ``set_driving_cell``, ``set_input_transition``, ``set_timing_derate``,
-       ``set_max_transition``, ``set_max_fanout``, ``set_max_capacitance``, ``set_units``,
+       ``set_max_transition``, ``set_max_fanout``, ``set_max_capacitance``,
        ``set_operating_conditions``, ``set_wire_load_model``, ``group_path``
+   * - units
+     - ``set_units``, whose time unit is compared with the library's (SDC-UNITS)
 
 Query options follow OpenSTA: ``-hierarchical``, ``-regexp``, ``-nocase``, ``-of_objects``,
 ``-quiet`` and ``-filter`` with the expressions ``direction``, ``is_clock``, ``ref_name`` and

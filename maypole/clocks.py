@@ -426,6 +426,30 @@ def _same_up_to_master_periods(pattern_a, pattern_b, period, master_period):
     return False
 
 
+def _master_edges(master_wave, period, rises, falls):
+    """First rise, fall and rise as master edge numbers in -edges form, or None off the edges."""
+    master_period, rise0, fall0 = master_wave
+    if not rises or not falls:
+        return None
+    rise = min(rises)
+    fall = min(time + period * math.ceil((rise - time) / period) for time in falls)
+
+    def number(time):
+        for base, offset in ((rise0, 1), (fall0, 2)):
+            steps = (time - base) / master_period
+            if math.isclose(steps, round(steps), abs_tol=1e-6):
+                return 2 * int(round(steps)) + offset
+        return None
+
+    numbers = [number(time) for time in (rise, fall, rise + period)]
+    if None in numbers:
+        return None
+
+    # Shift by whole master periods so that the first rise lies in the first one
+    shift = 2 * ((numbers[0] - 1) // 2)
+    return "{" + " ".join(str(value - shift) for value in numbers) + "}"
+
+
 class ClockRules:
     """Generated-clock, reconvergence, sense, mixing and coverage rules of one mode."""
 
@@ -962,6 +986,11 @@ class DividerModel:
                                     f"{sdc_label}")
             pattern = _edge_pattern(sim_period, rises, falls, period)
             if not _same_up_to_master_periods(pattern, expected, gen_period, period):
+                edges = _master_edges(self.master_wave, sim_period, rises, falls)
+                sdc_edges = _master_edges(self.master_wave, gen_period, [gen_rise], [gen_fall])
+                if label == sdc_label and edges and sdc_edges:
+                    return "mismatch", (f"the divider gives master edges {edges} but "
+                                        f"{clock.name} says {sdc_edges} (both {label})")
                 return "mismatch", (f"the divider gives {label} but {clock.name} says "
                                     f"{sdc_label}")
 

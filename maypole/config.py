@@ -157,6 +157,9 @@ class _Loader:
         value = table.get(key)
         if isinstance(value, str):
             value = [value]
+        if isinstance(value, list) and not value and not single:
+            self.fail(f"{where}.{key} is an empty list, but it must name at least one path",
+                      self.line_of(key) or line)
         if (not isinstance(value, list) or not value
                 or not all(isinstance(item, str) and item.strip() for item in value)):
             kind = "a path" if single else "a list of paths"

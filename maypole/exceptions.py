@@ -15,6 +15,7 @@ TYPE_PRIORITY = {"false": 4000, "max_delay": 3000, "min_delay": 3000, "multicycl
 KIND_TEXT = {"false": "false path", "max_delay": "max delay", "min_delay": "min delay",
              "multicycle": "multicycle path"}
 MAX_LISTED = 8
+UNITS_WARNING = 345
 
 
 def check_exceptions(design, library, graph, modes, options=None):
@@ -321,6 +322,7 @@ class _ModeRules:
 
     def run(self):
         self.check_patterns()
+        self.check_units()
         self.check_unknown_clocks()
         self.check_disables()
         self.check_case_values()
@@ -350,6 +352,20 @@ class _ModeRules:
                 file, line = pattern.file, pattern.line
             self.finding("error", "SDC-NO-MATCH", None, [pattern.text], reason, file, line)
 
+    # SDC-UNITS
+
+    def check_units(self):
+        for command in getattr(self.constraints, "ignored", []) or []:
+            if command.name != "set_units":
+                continue
+            for warning in command.warnings:
+                if warning.code != UNITS_WARNING:
+                    continue
+                self.finding("warning", "SDC-UNITS", command,
+                             [f"-time {command.options.get('-time')}"],
+                             f"set_units: {warning.message.rstrip('.')}, and the timer keeps the "
+                             f"library unit, so every time in this mode is read in library units")
+
     # EXC-UNKNOWN-CLOCK
 
     def check_unknown_clocks(self):
@@ -376,6 +392,7 @@ class _ModeRules:
         cells = self.view.library.cells
         for command in getattr(self.constraints, "disables", []) or []:
             objects = []
+            library_objects = []
             arcs = []
             for inst, from_pin, to_pin in getattr(command, "arcs", []) or []:
                 cell = cells[design.inst_cell[inst]]
@@ -384,23 +401,31 @@ class _ModeRules:
                     arcs.append(_arc_text(design.inst_cell[inst], from_pin, to_pin))
             for cell_name, from_pin, to_pin in getattr(command, "lib_arcs", []) or []:
                 if not _has_arc(cells[cell_name], from_pin, to_pin):
-                    objects.append(cell_name)
+                    library_objects.append(cell_name)
                     arcs.append(_arc_text(cell_name, from_pin, to_pin))
             for cell_name, pin_name in getattr(command, "lib_pins", []) or []:
                 if not _has_arc(cells[cell_name], pin_name, None) \
                         and not _has_arc(cells[cell_name], None, pin_name):
-                    objects.append(f"{cell_name}/{pin_name}")
+                    library_objects.append(f"{cell_name}/{pin_name}")
                     arcs.append(f"pin {pin_name} of {cell_name}")
             for pin in getattr(command, "pins", []) or []:
                 if not self._pin_has_arc(int(pin)):
                     objects.append(design.pin_name[int(pin)])
                     arcs.append(f"pin {design.pin_name[int(pin)]}")
-            if objects:
-                objects = list(dict.fromkeys(objects))
-                arcs = list(dict.fromkeys(arcs))
-                self.finding("error", "DISABLE-NO-ARC", command, objects[:MAX_LISTED],
-                             f"set_disable_timing names no timing arc ({listed(arcs, 3)} has "
-                             f"none), so it disables nothing on {listed(objects, 4)}")
+            if not objects and not library_objects:
+                continue
+
+            # Keep library cells out of the instance count
+            objects = list(dict.fromkeys(objects))
+            library_objects = list(dict.fromkeys(library_objects))
+            arcs = list(dict.fromkeys(arcs))
+            where = listed(objects, 4) if objects else "any instance"
+            if library_objects:
+                where += f" of library cell {listed(library_objects, 3)}"
+            self.finding("error", "DISABLE-NO-ARC", command,
+                         (objects + library_objects)[:MAX_LISTED],
+                         f"set_disable_timing names no timing arc ({listed(arcs, 3)} has "
+                         f"none), so it disables nothing on {where}")
 
     def _pin_has_arc(self, pin):
         design = self.design
@@ -603,7 +628,10 @@ class _ModeRules:
         if exception.value is None or exception.value <= 1:
             return
         for other in analysed:
-            if other.exception.kind == "multicycle" and other.exception.min_max == "min":
+            hold_multicycle = (other.exception.kind == "multicycle"
+                               and other.exception.min_max == "min")
+            hold_false = other.exception.kind == "false" and "min" in analyses(other.exception)
+            if hold_multicycle or hold_false:
                 if same_points(other.exception, exception):
                     return
                 if item.paths.pairs and other.paths.pairs and self.covers(other, item):

@@ -130,3 +130,23 @@ def test_warnings_alone_give_exit_status_0():
     report = read_findings(outdir / "out")
     assert {f["rule"] for f in report["findings"] if f["severity"] == "warning"} >= {
         "CLK-RECONVERGE", "CLK-UNCLOCKED", "CLK-LOOP"}
+
+
+# Derivation that differs in edges only
+
+@pytest.mark.parametrize("mode, clock, divider, declared", [
+    ("gen_edges_fall", "div", "{1 3 5}", "{2 4 6}"),
+    ("gen_chain", "div2", "{2 4 6}", "{1 3 5}"),
+])
+def test_derivation_reason_names_the_edges(mode, clock, divider, declared):
+    case = CASES / "derivation_reason_asap7"
+    result, output = shared_run("derivation_reason_asap7", "check", case / "config.toml")
+    assert result.returncode == 1, result.stderr
+    found = [f for f in findings_of(read_findings(output), "CLK-DERIVATION", mode)
+             if f"clock:{clock}" in f["objects"]]
+    for finding in found:
+        print(f"  {finding['file']}:{finding['line']} {finding['reason']}")
+    assert len(found) == 1
+    reason = found[0]["reason"]
+    assert divider in reason and declared in reason, reason
+    assert reason.index(divider) < reason.index(declared), reason

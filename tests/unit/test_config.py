@@ -93,3 +93,13 @@ def test_unused_waiver_warned(waiver_runs):
 
 def test_used_waiver_not_warned(waiver_runs):
     assert not findings_of(report_of(waiver_runs, "waived"), "WAIVER-UNUSED")
+
+
+# Empty SDC list
+
+def test_empty_sdc_list_is_named_empty(workdir):
+    config = CASES / "config_empty_sdc" / "config.toml"
+    result = run_maypole("check", config, "--out", workdir / "out")
+    assert result.returncode == 2
+    assert "config.toml:14" in result.stderr, result.stderr
+    assert "mode.sdc is an empty list" in result.stderr, result.stderr

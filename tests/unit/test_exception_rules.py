@@ -170,3 +170,62 @@ def test_review_R1_grouped_clocks_have_real_paths():
         print(summary)
         assert summary and not summary[-1].startswith("clock_paths: 0 "), \
             f"sta finds no path from {source} to {target}"
+
+
+# Setup multicycles whose hold check a false path removes
+
+MCP_HOLD = CASES / "mcp_hold_asap7"
+
+
+@pytest.fixture(scope="module")
+def mcp_hold():
+    result, output = shared_run("mcp_hold_asap7", "check", MCP_HOLD / "config.toml")
+    assert result.returncode in (0, 1), result.stderr
+    return read_findings(output)
+
+
+@pytest.mark.parametrize("mode", ["hold_false", "both_false"])
+def test_mcp_no_hold_silent_when_hold_is_false_path(mcp_hold, mode):
+    found = findings_of(mcp_hold, "EXC-MCP-NO-HOLD", mode)
+    print_findings(found)
+    assert not found
+
+
+@pytest.mark.parametrize("mode", ["setup_false", "setup_only"])
+def test_mcp_no_hold_fires_when_hold_is_still_timed(mcp_hold, mode):
+    name = f"{mode}.sdc"
+    line = line_of(MCP_HOLD / name, "set_multicycle_path")
+    found = findings_of(mcp_hold, "EXC-MCP-NO-HOLD", mode)
+    print_findings(found)
+    assert len(found) == 1
+    assert at_line(found[0], MCP_HOLD / name, line)
+
+
+# Disable on a library cell
+
+def test_disable_no_arc_counts_instances_only():
+    config = CASES / "disable_count_asap7" / "config.toml"
+    result, output = shared_run("disable_count_asap7", "check", config)
+    assert result.returncode == 1, result.stderr
+    found = findings_of(read_findings(output), "DISABLE-NO-ARC", "dis_lib_d_qn")
+    print_findings(found)
+    assert len(found) == 1
+    reason = found[0]["reason"]
+    assert "r_lo, r_hi, r_mux, r_tm and 2 more" in reason
+    assert "DFFHQNx1_ASAP7_75t_R" in reason
+
+
+@pytest.mark.parametrize("mode, count", [("hold_false", 0), ("both_false", 0),
+                                         ("setup_false", 1), ("setup_only", 1)])
+def test_mcp_hold_cases_against_sta(mode, count):
+    # The rule must stay silent exactly where sta times no hold path from r_a to r_b
+    inputs = case_inputs(MCP_HOLD / "config.toml", mode)
+    result = run_sta(MCP_HOLD / "hold_paths.tcl", {
+        "MP_LIBS": tcl_list(inputs["liberty"]),
+        "MP_NETLIST": tcl_list(inputs["netlist"]),
+        "MP_TOP": inputs["top"],
+        "MP_SDC": tcl_list(inputs["sdc"]),
+    })
+    lines = [line for line in result.stdout.splitlines() if line.startswith("hold_paths:")]
+    print("\n".join(lines))
+    assert lines and lines[-1] == f"hold_paths: {count} hold paths"

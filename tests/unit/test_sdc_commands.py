@@ -4,8 +4,8 @@ import re
 
 import pytest
 
-from conftest import (CASES, asap7_nldm, command_of, line_of, object_name, recorded_commands,
-                      run_maypole, same_file)
+from conftest import (CASES, asap7_nldm, at_line, command_of, findings_of, line_of, object_name,
+                      read_findings, recorded_commands, run_maypole, same_file)
 
 CASE = CASES / "sdc_lines"
 MAIN = CASE / "main.sdc"
@@ -133,3 +133,22 @@ def test_clean_sdc_is_not_an_input_error(workdir):
     result = run_maypole("check", CASE / "config.toml", "--out", workdir / "out")
     assert result.returncode in (0, 1), result.stderr
     assert (workdir / "out" / "findings.json").is_file()
+
+
+# Units that the timer overrides
+
+def test_set_units_against_library_is_a_finding(workdir):
+    case = CASES / "sdc_units_asap7"
+    result = run_maypole("check", case / "config.toml", "--out", workdir / "out")
+    assert result.returncode in (0, 1), result.stderr
+    report = read_findings(workdir / "out")
+
+    found = findings_of(report, "SDC-UNITS", "units_ns")
+    for finding in found:
+        print(f"  {finding['severity']} {finding['file']}:{finding['line']} {finding['reason']}")
+    assert len(found) == 1
+    assert found[0]["severity"] == "warning"
+    assert at_line(found[0], case / "units_ns.sdc", line_of(case / "units_ns.sdc", "set_units"))
+    assert "1e-09" in found[0]["reason"] and "1e-12" in found[0]["reason"]
+
+    assert not findings_of(report, "SDC-UNITS", "units_ps")

@@ -1,0 +1,2 @@
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk2 -period 1300 [get_ports clk2]

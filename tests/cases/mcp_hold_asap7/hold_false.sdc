@@ -1,0 +1,2 @@
+set_false_path -hold -from [get_pins r_a/CLK] -to [get_pins r_b/D]
+set_multicycle_path 2 -setup -from [get_pins r_a/CLK] -to [get_pins r_b/D]

@@ -1,0 +1,1 @@
+set_units -time ps

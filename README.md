@@ -118,13 +118,10 @@ while building, with its reason.
       leaf arcs, so EXC-NO-PATH and CASE-CONFLICT are missed there.
     - A block input delay given on the wrong clock is classed BND-IO-OPTIMISTIC, while the timer
       shows the block's value to be pessimistic, so `maypole confirm` cannot confirm it.
-    - EXC-MCP-NO-HOLD fires when the hold check of that path is already false-pathed.
-    - `set_units -time ns` on a ps library gives no warning, where sta prints one and keeps ps.
     - A mode whose SDC defines no clock passes with CLK-UNCLOCKED warnings only.
     - Command abbreviations, which sta accepts when unique, are input errors.
-    - Three reasons read oddly: CLK-DERIVATION prints the same waveform on both sides when only
-      the edge differs, DISABLE-NO-ARC counts a library cell as an instance, and `sdc = []` is
-      reported as not a list.
-16. **Not built yet.** The load-store unit on IHP SG13G2, revision C with renamed hierarchy, the
+16. **Limits seen while fixing those.** A `set_min_delay` on the paths of a setup multicycle is not
+    taken to remove the hold move, and SDC-UNITS compares the time unit only.
+17. **Not built yet.** The load-store unit on IHP SG13G2, revision C with renamed hierarchy, the
     timed release run from a clean checkout that is stopped and resumed, and a second catalog
     batch.
