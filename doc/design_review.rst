@@ -99,7 +99,7 @@ Rows O1 to B4 come from the first review, rows R1 to R6 from a second one.
      - high
      - Compressed sparse rows, a bytearray per sweep, reachability shared between modes, a stage
        budget table printed by ``--profile``.
-     - ``maypole check --profile`` on the routed revision A: 23.1 s in three modes with the parent (runs/vector_unit/checker.md)
+     - ``maypole check --profile`` on the routed revision A: 21.5 s in three modes with the parent (runs/vector_unit/checker.md)
 
    * - B2
      - CI needed about 164 CPU-minutes serially for the catalog and the planted bugs.

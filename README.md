@@ -51,10 +51,10 @@ on ASAP7, is routed at full size, and its revision B is synthesized.
 | clock agreement with the timer | met: 0 differences from sta on every register clock pin of every drop and mode, the routed `.odb` included; the three revision A tables are identical | runs/vector_unit/checker.md |
 | defect catalog, at least 90% of the first batch | met: 50 of 52 qualifying rows flagged (96%); the reduced rows 30 of 30 | runs/vector_unit/catalog.md |
 | every boundary finding confirmed by the timer | met: all 18 findings of the clean revision A and all 251 findings of the catalog's 16 boundary rows confirmed by a slack change in the stated direction | runs/vector_unit/catalog.md |
-| full check of the routed block within 10 minutes | met: 23.1 s for three modes with the parent, 11.3 s without it | runs/vector_unit/checker.md |
+| full check of the routed block within 10 minutes | met: 21.5 s for three modes with the parent, 11.3 s without it | runs/vector_unit/checker.md |
 | second test block (load-store unit on IHP SG13G2), revision C with renamed hierarchy | not started | - |
 
-These figures come from the checker at commit 88210d8, reproduced by `make vu-check-kept` and `make catalog-score CATALOG_CONFIGURATION=full` on the kept drops, and from the runs that the records name.
+These figures come from the checker at commit d6f3eb2, reproduced by `make vu-check-kept` and `make catalog-score CATALOG_CONFIGURATION=full` on the kept drops, and from the runs that the records name.
 
 ## Known issues
 

@@ -8,7 +8,7 @@ the clean one (`make catalog-qualify`). 52 rows qualify. VU-003 does not, becaus
 master of `lane_div` changes the timer's multiple-clock warning from 2,748 pins to 2,519.
 
 `make catalog-score` runs `maypole check` in every mode on each qualifying row, with the previous
-drop where the row names one (last run with the checker of commit 88210d8), and counts a row as
+drop where the row names one (last run with the checker of commit d6f3eb2), and counts a row as
 flagged when a finding of the expected rule
 names the expected object in each expected mode at the expected SDC file and line.
 

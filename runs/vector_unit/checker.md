@@ -3,7 +3,7 @@
 These runs put maypole on every drop of the vector unit that `make vu-drops` builds: revision A
 synthesized, after clock-tree synthesis and routed, revision B synthesized, and the reduced
 configuration. The configurations are in `blocks/vector_unit/checks/`. The figures were last
-reproduced by `make vu-check-kept` with the checker of commit 88210d8, on the 15-core machine with
+reproduced by `make vu-check-kept` with the checker of commit d6f3eb2, on the 15-core machine with
 a warm Liberty cache.
 
 ## Clock agreement with the timer
@@ -53,18 +53,19 @@ wrapper, three modes, one process:
 
 | stage | seconds | budget |
 | --- | --- | --- |
-| netlist and Liberty | 3.1 | 60 |
-| SDC evaluation and matching | 0.4 | 60 |
-| constants, loops and clocks | 1.7 | 60 |
-| exception objects, paths and overrides | 0.3 | 240 |
-| crossings and Gray proofs | 3.1 | 60 |
+| netlist and Liberty | 2.7 | 60 |
+| SDC evaluation and matching | 0.3 | 60 |
+| constants, loops and clocks | 1.5 | 60 |
+| exception objects, paths and overrides | 0.2 | 240 |
+| crossings and Gray proofs | 2.6 | 60 |
 | modes | 0.0 | 10 |
-| boundary (two sta runs a mode) | 12.9 | - |
+| boundary (one sta run a parent mode) | 13.1 | - |
 | snapshot and drop comparison | 0.8 | 30 |
-| reports | 0.5 | 60 |
-| total | 23.1 | 600 |
+| reports | 0.1 | 60 |
+| total | 21.5 | 600 |
 
-Without the parent the same check took 11.3 s (7.6 s in an earlier run on a quieter machine).
+Without the parent the same check took 11.3 s at commit 88210d8 (7.6 s in an earlier run on a
+quieter machine).
 `maypole confirm` took about 50 s on revision A synthesized. The block's SDC has about 60
 commands a mode, so the exception stages are light here. A generated SDC with 300 exceptions took
 3.6 to 5.1 s for the exception rules over three modes on the synthesized netlist.
