@@ -5,6 +5,7 @@ import argparse
 import csv
 import hashlib
 import json
+import os
 import shutil
 import subprocess
 import sys
@@ -67,8 +68,11 @@ def check(work, config_text, base, modes, previous=None):
     start = time.time()
     result = {"key": key, "out": str(stored / "maypole_out"), "findings": None, "cause": None}
     try:
+        # Run this checkout's checker, whatever an installed copy points at, because the
+        # cache key holds this checkout's code
+        environment = dict(os.environ, PYTHONPATH=str(catalog.ROOT))
         process = subprocess.run(command, cwd=work, capture_output=True, text=True,
-                                 timeout=CHECK_TIMEOUT)
+                                 timeout=CHECK_TIMEOUT, env=environment)
         (work / "maypole.log").write_text(process.stdout + process.stderr)
         status = process.returncode
         tail = (process.stderr.strip().splitlines() or ["no message"])[-1]
