@@ -450,6 +450,9 @@ are dropped. Until the core flag is high, ``req_ready`` is low and the drain is 
 core flag is low and loads still wait for memory, the core answers them one per cycle, oldest
 first, with zero data. These responses are called aborts.
 
+In revisions A and B a reset of one domain alone has the following effects. Revision C changes
+only what a memory reset does to the request port and the drain, and is described after them.
+
 .. list-table::
    :header-rows: 1
 
@@ -497,12 +500,74 @@ first, with zero data. These responses are called aborts.
 
 A store that the unit has taken reaches memory exactly once unless a reset intervenes. A reset
 of either domain can lose the stores that have left the store queue and that memory has not yet
-taken, which after a memory reset includes the stores drained before the core side takes it. A
-core reset also loses the stores still in the store queue. Stores are never performed twice or
-out of order, and a load taken after a reset never receives an answer meant for a load taken
-before it. A memory reset shorter than three ``clk_core`` cycles can end before the core side
-takes it, and the requests taken until then count as taken before the reset. Hold both resets
-asserted together for a full reset, and release them in either order.
+taken. In revisions A and B this includes, after a memory reset, the stores drained before the
+core side takes it. A core reset also loses the stores still in the store queue. Stores are
+never performed twice or out of order, and a load taken after a reset never receives an answer
+meant for a load taken before it. In revisions A and B a memory reset shorter than three
+``clk_core`` cycles can end before the core side takes it, and the requests taken until then
+count as taken before the reset. Hold both resets asserted together for a full reset, and
+release them in either order.
+
+Resets in revision C
+^^^^^^^^^^^^^^^^^^^^
+
+In revision C the memory reset reaches the core's request port at once. ``rst_mem_n`` clears the
+reset synchronizer ``u_core_mem_rst`` on ``clk_core``, which clears the flag ``req_open_q``, and
+both ``req_ready`` and the start of a drain need that flag. The synchronizer releases on the
+second ``clk_core`` edge after ``rst_mem_n`` is released, and the flag is set again on the first
+edge after that at which ``core_up_q`` is low. The port therefore stays shut until the core side
+has taken the crossing reset, and then waits for ``core_up_q`` as in the other revisions. A core
+reset alone acts as in revisions A and B. The table gives what becomes of the work in flight when
+a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - in flight
+     - ``rst_core_n`` alone
+     - ``rst_mem_n`` alone
+   * - request offered on ``req``
+     - not taken. ``req_ready`` is low at once and until both sides are up
+     - not taken. ``req_ready`` is low at once and until the core side has taken the crossing
+       reset, aborted every waiting load and come back up
+   * - store in the store queue
+     - discarded
+     - kept. The drain stops at once, and the store reaches memory after the reset
+   * - store drained into the FIFO
+     - reaches memory if the memory side pops it before its side of the crossing is reset,
+       otherwise lost
+     - lost
+   * - store in the request output register
+     - kept until memory takes it
+     - lost with the register
+   * - load forwarded in stage 1
+     - discarded, never answered
+     - answered with the store's data
+   * - load that missed, in stage 1 or the load queue
+     - discarded, never answered. A read that the memory side has popped is answered by memory
+       and dropped
+     - aborted with zero data, unless the handshake already offers its answer, which the core
+       then takes
+   * - request taken after the reset is released
+     - served
+     - served, and a load among them is never aborted by this reset
+
+So in revision C no request is taken while either reset input is asserted, and a memory reset
+loses only the stores drained before its assertion. During a core reset the memory side still
+pops the FIFO until its side of the crossing is reset, on the third or fourth ``clk_mem`` edge.
+These are transfers of requests that the core took before its reset, into a memory side and a
+memory that are both running, so they are not taken by logic in reset, and stores among them
+reach memory rather than being lost. Revision C leaves that side as it is.
+
+Note that shutting the port at once is a reset-domain crossing. ``req_open_q`` falls between
+``clk_core`` edges, and with it ``req_ready``, ``take`` and ``grant``, which feed registers that no
+reset clears (the store-queue pointers and flags, stage 1, ``drain_turn_q``, the store-queue
+SRAM and clock gate). If ``rst_mem_n`` is asserted within the setup time of a ``clk_core`` edge at
+which a request is taken or a drain starts, those registers can resolve that edge differently
+from each other and from the requester. A port cannot refuse a transfer at once on an
+asynchronous reset of another clock domain without such a change, because the refusal is itself
+asynchronous to the port's clock. Revision C therefore fails the testbench's reset-domain monitor
+and ``make lsu-reset-domains``, both listed under Testbench.
 
 Ordering protocol and models
 ----------------------------
@@ -626,8 +691,12 @@ of requests is argued from the priority rule, not checked.
 Testbench
 ---------
 
-``make lsu-tb`` compiles the reduced configuration with Icarus Verilog and runs it with four
-seeds, and ``make lsu-tb-full`` runs the full configuration with two. The testbench uses its own
+``make lsu-tb`` compiles the reduced configuration of revisions A and C with Icarus Verilog and
+runs each with four seeds, and ``make lsu-tb-full`` runs the full configuration of both with two.
+One testbench serves every revision. Revisions B and C are derived from the revision A RTL in
+``LSU_RTL_DIR`` by their scripts into the build folder, and compiled with ``LSU_REV_B`` or
+``LSU_REV_C`` defined, which selects the names that revision B renames and the reset behaviour
+that revision C changes. The testbench uses its own
 models of the four library cells and of the SRAM macro (``lsu_cells.sv`` and ``lsu_sram.sv`` in
 ``blocks/lsu/tb``), written from the kit's Liberty and Verilog pin behaviour. The SRAM model
 writes under the bit mask, reads the old word, writes through when read and write are both
@@ -673,12 +742,19 @@ after a random latency. Each seed runs the directed tests below and then random 
        and a reset of a random domain every 300 to 1,800 core cycles, half of them just before
        an edge of the other clock, each followed by a request in its first cycle
 
+At every reset, half the time at random, the testbench holds the first synchronizer stage of the
+other domain's crossing reset controller at its old value for one edge, as a metastable stage
+may resolve in silicon. The other side then takes the reset on the fourth edge of its clock
+instead of the third.
+
 The reference model is transaction level. It keeps the youngest store taken to each address and the
 list of stores not yet seen at memory, and checks every write that memory takes against the oldest
 of them, so stores must reach memory once and in order. After a reset the stores that might be lost
 are moved to a separate list that later writes may skip, and their addresses are not value-checked
-until the next store to them. For a memory reset this is done again after the fourth ``clk_core``
-edge, because requests taken until the core side takes the reset count as taken before it. The low
+until the next store to them. For a memory reset of revisions A and B this is done again after the
+fourth ``clk_core`` edge, because requests taken until the core side takes the reset count as taken
+before it. Revision C takes none, so there a load taken after the assertion must be answered with
+its value and never aborted. The low
 byte of random store data is a rolling count, so that a store from before a reset cannot be mistaken
 for a later one with the same address and data. Each response must carry the tag of a waiting load
 and the value that load was owed. A load waiting at a memory reset may also be answered with zero.
@@ -693,6 +769,12 @@ request FIFO and the return buffer never overflow, that no answer arrives with n
 that ``mem_refresh`` pulses every ``4 * 2**REFRESH_W`` memory cycles. A directed test fails if the
 condition it aims for never occurs.
 
+Every request taken is checked against both reset inputs as they stood before the ``clk_core``
+edge that took it. A request taken while ``rst_core_n`` or ``rst_mem_n`` is asserted is an error
+that names the reset and the edge of the reset on which it was taken, and the run ends with the
+count of each. The testbench also counts the requests that the memory side pops from the FIFO
+while ``rst_core_n`` is asserted, which the specification allows (see Resets in revision C).
+
 The testbench also watches for reset-domain crossings. The inputs of the registers that no
 crossing reset clears (``fifo_pop``, ``pend_inc`` and the FIFO word at a pop on the memory side,
 ``take``, ``grant``, ``lq_pop``, ``req_ready`` and the answer data on the core side) may change
@@ -701,19 +783,48 @@ error. One within 0.5 ns before the edge also makes the registers that sample it
 in silicon each flip-flop would resolve the setup violation on its own. A zero-delay simulation
 needs this monitor, because there an asynchronous clear settles before the next edge and every
 flip-flop takes the same new value, so a reset-domain crossing passes every functional check.
-``make lsu-reset-domains`` checks the same rule on the structure. It elaborates the RTL at both
-sizes with yosys and fails unless every asynchronous reset pin is driven, through buffers and
-inverters only, from the reset input of its register's own clock domain or from a register on
-that domain's clock.
+With ``+rdc_observe`` a change between edges is still an error, but no register is made unknown,
+so that the other checks of a run that fails on a crossing still count. ``make lsu-reset-domains``
+checks the same rule on the structure. It elaborates the RTL at both sizes with yosys and fails
+unless every asynchronous reset pin is driven, through buffers and inverters only, from the reset
+input of its register's own clock domain or from a register on that domain's clock. Set
+``LSU_RTL_DIR`` to check a derived revision.
 
-The run ends with ``lsu_tb: PASS`` or ``lsu_tb: FAIL`` and exits non-zero through make on any
-error. Each log is written to ``build/lsu/tb``. You can set ``LSU_TB_SEEDS``, ``LSU_TB_COUNT``,
-``LSU_TB_SIZE`` (``reduced`` or ``full``) and ``LSU_RTL_DIR`` on the make command line.
-``make lsu-tb-planted`` runs the testbench on ten copies of the RTL, each with one planted fault,
-and fails unless each copy fails. The faults are the rejected choices above, a ``req_ready`` that
-ignores the reset, a crossing reset that each domain in turn takes at once from the other
-domain's request, and launch registers that the local reset clears at once. ``make lsu-lint``
-runs Verilator's lint with every warning enabled at both sizes.
+The run ends with ``lsu_tb: PASS`` or ``lsu_tb: FAIL``. Each revision either passes or has a
+listed fault, and then each of its seeds must fail with that error and no other, at least once.
+Make stops on any other outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - listed fault
+     - cause
+   * - A, B
+     - ``request taken while rst_mem_n is asserted``
+     - ``req_ready`` stays high until the core side takes the crossing reset, so requests are
+       taken on the first to fourth ``clk_core`` edge of the memory reset
+   * - C
+     - ``req_ready``, ``take`` or ``grant`` changed between ``clk_core`` edges with the core
+       domain out of reset, run with ``+rdc_observe``
+     - the request port is shut at once by the memory reset (see Resets in revision C). Without
+       ``+rdc_observe`` the first crossing inside the setup window makes the store queue unknown
+       and the run stops on the watchdog
+
+``make lsu-reset-domains`` passes on revisions A and B and fails on revision C at both sizes,
+with one error for each stage of ``u_core_mem_rst``, whose reset pin comes from ``rst_mem_n``.
+
+Each log is written to ``build/lsu/tb``. You can set ``LSU_TB_REVS`` (any of ``A``, ``B`` and
+``C``), ``LSU_TB_SEEDS``, ``LSU_TB_COUNT``, ``LSU_TB_SIZE`` (``reduced`` or ``full``) and
+``LSU_RTL_DIR`` on the make command line. ``make lsu-tb-planted`` runs the testbench on twelve
+copies of the RTL, each with one planted fault, and fails unless each copy fails in a way other
+than its revision's listed fault. Ten copies are of revision A, with the rejected choices above, a
+``req_ready`` that ignores the reset, a crossing reset that each domain in turn takes at once from
+the other domain's request, and launch registers that the local reset clears at once. Two are of
+revision C, with the request port left open during a memory reset and with ``req_open_q`` set
+again before the core side is down. The second shows only when the core side takes a short memory
+reset on its fourth edge, which the held first synchronizer stage arranges. ``make lsu-lint`` runs
+Verilator's lint with every warning enabled at both sizes.
 
 The core-up fault is caught only at full size, where the load queue holds more loads than the core
 can abort before the crossing comes back up. At the reduced size four aborts finish first, and the
@@ -724,7 +835,8 @@ clock period, so the same fault there cannot show. The testbench does not simula
 routed netlists. It observes a few internal signals by name (the FIFO level and push, the stage 1
 state, the load queue count, the up flag, the return buffer pointers, the local resets and the
 register inputs watched for reset-domain crossings), so a change of those names in the RTL stops it
-from compiling rather than letting it pass.
+from compiling rather than letting it pass. Of these, only the memory side's read count
+(``pend_q``, ``pending_q`` in revisions B and C) is renamed between revisions.
 
 Constraints
 -----------
@@ -938,6 +1050,9 @@ written from the kept stage databases by ``scripts/write_netlist.tcl``, without 
    * - revision B, synthesized
      - ``revB/1_synth.v``
      - ``make lsu-revb``
+   * - revision C, synthesized
+     - ``revC/1_synth.v``
+     - ``make lsu-revc``
    * - reduced, synthesized
      - ``reduced/1_synth.v``
      - ``make lsu-reduced-synth``, with the ``REDUCED_*`` parameters
@@ -949,7 +1064,8 @@ written from the kept stage databases by ``scripts/write_netlist.tcl``, without 
 registers, among them the synchronizer stages (the first stage becomes ``meta_q`` and the second
 takes over ``sync_q``), and makes one logic change: the memory side pops the request FIFO only
 while its request register is empty, which removes every path from ``mem_req_ready`` into the
-FIFO. The script stops if a name or the changed line is not found.
+FIFO. The script stops if a name or the changed line is not found. Revision C is described in
+its own section below.
 
 The SDC edit of revision A is ``blocks/lsu/sdc/reva_edit``, a full SDC set. It raises the maximum
 input delay of the core requests to 40% of the period (4.8 ns), and bounds the first stages of
@@ -959,7 +1075,66 @@ the other crossings.
 
 ``make lsu-baseline`` reads every drop in each mode in sta, and each revision A netlist with the
 SDC edit too, and writes the clocks at every register clock pin with their sense, the messages of
-``read_sdc`` and ``check_setup -verbose`` under ``build/lsu/baseline``. ``make lsu-record``
-writes the cells and slack of each stage and the placement picture. ``make lsu-freeze`` writes
-the SHA-256 of every RTL, SDC, wrapper and flow file, and of ``derive_revb.py``, to
-``build/lsu/FROZEN``.
+``read_sdc`` and ``check_setup -verbose`` under ``build/lsu/baseline``. Set ``LSU_BASELINE_ONLY``
+to a list of drop names (``revC-synth``, say) to read only those. ``make lsu-record`` writes the
+cells and slack of each stage and the placement picture. ``make lsu-freeze`` writes the SHA-256 of
+every RTL, SDC, wrapper and flow file, and of ``derive_revb.py`` and ``derive_revc.py``, to
+``build/lsu/FROZEN`` (or to ``LSU_FROZEN``).
+
+Revision C
+----------
+
+Revision C is the third RTL drop and follows revision B. ``blocks/lsu/revc/derive_revc.py``
+derives it from the revision B RTL that ``derive_revb.py`` writes, and ``make lsu-revc``
+synthesizes it at full size with revision B's flow settings and SDC. It keeps every name, clock
+cell and SRAM of revision B and makes one change: a memory reset shuts the core's request port and
+the drain at once (see Resets in revision C). The script applies six edits, each of which must
+match exactly once, and stops otherwise. It also stops if its input does not hold revision B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - added
+     - clock
+     - reset
+     - function
+   * - ``u_core_mem_rst`` (``lsu_reset_sync``)
+     - ``clk_core``
+     - ``rst_mem_n``
+     - the memory reset in the core domain, asserted at once and released on the second
+       ``clk_core`` edge
+   * - ``req_open_q``
+     - ``clk_core``
+     - ``u_core_mem_rst``
+     - cleared by the memory reset, set on the first edge after it at which ``core_up_q`` is low
+   * - ``req_open`` input of ``lsu_core``
+     -
+     -
+     - needed by ``req_ready`` and ``drain_want``
+
+In revisions A and B, ``req_ready`` stays high after ``rst_mem_n`` is asserted until the core side
+takes the crossing reset, and requests are taken on the first to the third ``clk_core`` edge of the
+memory reset, or the fourth if the core side's first synchronizer stage misses the request. The
+loads among them that miss are aborted, and the stores drained in that time are lost. That breaks
+the rule that no port takes a transfer while the logic behind it is in reset.
+
+The flag waits for ``core_up_q`` to fall because the synchronizer alone would reopen the port too
+early after a short reset. A memory reset shorter than one ``clk_core`` cycle releases the
+synchronizer on the second edge, and the port would open on the fourth edge after the assertion.
+That is the edge on which the core side takes the crossing reset when its first synchronizer stage
+misses the request, so a request could be taken while the memory side is still down. The aborts
+keep following
+``core_up_q`` alone. If they followed the flag, an answer already in the handshake would arrive
+after its load had been aborted and would be matched to the next load.
+
+The recovery check from ``rst_mem_n`` to ``u_core_mem_rst`` runs from ``clk_mem``, on which the SDC
+times the port, to ``clk_core``. The clock-level ``set_max_delay`` of one core period bounds it,
+and the clock-level hold false path removes its removal check, as for every other crossing. The
+recovery check of ``req_open_q`` lies within ``clk_core``. Revision C is therefore read with the
+block's own SDC, and no exception was added.
+
+The ordering models were not changed or run again for revision C. In the message model a request
+is taken and a drain starts whenever the core's link is up, which includes the steps between the
+assertion of a memory reset and the core side taking it. Revision C only removes those steps, and
+the core side can take the reset in each of them, so the model's runs include every run of
+revision C.

@@ -24,10 +24,10 @@ LSU_ORFS_MAKE  = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(LSU_DIR)/flow/config.mk
 LSU_NETLIST    = LSU_DB=$(1) LSU_OUT=$(2) openroad -no_init -no_splash -exit -threads 2 \
                  $(LSU_DIR)/scripts/write_netlist.tcl
 
-.PHONY: lsu-drops lsu-reva lsu-reva-synth lsu-revb lsu-reduced-synth lsu-parent \
-        lsu-stage-reva lsu-stage-revb lsu-stage-reduced lsu-reva-netlists
+.PHONY: lsu-drops lsu-reva lsu-reva-synth lsu-revb lsu-revc lsu-reduced-synth lsu-parent \
+        lsu-stage-reva lsu-stage-revb lsu-stage-revc lsu-stage-reduced lsu-reva-netlists
 
-lsu-drops: lsu-reva lsu-revb lsu-reduced-synth lsu-parent
+lsu-drops: lsu-reva lsu-revb lsu-revc lsu-reduced-synth lsu-parent
 
 # Stage the inputs of one variant by content: NAME, RTL folder
 define lsu_stage
@@ -51,6 +51,11 @@ lsu-stage-revb:
 	python3 $(LSU_DIR)/revb/derive_revb.py $(LSU_DIR)/rtl $(LSU_BUILD)/revb-rtl
 	$(call lsu_stage,revB,$(LSU_BUILD)/revb-rtl)
 
+lsu-stage-revc:
+	python3 $(LSU_DIR)/revb/derive_revb.py $(LSU_DIR)/rtl $(LSU_BUILD)/revb-rtl
+	python3 $(LSU_DIR)/revc/derive_revc.py $(LSU_BUILD)/revb-rtl $(LSU_BUILD)/revc-rtl
+	$(call lsu_stage,revC,$(LSU_BUILD)/revc-rtl)
+
 # Revision A through routing, full size, every stage's database kept
 lsu-reva: lsu-stage-reva
 	$(call LSU_ORFS_MAKE,revA) $(LSU_ORFS)/logs/ihp-sg13g2/lsu/revA/6_report.log
@@ -73,6 +78,13 @@ lsu-revb: lsu-stage-revb
 	mkdir -p $(LSU_DROPS)/revB
 	$(call LSU_NETLIST,$(call LSU_RESULTS,revB)/1_synth.odb,$(LSU_DROPS)/revB/1_synth.v)
 
+# Revision C, revision B with the memory reset shutting the request port at once, synthesis
+# only, with revision B's flow settings and constraints
+lsu-revc: lsu-stage-revc
+	$(call LSU_ORFS_MAKE,revC) NUM_CORES=2 synth
+	mkdir -p $(LSU_DROPS)/revC
+	$(call LSU_NETLIST,$(call LSU_RESULTS,revC)/1_synth.odb,$(LSU_DROPS)/revC/1_synth.v)
+
 # Reduced configuration, synthesis only
 lsu-reduced-synth: lsu-stage-reduced
 	$(call LSU_ORFS_MAKE,reduced) VERILOG_TOP_PARAMS="$(LSU_REDUCED)" NUM_CORES=2 synth
@@ -86,11 +98,14 @@ lsu-parent:
 	    LSU_RTL_NAMES="$(LSU_RTL_NAMES)" LSU_SRAMS="$(LSU_SRAMS)" \
 	    yosys -q -l synth.log -c $(LSU_DIR)/parent/synth_parent.tcl
 
-# Timer baseline of every drop and mode
+# Timer baseline of every drop and mode, or of the drops in LSU_BASELINE_ONLY
+LSU_BASELINE_ONLY ?=
+
 .PHONY: lsu-baseline
 lsu-baseline:
 	FLOW_HOME=$(FLOW_HOME) LSU_SRAMS="$(LSU_SRAMS)" python3 $(LSU_DIR)/scripts/baseline.py \
-	    --drops $(LSU_DROPS) --out $(LSU_BUILD)/baseline --jobs 2
+	    --drops $(LSU_DROPS) --out $(LSU_BUILD)/baseline --jobs 2 \
+	    $(if $(LSU_BASELINE_ONLY),--only $(LSU_BASELINE_ONLY))
 
 # Figures of the revision A run: cells and slack per stage, placement picture
 LSU_STAGES = 1_synth:1_synth.sdc:0 2_floorplan:2_floorplan.sdc:0 3_place:3_place.sdc:0 \
@@ -117,11 +132,13 @@ lsu-record:
 	cat $(LSU_BUILD)/record/stages.txt
 
 # Freeze the block: hash every RTL, constraint, wrapper and flow file, and the
-# script that derives revision B
+# scripts that derive revisions B and C
+LSU_FROZEN ?= $(LSU_BUILD)/FROZEN
+
 .PHONY: lsu-freeze
 lsu-freeze:
-	mkdir -p $(LSU_BUILD)
+	mkdir -p $(dir $(LSU_FROZEN))
 	{ echo "frozen $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"; \
 	  cd $(LSU_DIR) && sha256sum $(addprefix rtl/,$(LSU_RTL_NAMES)) sdc/*.sdc sdc/reva_edit/*.sdc \
-	      parent/* flow/* revb/*; } > $(LSU_BUILD)/FROZEN
-	cat $(LSU_BUILD)/FROZEN
+	      parent/* flow/* revb/* revc/*; } > $(LSU_FROZEN)
+	cat $(LSU_FROZEN)

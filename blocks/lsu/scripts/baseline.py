@@ -23,6 +23,7 @@ DROPS = [
     ("revA-cts", "lsu", ["revA/4_cts.v"], "sdc"),
     ("revA-route", "lsu", ["revA/6_final.v"], "sdc"),
     ("revB-synth", "lsu", ["revB/1_synth.v"], "sdc"),
+    ("revC-synth", "lsu", ["revC/1_synth.v"], "sdc"),
     ("reduced-synth", "lsu", ["reduced/1_synth.v"], "sdc"),
     ("parent-revA", "lsu_top", ["parent/lsu_top.v", "revA/1_synth.v"], "parent"),
     ("revA-synth-edit", "lsu", ["revA/1_synth.v"], "sdc/reva_edit"),

@@ -2,6 +2,16 @@
 
 `timescale 1ns / 1ps
 
+// Names that revision B renames, and the reset behaviour that revision C changes
+`ifdef LSU_REV_C
+  `define LSU_REV_B
+`endif
+`ifdef LSU_REV_B
+  `define LSU_PENDING pending_q
+`else
+  `define LSU_PENDING pend_q
+`endif
+
 module lsu_tb;
   import lsu_pkg::*;
 
@@ -306,6 +316,33 @@ module lsu_tb;
     end
   end
 
+  // No port takes a transfer while the logic behind it is in reset. Every request taken is
+  // checked against both reset inputs as they stood before the edge.
+  int core_assert_edges = 0, mem_assert_edges = 0;
+  int taken_in_core_reset = 0, taken_in_mem_reset = 0;
+
+  always @(posedge clk_core) begin
+    core_assert_edges = rst_core_n ? 0 : core_assert_edges + 1;
+    mem_assert_edges  = rst_mem_n ? 0 : mem_assert_edges + 1;
+    if (req_valid === 1'b1 && req_ready === 1'b1) begin
+      if (!rst_core_n) begin
+        taken_in_core_reset++;
+        fail($sformatf("request taken while rst_core_n is asserted, core edge %0d of the reset",
+                       core_assert_edges));
+      end
+      if (!rst_mem_n) begin
+        taken_in_mem_reset++;
+        fail($sformatf("request taken while rst_mem_n is asserted, core edge %0d of the reset",
+                       mem_assert_edges));
+      end
+    end
+  end
+
+  // The memory side may still pop requests that the core pushed before its own reset
+  int pops_in_core_reset = 0;
+
+  always @(posedge clk_mem) pops_in_core_reset += !rst_core_n && dut.u_mem.fifo_pop === 1'b1;
+
   // Memory: in order, random readiness and read latency, contents kept over its own reset
   typedef struct packed {
     logic [DATA_W-1:0] value;
@@ -426,6 +463,10 @@ module lsu_tb;
   wire              core_pop    = dut.u_core.lq_pop;
   wire [DATA_W-1:0] core_answer = dut.u_core.answer ? dut.u_core.ans_data : '0;
 
+  // With +rdc_observe a crossing is still an error, but leaves the registers known, so that
+  // the other checks of a run that fails on a crossing stay meaningful
+  bit rdc_observe = 1'b0;
+
   realtime mem_async = -1.0, core_async = -1.0;
   string   mem_async_name, core_async_name;
   int      rdc_changes = 0, rdc_unknown = 0;
@@ -455,20 +496,20 @@ module lsu_tb;
       fail($sformatf("%s changed %.2f ns before a clk_mem edge with the memory domain out of reset",
                      mem_async_name, $realtime - mem_async));
       rdc_changes++;
-      if ($realtime - mem_async < SETUP_WINDOW) begin
-        rdc_unknown++;
+      if ($realtime - mem_async < SETUP_WINDOW) rdc_unknown++;
+      if ($realtime - mem_async < SETUP_WINDOW && !rdc_observe) begin
         #0.001;
         force dut.u_mem.out_valid_q = 1'bx;
         force dut.u_mem.out_write_q = 1'bx;
         force dut.u_mem.out_addr_q  = 'x;
         force dut.u_mem.out_wdata_q = 'x;
-        force dut.u_mem.pend_q      = 'x;
+        force dut.u_mem.`LSU_PENDING = 'x;
         #0.001;
         release dut.u_mem.out_valid_q;
         release dut.u_mem.out_write_q;
         release dut.u_mem.out_addr_q;
         release dut.u_mem.out_wdata_q;
-        release dut.u_mem.pend_q;
+        release dut.u_mem.`LSU_PENDING;
       end
       mem_async = -1.0;
     end
@@ -479,8 +520,8 @@ module lsu_tb;
       fail($sformatf("%s changed %.2f ns before a clk_core edge with the core domain out of reset",
                      core_async_name, $realtime - core_async));
       rdc_changes++;
-      if ($realtime - core_async < SETUP_WINDOW) begin
-        rdc_unknown++;
+      if ($realtime - core_async < SETUP_WINDOW) rdc_unknown++;
+      if ($realtime - core_async < SETUP_WINDOW && !rdc_observe) begin
         #0.001;
         force dut.u_core.sq_valid_q   = 'x;
         force dut.u_core.sq_head_q    = 'x;
@@ -516,6 +557,36 @@ module lsu_tb;
   int core_resets = 0, mem_resets = 0;
   int near_core = 0, near_mem = 0, near_pop = 0, near_pop_read = 0, near_take = 0;
   int short_core = 0, short_mem = 0;
+  int late_by_core = 0, late_by_mem = 0;
+
+  // Hold the first synchronizer stage of the other domain's crossing reset controller at its old
+  // value for one edge, at random, as a metastable first stage may resolve in silicon. That side
+  // then takes the reset on the fourth edge of its clock instead of the third.
+  task automatic miss_first_stage(input bit of_core);
+    if (rnd(2) != 0) return;
+    if (of_core && rst_core_n && dut.u_core_xrst.rst_meta_q === 1'b1) begin
+      late_by_core++;
+      fork
+        begin
+          force dut.u_core_xrst.rst_meta_q = 1'b1;
+          @(posedge clk_core);
+          #0.001;
+          release dut.u_core_xrst.rst_meta_q;
+        end
+      join_none
+    end
+    if (!of_core && rst_mem_n && dut.u_mem_xrst.rst_meta_q === 1'b1) begin
+      late_by_mem++;
+      fork
+        begin
+          force dut.u_mem_xrst.rst_meta_q = 1'b1;
+          @(posedge clk_mem);
+          #0.001;
+          release dut.u_mem_xrst.rst_meta_q;
+        end
+      join_none
+    end
+  endtask
 
   task automatic first_access(input string label);
     item_t item;
@@ -563,6 +634,7 @@ module lsu_tb;
       clear_of_edges();
     end
     rst_core_n = 1'b0;
+    miss_first_stage(1'b0);
     u_ref.core_reset();
     core_resets++;
     if (place == SHORT) begin
@@ -591,10 +663,13 @@ module lsu_tb;
       clear_of_edges();
     end
     rst_mem_n = 1'b0;
+    miss_first_stage(1'b1);
     mem_reset_edges = 0;
     u_ref.mem_reset();
 
-    // Requests taken before the core side takes the reset are treated like those before it
+`ifndef LSU_REV_C
+    // Requests taken before the core side takes the reset are treated like those before it.
+    // Revision C takes none, so a load taken after the assertion must never be aborted there.
     fork
       begin
         repeat (CROSS_EDGES) @(posedge clk_core);
@@ -602,6 +677,7 @@ module lsu_tb;
         u_ref.mem_reset();
       end
     join_none
+`endif
     readq.delete();
     mem_reset_seen = 1'b1;
     refresh_last = -1;
@@ -657,9 +733,11 @@ module lsu_tb;
     rst_mem_n  = 1'b0;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("count=%d", count));
+    rdc_observe = $test$plusargs("rdc_observe");
     cg_bypass = seed % 2 == 0;
     $display("lsu_tb: %s size, seed %0d, %0d requests, cg_bypass %0d",
              FULL ? "full" : "reduced", seed, count, cg_bypass);
+    if (rdc_observe) $display("lsu_tb: reset-domain crossings are recorded without making registers unknown");
 
     for (int i = 0; i < NPOOL; i++) begin
       do pool[i] = ADDR_W'($random(seed)); while (pool_index(pool[i]) != i);
@@ -825,8 +903,13 @@ module lsu_tb;
              near_core, near_pop, near_pop_read, near_mem, near_take);
     $display("lsu_tb: resets ended before the other clock's next edge: %0d core, %0d memory",
              short_core, short_mem);
+    $display("lsu_tb: resets taken by the other side on its fourth edge: %0d core, %0d memory",
+             late_by_mem, late_by_core);
     $display("lsu_tb: register inputs changed between clock edges %0d times, %0d within the setup window",
              rdc_changes, rdc_unknown);
+    $display("lsu_tb: requests taken while a reset input was asserted: %0d in rst_core_n, %0d in rst_mem_n",
+             taken_in_core_reset, taken_in_mem_reset);
+    $display("lsu_tb: memory-side pops while rst_core_n was asserted: %0d", pops_in_core_reset);
     $display("lsu_tb: cycles with stage 1 stalled %0d, request FIFO full %0d, store queue full %0d, drain won %0d",
              stalls, fifo_full, sq_full, drain_wins);
     $display("lsu_tb: store-queue clock edges %0d of %0d core edges, refresh pulses %0d",

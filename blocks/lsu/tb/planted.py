@@ -7,9 +7,11 @@ import subprocess
 import sys
 
 TB_DIR = pathlib.Path(__file__).resolve().parent
-RTL_DIR = TB_DIR.parent / "rtl"
+BLOCK_DIR = TB_DIR.parent
+RTL_DIR = BLOCK_DIR / "rtl"
 
-# Each fault edits one line of a scratch copy of the RTL and runs at the size given
+# Each fault edits one line of a scratch copy of the RTL and runs at the size given. Faults
+# of revision A run with its listed fault, so a fault is caught only by another error.
 FAULTS = [
     ("forward-oldest", "lsu_core.sv",
      "      if (by_age[k]) youngest = SQ_AW'(k);",
@@ -44,36 +46,69 @@ FAULTS = [
      "    if (!rst_n)           launch_q <= 1'b0;", "reduced"),
 ]
 
+# Faults in revision C's own lines, edited in a copy derived from revision A
+FAULTS_REVC = [
+    ("revc-port-open-in-memory-reset", "lsu.sv",
+     "    .req_open   (req_open_q),",
+     "    .req_open   (1'b1),", "reduced"),
+    ("revc-port-reopens-before-core-side-down", "lsu.sv",
+     "    else if (!core_up_q) req_open_q <= 1'b1;",
+     "    else                 req_open_q <= 1'b1;", "reduced"),
+]
+
+
+def derive_revc(rtl):
+    base = rtl.parent / "rtl-revB"
+    for command in (["python3", str(BLOCK_DIR / "revb" / "derive_revb.py"), str(RTL_DIR), str(base)],
+                    ["python3", str(BLOCK_DIR / "revc" / "derive_revc.py"), str(base), str(rtl)]):
+        subprocess.run(command, check=True, capture_output=True, text=True)
+
+
+def plant(build, name, module, before, after, size, revision):
+    rtl = build / f"planted_{name}" / "rtl"
+    if rtl.exists():
+        shutil.rmtree(rtl)
+    if revision == "A":
+        shutil.copytree(RTL_DIR, rtl)
+    else:
+        derive_revc(rtl)
+    source = rtl / module
+    text = source.read_text()
+    if text.count(before) != 1:
+        print(f"lsu-tb-planted: {name}: the line to edit is not in {module} exactly once")
+        return False
+    source.write_text(text.replace(before, after))
+    print(f"lsu-tb-planted: {name} (revision {revision}, {size}): running", flush=True)
+    result = subprocess.run(
+        ["make", "--no-print-directory", "-f", str(TB_DIR / "tb.mk"), "lsu-tb",
+         f"LSU_TB_DIR={TB_DIR}", f"LSU_RTL_DIR={rtl if revision == 'A' else RTL_DIR}",
+         f"LSU_TB_RTL_C={rtl}", f"LSU_TB_REVS={revision}",
+         f"LSU_TB_BUILD={rtl.parent}", f"LSU_TB_SIZE={size}", "LSU_TB_SEEDS=1 2"],
+        capture_output=True, text=True)
+    caught = result.returncode != 0
+
+    # Show the first error of the seed that failed, which make prints before its verdict
+    output = (result.stdout + result.stderr).splitlines()
+    verdict = next((index for index, line in enumerate(output)
+                    if "did not fail" in line or "failed, see" in line), None)
+    first = "no error line"
+    if verdict is not None:
+        start = verdict
+        while start > 0 and "ERROR" in output[start - 1]:
+            start -= 1
+        first = output[start] if start < verdict else output[verdict]
+    print(f"lsu-tb-planted: {name}: {'caught' if caught else 'MISSED'}: {first.strip()}")
+    return caught
+
 
 def main():
     build = pathlib.Path(sys.argv[1])
-    missed = 0
-    for name, module, before, after, size in FAULTS:
-        rtl = build / f"planted_{name}" / "rtl"
-        if rtl.exists():
-            shutil.rmtree(rtl)
-        shutil.copytree(RTL_DIR, rtl)
-        source = rtl / module
-        text = source.read_text()
-        if text.count(before) != 1:
-            print(f"lsu-tb-planted: {name}: the line to edit is not in {module} exactly once")
-            missed += 1
-            continue
-        source.write_text(text.replace(before, after))
-        result = subprocess.run(
-            ["make", "--no-print-directory", "-f", str(TB_DIR / "tb.mk"), "lsu-tb",
-             f"LSU_TB_DIR={TB_DIR}", f"LSU_RTL_DIR={rtl}",
-             f"LSU_TB_BUILD={rtl.parent}", f"LSU_TB_SIZE={size}", "LSU_TB_SEEDS=1 2"],
-            capture_output=True, text=True)
-        caught = result.returncode != 0
-        first = next((line for line in (result.stdout + result.stderr).splitlines()
-                      if "ERROR" in line), "no error line")
-        print(f"lsu-tb-planted: {name} ({size}): {'caught' if caught else 'MISSED'}: {first.strip()}")
-        missed += not caught
+    faults = [fault + ("A",) for fault in FAULTS] + [fault + ("C",) for fault in FAULTS_REVC]
+    missed = sum(not plant(build, *fault) for fault in faults)
     if missed:
-        print(f"lsu-tb-planted: FAIL, {missed} of {len(FAULTS)} faults not caught")
+        print(f"lsu-tb-planted: FAIL, {missed} of {len(faults)} faults not caught")
         sys.exit(1)
-    print(f"lsu-tb-planted: PASS, {len(FAULTS)} faults caught")
+    print(f"lsu-tb-planted: PASS, {len(faults)} faults caught")
 
 
 if __name__ == "__main__":

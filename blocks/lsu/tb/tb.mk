@@ -7,20 +7,37 @@ LSU_TB_SEEDS  ?= 1 2 3 4
 LSU_TB_SIZE   ?= reduced
 LSU_TB_COUNT  ?= 20000
 LSU_TB_FLAGS  ?=
+LSU_TB_REVS   ?= A C
 
 # RTL in read order: the package first, the top last
-LSU_RTL_FILES = $(addprefix $(LSU_RTL_DIR)/, \
-                  lsu_pkg.sv lsu_sync.sv lsu_reset_sync.sv lsu_async_fifo.sv lsu_handshake.sv \
-                  lsu_refresh.sv lsu_core.sv lsu_mem.sv lsu.sv)
-LSU_SIM_MODELS = $(LSU_TB_DIR)/lsu_cells.sv $(LSU_TB_DIR)/lsu_sram.sv
-LSU_TB_SOURCES = $(LSU_RTL_FILES) $(LSU_SIM_MODELS) $(LSU_TB_DIR)/lsu_ref.sv $(LSU_TB_DIR)/lsu_tb.sv
+LSU_TB_RTL_NAMES = lsu_pkg.sv lsu_sync.sv lsu_reset_sync.sv lsu_async_fifo.sv lsu_handshake.sv \
+                   lsu_refresh.sv lsu_core.sv lsu_mem.sv lsu.sv
+LSU_RTL_FILES    = $(addprefix $(LSU_RTL_DIR)/,$(LSU_TB_RTL_NAMES))
+LSU_SIM_MODELS   = $(LSU_TB_DIR)/lsu_cells.sv $(LSU_TB_DIR)/lsu_sram.sv
+LSU_TB_BENCH     = $(LSU_SIM_MODELS) $(LSU_TB_DIR)/lsu_ref.sv $(LSU_TB_DIR)/lsu_tb.sv
+
+# Revisions: A is LSU_RTL_DIR, B and C are derived from it into the build folder unless
+# LSU_TB_RTL_B or LSU_TB_RTL_C names another copy
+LSU_TB_RTL_A   = $(LSU_RTL_DIR)
+LSU_TB_RTL_B  ?= $(LSU_TB_BUILD)/rtl-revB
+LSU_TB_RTL_C  ?= $(LSU_TB_BUILD)/rtl-revC
+lsu_tb_defines = $(if $(filter B,$(1)),-DLSU_REV_B)$(if $(filter C,$(1)),-DLSU_REV_C)
+
+# Listed fault of each revision (an extended regular expression): its seeds must fail with
+# this error and no other. Revisions A and B take requests during a memory reset. Revision C
+# shuts its request port at once, which changes the core's register inputs between clock
+# edges, and runs with +rdc_observe so that its other checks still count.
+LSU_TB_FAULT_A    = request taken while rst_mem_n is asserted
+LSU_TB_FAULT_B    = $(LSU_TB_FAULT_A)
+LSU_TB_FAULT_C    = (req_ready|take|grant) changed [0-9.]+ ns before a clk_core edge with the core domain out of reset
+LSU_TB_PLUSARGS_C = +rdc_observe
 
 # Parameter sets, as in lsu_pkg
 LSU_PARAMS_full    = ADDR_W 32 DATA_W 64 TAG_W 8 SQ_DEPTH 32 LQ_DEPTH 16 FIFO_DEPTH 16 REFRESH_W 8
 LSU_PARAMS_reduced = ADDR_W 8 DATA_W 8 TAG_W 4 SQ_DEPTH 4 LQ_DEPTH 4 FIFO_DEPTH 4 REFRESH_W 4
 lsu_params_G = $(shell echo $(LSU_PARAMS_$(1)) | awk '{for (i = 1; i < NF; i += 2) printf " $(2)%s=%s", $$i, $$(i+1)}')
 
-.PHONY: lsu-tb lsu-tb-build lsu-tb-full lsu-tb-planted lsu-lint lsu-cell-count lsu-reset-domains
+.PHONY: lsu-tb lsu-tb-full lsu-tb-planted lsu-lint lsu-cell-count lsu-reset-domains
 
 lsu-lint:
 	@echo "lsu-lint: full"
@@ -31,28 +48,49 @@ lsu-lint:
 	  $(call lsu_params_G,reduced,-G) $(LSU_RTL_FILES) $(LSU_SIM_MODELS)
 	@echo "lsu-lint: clean"
 
-lsu-tb-build: SHELL := /bin/bash
-lsu-tb-build:
+# Derive, compile and run one revision. Each log must end in a PASS line, or, where the
+# revision has a listed fault, in a FAIL line whose errors are all that fault.
+define lsu_tb_revision
 	@mkdir -p $(LSU_TB_BUILD)
-	@echo "lsu-tb: compiling the $(LSU_TB_SIZE) configuration"
+	@if [ $(1) != A ]; then set -o pipefail; \
+	  python3 blocks/lsu/revb/derive_revb.py $(LSU_RTL_DIR) $(LSU_TB_BUILD)/rtl-revB | tail -n 1; fi
+	@if [ $(1) = C ]; then set -o pipefail; \
+	  python3 blocks/lsu/revc/derive_revc.py $(LSU_TB_BUILD)/rtl-revB $(LSU_TB_BUILD)/rtl-revC | tail -n 1; fi
+	@echo "lsu-tb: compiling revision $(1), $(LSU_TB_SIZE) configuration"
 	@set -o pipefail; iverilog -g2012 -Wall -Wno-timescale -Wno-implicit-dimensions \
 	  -Wno-sensitivity-entire-array -P lsu_tb.FULL=$(if $(filter full,$(LSU_TB_SIZE)),1,0) \
-	  $(LSU_TB_FLAGS) -s lsu_tb -o $(LSU_TB_BUILD)/lsu_tb_$(LSU_TB_SIZE).vvp $(LSU_TB_SOURCES) 2>&1 \
+	  $(call lsu_tb_defines,$(1)) $(LSU_TB_FLAGS) -s lsu_tb -o $(LSU_TB_BUILD)/lsu_tb_$(LSU_TB_SIZE)_rev$(1).vvp \
+	  $(addprefix $(LSU_TB_RTL_$(1))/,$(LSU_TB_RTL_NAMES)) $(LSU_TB_BENCH) 2>&1 \
 	  | { grep -v -e 'sorry: constant selects in always_\* processes' || true; }
-
-# Run each seed; the log must end in a PASS line
-lsu-tb: SHELL := /bin/bash
-lsu-tb: lsu-tb-build
-	@set -o pipefail; for seed in $(LSU_TB_SEEDS); do \
-	  echo "lsu-tb: $(LSU_TB_SIZE) seed $$seed"; \
-	  log=$(LSU_TB_BUILD)/lsu_tb_$(LSU_TB_SIZE)_seed$$seed.log; \
-	  timeout 600 vvp -n $(LSU_TB_BUILD)/lsu_tb_$(LSU_TB_SIZE).vvp +seed=$$seed +count=$(LSU_TB_COUNT) > $$log; \
+	@set -o pipefail; fault="$(LSU_TB_FAULT_$(1))"; for seed in $(LSU_TB_SEEDS); do \
+	  echo "lsu-tb: revision $(1), $(LSU_TB_SIZE) seed $$seed"; \
+	  log=$(LSU_TB_BUILD)/lsu_tb_$(LSU_TB_SIZE)_rev$(1)_seed$$seed.log; \
+	  timeout 600 vvp -n $(LSU_TB_BUILD)/lsu_tb_$(LSU_TB_SIZE)_rev$(1).vvp +seed=$$seed +count=$(LSU_TB_COUNT) $(LSU_TB_PLUSARGS_$(1)) > $$log; \
 	  status=$$?; \
-	  grep -e 'ERROR' -e 'PASS' -e 'FAIL' -e ' ---- ' $$log | head -40; \
-	  if [ $$status -ne 0 ] || ! grep -q '^lsu_tb: PASS' $$log || grep -q 'ERROR' $$log; then \
-	    echo "lsu-tb: $(LSU_TB_SIZE) seed $$seed failed, see $$log"; exit 1; \
+	  grep -e ' ---- ' -e '^lsu_tb: ' $$log | head -40; \
+	  errors=$$(grep -c 'ERROR' $$log); \
+	  listed=0; if [ -n "$$fault" ]; then listed=$$(grep -cE "lsu_tb: ERROR $$fault" $$log); fi; \
+	  if [ -z "$$fault" ]; then \
+	    if [ $$status -ne 0 ] || ! grep -q '^lsu_tb: PASS' $$log || [ $$errors -ne 0 ]; then \
+	      grep 'ERROR' $$log | head -10; \
+	      echo "lsu-tb: revision $(1) seed $$seed failed, see $$log"; exit 1; \
+	    fi; \
+	  elif [ $$status -ne 0 ] || ! grep -q '^lsu_tb: FAIL' $$log || [ $$listed -eq 0 ] || [ $$errors -ne $$listed ]; then \
+	    grep 'ERROR' $$log | grep -vE "$$fault" | head -10; \
+	    echo "lsu-tb: revision $(1) seed $$seed did not fail with its listed fault alone" \
+	         "($$listed of $$errors errors are '$$fault'), see $$log"; exit 1; \
+	  else \
+	    grep -m 3 -E "lsu_tb: ERROR $$fault" $$log; \
+	    echo "lsu-tb: revision $(1) seed $$seed failed as listed: $$listed times '$$fault', no other error"; \
 	  fi; \
-	done; echo "lsu-tb: all $(LSU_TB_SIZE) seeds passed"
+	done; echo "lsu-tb: revision $(1), all $(LSU_TB_SIZE) seeds as expected"
+
+endef
+
+# Every revision in LSU_TB_REVS, in turn
+lsu-tb: SHELL := /bin/bash
+lsu-tb:
+	$(foreach revision,$(LSU_TB_REVS),$(call lsu_tb_revision,$(revision)))
 
 lsu-tb-full:
 	$(MAKE) lsu-tb LSU_TB_SIZE=full LSU_TB_SEEDS="1 2"

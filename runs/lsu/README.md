@@ -81,6 +81,7 @@ GDS was not merged and KLayout DRC, LVS and sign-off were not run. Only the slow
 | drop | made by | cells | time (s) |
 | --- | --- | --- | --- |
 | revision B, synthesized | `make lsu-revb` | 22,526 | 22.5 |
+| revision C, synthesized | `make lsu-revc` | 22,264 | 27.7 |
 | reduced, synthesized | `make lsu-reduced-synth` | 1,267 | 6.4 |
 | wrapper `lsu_top`, block as a black box | `make lsu-parent` | 100 | under 1 |
 
@@ -100,6 +101,8 @@ Revision B renames 13 registers of the RTL, and each keeps its new name in the s
 | revA-route | test | 3204 | 3204 | none 2, clk_core+ 2916, clk_mem+ 211, clk_mem- 65, clk_mem2+ 1, clk_mem4+ 9 | 0 | 0 | 6a8eceadb08f |
 | revB-synth | func | 3204 | 3204 | none 2, clk_core+ 2916, clk_mem+ 211, clk_mem- 65, clk_mem2+ 1, clk_mem4+ 9 | 0 | 0 | 2056559024ce |
 | revB-synth | test | 3204 | 3204 | none 2, clk_core+ 2916, clk_mem+ 211, clk_mem- 65, clk_mem2+ 1, clk_mem4+ 9 | 0 | 0 | 2056559024ce |
+| revC-synth | func | 3207 | 3207 | none 2, clk_core+ 2919, clk_mem+ 211, clk_mem- 65, clk_mem2+ 1, clk_mem4+ 9 | 0 | 0 | 9358dcd57fd3 |
+| revC-synth | test | 3207 | 3207 | none 2, clk_core+ 2919, clk_mem+ 211, clk_mem- 65, clk_mem2+ 1, clk_mem4+ 9 | 0 | 0 | 9358dcd57fd3 |
 | reduced-synth | func | 271 | 271 | none 2, clk_core+ 191, clk_mem+ 63, clk_mem- 9, clk_mem2+ 1, clk_mem4+ 5 | 0 | 0 | 28dad2e8f6a5 |
 | reduced-synth | test | 271 | 271 | none 2, clk_core+ 191, clk_mem+ 63, clk_mem- 9, clk_mem2+ 1, clk_mem4+ 5 | 0 | 0 | 28dad2e8f6a5 |
 | parent-revA | func | 3301 | 3301 | none 2, clk_core+ 2980, clk_mem+ 243, clk_mem- 65, clk_mem2+ 1, clk_mem4+ 9, clk_mem_2x+ 1 | 0 | 0 | e119c1e4b392 |
@@ -114,3 +117,69 @@ Revision B renames 13 registers of the RTL, and each keeps its new name in the s
 The synthesized, post-CTS and routed tables of revision A are identical in both modes, and so are the func and test tables of every drop. No SDC file made sta print anything, and `check_setup -verbose` printed nothing in any drop or mode. Each `sdc_MODE.txt` holds only the `read_sdc` line that the script writes itself, and no `sta.log` contains a warning. The crossing reset controllers therefore need no change to the SDC. Their synchronizers take the other domain's request and state from single registers, and those paths are covered by the existing bound and hold false paths between `clk_core` and `clk_mem`. Against the first run, the tables have 12 more pins, all on the controllers' registers. The two pins without a clock are the SRAMs' `A_BIST_CLK`, which is tied low. The 65 `clk_mem-` pins are the falling-edge capture registers of `mem_rsp_valid` and `mem_rsp_data`. In the wrapper, `clk_core` also clocks the 64 `wdata_q` registers, `clk_mem` the 32 `mem_req_addr` registers, and `clk_mem_2x` the divider `u_mem_div`.
 
 The sense is read from the timer's clock tags at each pin: a pin edge that follows the same clock edge is `+`, and the opposite is `-`. The vector unit's `dump_clocks.tcl` reads it from `sta::report_arrival_wrt_clks` instead, which also lists data arrivals. In test mode the input delay on `cg_bypass` reaches the 1,024 store-queue address clock pins through the bypass mux's select as data, and that method reported them as `clk_core-` as well as `clk_core+`. The LSU's own copy of the script counts clock tags only, as the checker's `timer-compare` does. The vector unit's baseline was not rerun with this method.
+
+## Revision C
+
+In revisions A and B `req_ready` stays high after `rst_mem_n` is asserted until the core side takes the crossing reset, so requests are taken while the memory side is in reset, and the loads among them that miss are aborted. Revision C shuts the request port and the drain at once. `rst_mem_n` clears a reset synchronizer on `clk_core` (`u_core_mem_rst`), which clears `req_open_q`, and `req_ready` and `drain_want` need that flag. The flag is set again only once `core_up_q` is low, so that a short memory reset cannot reopen the port before the core side has taken the crossing reset. `blocks/lsu/revc/derive_revc.py` makes these six edits to the revision B RTL. The load-store unit specification describes the change under Resets in revision C and Revision C. The SDC, the flow settings and the wrapper are those of revision B. The 29 hashes in `build/lsu/FROZEN` still match the files, and `make lsu-freeze LSU_FROZEN=build/lsu-revc/FROZEN` gave the same 29 lines and one more for `revc/derive_revc.py`. `build/lsu/FROZEN` itself was not written again.
+
+### Synthesis
+
+`make lsu-revc LSU_CORES=3` took 27.7 s on a loaded machine (yosys 20.4 s by its log, against 16.6 s for revision B). Cells were counted from `1_synth.odb` by `scripts/stage_cells.tcl`.
+
+| drop | logic | registers | buffers | inverters | clock cells | tie | SRAM | total |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| revision B | 15,416 | 3,197 | 2,544 | 1,359 | 6 | 2 | 2 | 22,526 |
+| revision C | 15,261 | 3,200 | 2,541 | 1,252 | 6 | 2 | 2 | 22,264 |
+
+The three registers more are `u_core_mem_rst.rst_meta_q`, `u_core_mem_rst.rst_n` and `req_open_q`. The change adds little logic, so the 262 cells fewer are a different mapping by synthesis, which was not examined further. Every other register keeps its revision B name, the six clock cells and both SRAMs keep their names and masters, and of the write-pointer bits that revision B leaves unnamed (`_38621_` to `_38623_`), one is named `u_req_fifo.wgray_q[2]` in revision C and two are `_38090_` and `_38091_`.
+
+### Timer
+
+`make lsu-baseline LSU_BASELINE_ONLY=revC-synth` read the netlist in both modes (the two rows in the baseline table above). No SDC file made sta print anything, `check_setup -verbose` printed nothing, and both modes give the same table. Against revision B it has the three new `clk_core+` pins and the renamed pointer bits, and nothing else differs. The counts and hashes of the new rows were computed from the files in the same way as revision B's, which gives revision B's recorded row again.
+
+The new crossing is the recovery check from `rst_mem_n`, which the SDC times on `clk_mem`, to the synchronizer on `clk_core`. A script in `build/lsu-revc/sta` timed it in both modes, with the same result:
+
+```
+Startpoint: rst_mem_n (input port clocked by clk_mem)
+Endpoint: u_core_mem_rst.rst_meta_q$_DFF_PN0_
+          (rising edge-triggered flip-flop clocked by clk_core)
+  12.000   12.000   max_delay
+  -0.199   11.801   library recovery time
+            7.001   slack (MET)
+```
+
+The clock-level `set_max_delay` of 12.0 ns bounds it and the hold false path leaves no removal check, as for the other crossings. `find_timing_paths` over both crossing directions of the func mode, run as for the reset-domain crossing fix above, gives these endpoints.
+
+| drop | `clk_core` to `clk_mem` | `clk_mem` to `clk_core` | on reset pins |
+| --- | --- | --- | --- |
+| revision A, synthesized | 111 | 73 | 0 |
+| revision B, synthesized | 111 | 73 | 0 |
+| revision C, synthesized | 111 | 75 | 2 (`u_core_mem_rst`, both stages) |
+
+### Testbench
+
+The testbench now runs on every revision, with revision B's names chosen by a define, and checks every request taken against both reset inputs. At each reset it also lets the other side's first synchronizer stage miss the request at random. Revision C runs with `+rdc_observe`. These are the reduced runs of `make lsu-tb` (revisions A and C) and `make lsu-tb LSU_TB_REVS=B`, four seeds each, summed.
+
+| revision | requests taken in `rst_mem_n` | on core edge 1, 2, 3, 4 of the reset | taken in `rst_core_n` | register inputs changed between edges (in the setup window) | pops in `rst_core_n` | other errors |
+| --- | --- | --- | --- | --- | --- | --- |
+| A | 229 | 128, 56, 31, 14 | 0 | 0 (0) | 247 | 0 |
+| B | 239 | 137, 61, 26, 15 | 0 | 0 (0) | 226 | 0 |
+| C | 0 | none | 0 | 214 (135) | 211 | 0 |
+
+Every error in revisions A and B is a request taken during a memory reset, and every error in revision C is `req_ready`, `take` or `grant` changing between `clk_core` edges. The new check is therefore seen to fail on revisions A and B. With the setup-window injection on, revision C's first seed stops on its first crossing inside the window:
+
+```
+7760000 lsu_tb: ERROR take changed 0.37 ns before a clk_core edge with the core domain out of reset
+7918000 lsu_tb: ERROR unknown value on req_ready or rsp_valid
+536448000 lsu_tb: ERROR no progress for 50000 core cycles
+```
+
+`make lsu-tb` took 86 s (85 s of CPU) for its eight runs with two other simulations beside it, where one seed of revision A took 10.8 s before the change. `make lsu-tb-full` ran revisions A and C at full size, two seeds each, with the same outcome (61 and 59 requests taken in `rst_mem_n` in A, 51 and 48 crossings in C, no other error). `make lsu-lint` is clean on the revision C RTL.
+
+### What failed
+
+Revision C fails the reset-domain checks. Shutting the port at once makes `req_ready`, `take` and `grant` fall between `clk_core` edges, and they feed the store queue, stage 1, the store-queue SRAM and its clock gate, which no reset clears. In silicon a memory reset asserted within the setup time of an edge that takes a request can leave those registers and the requester disagreeing about that request. `make lsu-reset-domains LSU_RTL_DIR=build/lsu/revc-rtl` fails at both sizes with two errors, the two stages of `u_core_mem_rst`, whose reset comes from `rst_mem_n`. The rule that no port takes a transfer while the logic behind it is in reset and the reset-domain rule cannot both hold here, since a port that refuses a transfer at once on another domain's asynchronous reset changes between its own clock edges. A variant tried in the build folder took `rst_mem_n` through a two-stage synchronizer and cleared the flag from it on a clock edge. It had no change between edges, but took 61 requests during memory resets in one seed, on core edges 1 to 3. Revision C is kept as specified, and both failures are listed as its fault in the load-store unit specification, under Testbench.
+
+`make lsu-tb-planted` ran twelve planted faults. In its first run, the ten of revision A and the revision C port left open during a memory reset were caught, and `req_open_q` set again without waiting for `core_up_q` was missed. In that run the core side always took the reset on its third edge, and after a short reset the synchronizer releases no earlier, so the flag made no difference. Once the testbench let the first synchronizer stage miss, the second run caught all twelve, that fault by a load taken after the reset and answered with zero (`lsu_ref: ERROR load tag 15 returned 00, expected b7`).
+
+The checker was not run on revision C. No netlist of revision C was simulated, and it was not placed or routed.
