@@ -53,7 +53,8 @@ def how_of(drop_map, name):
 
 
 def rules(findings):
-    return sorted(finding.rule for finding in findings)
+    """Rules of the findings, without the map's MAP-SUMMARY figures that every map gives."""
+    return sorted(finding.rule for finding in findings if finding.rule != "MAP-SUMMARY")
 
 
 # Names
@@ -150,7 +151,7 @@ def test_same_drop_twice_gives_nothing():
     drop_map = DropMap(old, new)
     assert all(how == NAME for how in drop_map.how.values())
     assert len(drop_map.forward) == len(old.keys)
-    assert drop_map.findings() + compare_drops(old, new, drop_map) == []
+    assert rules(drop_map.findings() + compare_drops(old, new, drop_map)) == []
 
 
 # CLK-CHANGED
