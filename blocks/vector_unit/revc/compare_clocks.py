@@ -20,7 +20,11 @@ REVA_NAMES = {new: old for old, new in derive_revc.INSTANCES.items()}
 
 
 def revision_a_name(pin, parent=False):
-    """Revision A name of a revision C clock pin, in the block or in the wrapper."""
+    """Revision A name of a revision C clock pin, in the block or in the wrapper.
+
+    The flat post-CTS and routed netlists keep each hierarchical name as one escaped
+    identifier, and sta prints those names as it prints the hierarchical netlist's.
+    """
     if parent:
         # The block moved from u_vu to u_shell/u_vpu, and the wrapper's own registers into u_shell
         if pin.startswith("u_shell/u_vpu/"):
@@ -73,8 +77,13 @@ def compare(reva, revc, mode, parent):
     groups = collections.Counter((stem(pin), tuple(sorted(renamed[pin]))) for pin in added)
     for (name, clocks), count in sorted(groups.items()):
         print(f"compare_clocks: {mode}: only in C {count} x {name} {list(clocks)}")
-    # List registers that only revision C has without failing, since the kept hierarchy adds some
-    return not differ and not lost and not collisions
+
+    # List registers that only revision C has without failing, since the kept hierarchy adds
+    # some, but fail on any of them that no clock reaches
+    unclocked = [pin for pin in added if ("", "") in renamed[pin]]
+    if unclocked:
+        print(f"compare_clocks: {mode}: {len(unclocked)} pins only in C have no clock")
+    return not differ and not lost and not collisions and not unclocked
 
 
 def main():

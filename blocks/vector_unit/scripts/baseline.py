@@ -33,6 +33,8 @@ DROPS = [
     ("reduced-synth", "vector_unit", ["reduced/1_synth.v"], "sdc"),
     ("parent-revA", "vector_unit_top", ["parent/vector_unit_top.v", "revA/1_synth.v"], "parent"),
     ("revC-synth", "vector_unit", ["revC/1_synth.v"], "sdc_revc"),
+    ("revC-cts", "vector_unit", ["revC/4_cts.v"], "sdc_revc"),
+    ("revC-route", "vector_unit", ["revC/6_final.v"], "sdc_revc"),
     ("parent-revC", "vector_unit_top", ["parent_revC/vector_unit_top.v", "revC/1_synth.v"],
      "parent_revc"),
     ("revA-synth-r2", "vector_unit", ["revA/1_synth.v"], "sdc_r2"),
@@ -62,7 +64,10 @@ def run(job):
     if stamp.exists() and stamp.read_text().strip() == key and (out_dir / "clocks.tsv").exists():
         return f"baseline: {name} {mode} unchanged"
 
+    # Remove the last result first, so that a failed run cannot leave an old table behind
     out_dir.mkdir(parents=True, exist_ok=True)
+    for stale in [stamp, out_dir / "clocks.tsv"]:
+        stale.unlink(missing_ok=True)
     env = dict(os.environ,
                DUMP_NETLISTS=" ".join(map(str, netlists)),
                DUMP_LIBERTY=" ".join(liberty),
@@ -77,8 +82,9 @@ def run(job):
     if result.returncode != 0 or not (out_dir / "clocks.tsv").exists():
         raise RuntimeError(f"baseline: {name} {mode} failed, see {out_dir / 'sta.log'}")
     stamp.write_text(key + "\n")
-    rows = (out_dir / "clocks.tsv").read_text().count("\n")
-    return f"baseline: {name} {mode} {rows} rows"
+    rows = (out_dir / "clocks.tsv").read_text().splitlines()
+    unclocked = sum(1 for row in rows if row.split("\t")[1] == "")
+    return f"baseline: {name} {mode} {len(rows)} rows, {unclocked} pins without a clock"
 
 
 def main():
@@ -98,16 +104,22 @@ def main():
         return 1
 
     jobs = []
+    missing = 0
     for name, top, netlists, sdc_dir in DROPS:
         if args.only and name not in args.only:
             continue
         paths = [args.drops / netlist for netlist in netlists]
-        missing = [str(path) for path in paths if not path.exists()]
-        if missing:
-            print(f"baseline: {name} has no {' '.join(missing)}", file=sys.stderr)
-            return 1
+        for path in paths:
+            if not path.is_file():
+                print(f"baseline: {name} has no {path}", file=sys.stderr)
+                missing += 1
         for mode in MODES:
             jobs.append((name, mode, top, paths, BLOCK / sdc_dir, args.out / name / mode, liberty))
+
+    # Fail before running anything when a drop is missing
+    if missing:
+        print(f"baseline: {missing} netlist(s) missing, nothing run", file=sys.stderr)
+        return 1
 
     failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:

@@ -1,4 +1,4 @@
-# Clocks at register clock pins
+# Clocks at register clock pins, from clock tags
 
 # Settings come from Tcl variables when this file is sourced, else from the
 # environment: netlists, liberty, top and sdc are lists, out is the table.
@@ -76,34 +76,49 @@ foreach inst [get_cells -hierarchical *] {
     continue
   }
   foreach port [dict get $clock_ports $cell] {
-    set pin [get_pins -quiet [get_full_name $inst]/$port]
-    if {$pin ne ""} {
-      lappend pins $pin
+    set pin [$inst find_pin $port]
+    if {$pin eq "NULL"} {
+      error "dump_clocks: no pin $port on [get_full_name $inst]"
     }
+    lappend pins $pin
   }
 }
 puts "dump_clocks: [llength $pins] register clock pins"
 
-# Read the sense from the arrival of each clock edge: a rising edge that
-# arrives as a rise (or a falling edge as a fall) is the clock's own sense
+# Refuse a design without register clock pins
+if {[llength $pins] == 0} {
+  error "dump_clocks: no register clock pin in $top"
+}
+
+# Propagate arrivals, then take each pin's clocks from its clock tags only. A
+# data arrival at a clock pin, such as a mux select driven by a port with an
+# input delay, has no clock tag and is not a clock there.
+sta::redirect_string_begin
+report_wns
+sta::redirect_string_end
 set rows {}
 set unclocked 0
 foreach pin $pins {
-  sta::redirect_string_begin
-  sta::report_arrival_wrt_clks $pin [sta::cmd_scene] 0 3
-  set text [sta::redirect_string_end]
   set senses {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^\((\S+) ([\^v])\) r (\S+) f (\S+)} $line -> clock edge rise fall]} {
-      continue
-    }
-    set same [expr {$edge eq "^" ? $rise : $fall}]
-    set opposite [expr {$edge eq "^" ? $fall : $rise}]
-    if {[regexp {[0-9]} $same]} {
-      dict set senses $clock + 1
-    }
-    if {[regexp {[0-9]} $opposite]} {
-      dict set senses $clock - 1
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set iter [$vertex path_iterator $rf max]
+      while {[$iter has_next]} {
+        set tag [[$iter next] tag]
+        set clock_at [string first " (clock" $tag]
+        if {$clock_at < 0} {
+          continue
+        }
+        set words [split [string range $tag 0 [expr {$clock_at - 1}]] " "]
+        set pin_edge [string index [lindex $words 2] 0]
+        set clock_edge [lindex $words end]
+        set clock [join [lrange $words 3 end-1] " "]
+        if {$pin_edge ni {^ v} || $clock_edge ni {^ v} || $clock eq ""} {
+          error "dump_clocks: cannot read clock tag '$tag' at [get_full_name $pin]"
+        }
+        dict set senses $clock [expr {$pin_edge eq $clock_edge ? "+" : "-"}] 1
+      }
+      $iter finish
     }
   }
   set name [get_full_name $pin]
