@@ -100,22 +100,56 @@ vu-revc-synth: vu-stage-revc
 	$(VU_REVC_MAKE) synth
 	$(MAKE) -f $(VU_DIR)/vector_unit.mk $(VU_DROPS)/revC/1_synth.v
 
-# Netlist of revision C, hierarchical. Only the synthesized one is a drop: the
-# hierarchical netlists that OpenROAD writes from the post-CTS and routed
-# databases lose the clock tree nets that cross into the lane modules, so the
-# timer finds 2736 lane register clock pins unclocked in them. The databases
-# themselves are kept and time correctly.
-vu-revc-netlists: $(VU_DROPS)/revC/1_synth.v
+# Netlists of revision C. The synthesized one keeps its hierarchy. The post-CTS and
+# routed ones are written flat, each instance under its hierarchical name as an
+# escaped identifier (\u_lanes/g_lane[0].u_icg), because the hierarchical netlists
+# that OpenROAD writes from those databases leave the lane clock trees undriven.
+vu-revc-netlists: $(VU_DROPS)/revC/1_synth.v $(VU_DROPS)/revC/4_cts.v $(VU_DROPS)/revC/6_final.v
 
 $(VU_DROPS)/revC/1_synth.v: $(call VU_RESULTS,revC)/1_2_yosys.v
 	mkdir -p $(dir $@)
 	cp $< $@
+
+# Write a flat netlist again only when its database or the script changes content, so
+# that a database with a new date alone costs a hash
+VU_REVC_FLAT = $(VU_DIR)/revc/write_flat_netlist.tcl
+
+$(VU_DROPS)/revC/4_cts.v $(VU_DROPS)/revC/6_final.v: $(VU_DROPS)/revC/%.v: \
+        $(call VU_RESULTS,revC)/%.odb $(VU_REVC_FLAT)
+	mkdir -p $(dir $@)
+	key=$$(cat $^ | sha256sum | cut -d' ' -f1); \
+	if [ -f $@ ] && [ "$$(cat $@.sha256 2>/dev/null)" = "$$key" ]; then \
+	    echo "vu-revc-netlists: $@ unchanged"; touch $@; \
+	else \
+	    rm -f $@ $@.sha256 && \
+	    VU_DB=$< VU_OUT=$@.tmp openroad -no_init -no_splash -exit -threads 2 $(VU_REVC_FLAT) && \
+	    test -s $@.tmp && mv $@.tmp $@ && echo $$key > $@.sha256; \
+	fi
 
 # Hierarchical netlist of a later stage, for inspection only
 $(VU_BUILD)/revc-stages/%.v: $(call VU_RESULTS,revC)/%.odb
 	mkdir -p $(dir $@)
 	VU_DB=$< VU_OUT=$@ VU_HIER=1 openroad -no_init -no_splash -exit -threads 2 \
 	    $(VU_DIR)/scripts/write_netlist.tcl
+
+# Smallest case of the hierarchical writer's fault: CTS on a clock gate that clocks an
+# SRAM and registers inside one module. The hierarchical netlist must show the fault and
+# the flat one written from the same database must not.
+VU_HIER_CASE = $(VU_BUILD)/revc-hier-case
+
+.PHONY: vu-revc-hier-case
+vu-revc-hier-case:
+	rm -rf $(VU_HIER_CASE)
+	CASE_OUT=$(VU_HIER_CASE) CASE_LIBERTY="$(VU_LIBERTY)" FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -no_splash -exit -threads 2 $(VU_DIR)/revc/hier_case.tcl
+	VU_DB=$(VU_HIER_CASE)/case.odb VU_OUT=$(VU_HIER_CASE)/flat.v \
+	    openroad -no_init -no_splash -exit -threads 2 $(VU_REVC_FLAT)
+	CHECK_LIBERTY="$(VU_LIBERTY)" CHECK_NETLIST=$(VU_HIER_CASE)/hier.v CHECK_TOP=top \
+	    CHECK_SDC=$(VU_HIER_CASE)/case.sdc CHECK_EXPECT=fault \
+	    sta -no_init -no_splash -exit $(VU_DIR)/revc/hier_case_check.tcl
+	CHECK_LIBERTY="$(VU_LIBERTY)" CHECK_NETLIST=$(VU_HIER_CASE)/flat.v CHECK_TOP=top \
+	    CHECK_SDC=$(VU_HIER_CASE)/case.sdc CHECK_EXPECT=clean \
+	    sta -no_init -no_splash -exit $(VU_DIR)/revc/hier_case_check.tcl
 
 # Testbench on the revision C RTL, reduced size
 vu-tb-revc: vu-derive-revc
@@ -167,12 +201,17 @@ vu-formal:
 	@mkdir -p $(VU_FORMAL_OUT)
 	cd $(VU_DIR)/formal && sby -f --prefix $(VU_FORMAL_OUT)/reset_sync reset_sync.sby
 
-# Timer baseline of the revision C drops, compared register by register with revision A
+# Timer baseline of the revision C drops, compared register by register with revision A at
+# the same stage
 vu-baseline-revc:
 	FLOW_HOME=$(FLOW_HOME) python3 $(VU_DIR)/scripts/baseline.py --drops $(VU_DROPS) \
-	    --out $(VU_BUILD)/baseline --jobs 2 --only revC-synth parent-revC
+	    --out $(VU_BUILD)/baseline --jobs 2 --only revC-synth revC-cts revC-route parent-revC
 	python3 $(VU_DIR)/revc/compare_clocks.py $(VU_BUILD)/baseline/revA-synth \
 	    $(VU_BUILD)/baseline/revC-synth
+	python3 $(VU_DIR)/revc/compare_clocks.py $(VU_BUILD)/baseline/revA-cts \
+	    $(VU_BUILD)/baseline/revC-cts
+	python3 $(VU_DIR)/revc/compare_clocks.py $(VU_BUILD)/baseline/revA-route \
+	    $(VU_BUILD)/baseline/revC-route
 	python3 $(VU_DIR)/revc/compare_clocks.py --parent $(VU_BUILD)/baseline/parent-revA \
 	    $(VU_BUILD)/baseline/parent-revC
 
@@ -188,11 +227,13 @@ vu-parent:
 	cd $(VU_DROPS)/parent && VU_DIR=$(VU_DIR) FLOW_HOME=$(FLOW_HOME) \
 	    yosys -q -l synth.log -c $(VU_DIR)/parent/synth_parent.tcl
 
-# Timer baseline of every drop and mode
+# Timer baseline of revisions A and B, the reduced unit and revision A's wrapper, every mode.
+# Revision C and SDC revision 2 are left to their own targets, which wait for their own drops.
 .PHONY: vu-baseline
 vu-baseline:
 	FLOW_HOME=$(FLOW_HOME) python3 $(VU_DIR)/scripts/baseline.py --drops $(VU_DROPS) \
-	    --out $(VU_BUILD)/baseline --jobs 2
+	    --out $(VU_BUILD)/baseline --jobs 2 --only revA-synth revA-cts revA-route revB-synth \
+	    reduced-synth parent-revA
 
 # Figures of the revision A run: cells and slack per stage, placement picture
 VU_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
