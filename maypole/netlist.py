@@ -1012,34 +1012,73 @@ def read_verilog(paths, top, library, physical_cells=None):
 
 # Routed databases
 
+# OpenROAD's hierarchical netlist writer leaves clock tree nets that CTS built across module
+# boundaries undriven, while OpenROAD times the database on its flat nets. A database with a
+# module hierarchy is therefore copied without its module nets and hierarchy flag and written
+# flat, each instance under its full name as an escaped identifier (\u_lanes/g_lane[0].u_icg).
 _ODB_SCRIPT = """\
-read_db {odb}
+set scratch [odb::dbDatabase_create]
+odb::read_db $scratch {odb}
+if {{[$scratch hasHierarchy]}} {{
+  set block [[$scratch getChip] getBlock]
+  foreach inst [$block getInsts] {{
+    foreach iterm [$inst getITerms] {{
+      if {{[$iterm getModNet] ne "NULL"}} {{ $iterm disconnectDbModNet }}
+    }}
+  }}
+  foreach bterm [$block getBTerms] {{
+    if {{[$bterm getModNet] ne "NULL"}} {{ $bterm disconnectDbModNet }}
+  }}
+  $scratch setHierarchy 0
+  odb::write_db $scratch {flat}
+  odb::dbDatabase_destroy $scratch
+  read_db {flat}
+  file delete {flat}
+}} else {{
+  odb::dbDatabase_destroy $scratch
+  read_db {odb}
+}}
+if {{[[ord::get_db] hasHierarchy]}} {{
+  error "the database still reads with its module hierarchy"
+}}
 write_verilog {netlist}
 """
+
+
+class DatabaseNetlist(str):
+    """Path of a netlist written by read_odb; .database is the database it was written from."""
+
+
+def _from_database(netlist, odb_path):
+    path = DatabaseNetlist(str(netlist))
+    path.database = os.path.abspath(odb_path)
+    return [path]
 
 
 def read_odb(odb_path, library_paths=None, cache_dir=None):
     """Write the netlist of a routed database once into the cache and return [its path].
 
     OpenROAD writes fill, tap and decap instances with no connections, and read_verilog drops
-    and counts those. The Liberty files are not needed to write the netlist.
+    and counts those. The Liberty files are not needed to write the netlist. The path carries
+    the database as .database, so that the timer comparison can also read the database itself.
     """
     odb_path = str(odb_path)
     if not os.path.isfile(odb_path):
         raise InputError("OpenROAD database not found", odb_path)
-    key = content_key([odb_path], "odb-1")
+    key = content_key([odb_path], "odb-2")
     folder = cache_root(cache_dir) / "odb" / key
     netlist = folder / "netlist.v"
     if netlist.is_file():
-        return [str(netlist)]
+        return _from_database(netlist, odb_path)
 
     openroad = shutil.which("openroad")
     if openroad is None:
         raise InputError("openroad is not on PATH, so the database cannot be read", odb_path)
     folder.mkdir(parents=True, exist_ok=True)
-    work = Path(tempfile.mkdtemp(dir=folder, prefix=".run-"))
+    work = Path(tempfile.mkdtemp(dir=folder, prefix=".run-")).resolve()
     script = work / "write_netlist.tcl"
     script.write_text(_ODB_SCRIPT.format(odb=_tcl_quote(os.path.abspath(odb_path)),
+                                         flat=_tcl_quote(str(work / "flat.odb")),
                                          netlist=_tcl_quote(str(work / "netlist.v"))))
     result = subprocess.run([openroad, "-exit", "-no_init", "-no_splash", str(script)],
                             capture_output=True, text=True, cwd=work)
@@ -1049,7 +1088,7 @@ def read_odb(odb_path, library_paths=None, cache_dir=None):
         raise InputError("openroad could not write the netlist: " + " | ".join(message), odb_path)
     os.replace(work / "netlist.v", netlist)
     shutil.rmtree(work, ignore_errors=True)
-    return [str(netlist)]
+    return _from_database(netlist, odb_path)
 
 
 def _tcl_quote(text):

@@ -14,11 +14,12 @@ class TimerError(Exception):
     """The timer could not produce its clock dump."""
 
 
-def run_sta_clocks(liberty, netlist, top, sdc, pins, work_dir, sta="sta"):
+def run_sta_clocks(liberty, netlist, top, sdc, pins, work_dir, sta="sta", database=None):
     """Run the timer in a fresh process and return pin -> set of (clock, sense).
 
     A pin the timer reaches with no clock maps to an empty set, and a pin it cannot find
-    maps to None. The second result is the timer's own list of register clock pins.
+    maps to None. The second result is the timer's own list of register clock pins. With a
+    database, `sta` names OpenROAD, which reads the database in place of the netlist.
     """
     work_dir = Path(work_dir)
     work_dir.mkdir(parents=True, exist_ok=True)
@@ -36,6 +37,8 @@ def run_sta_clocks(liberty, netlist, top, sdc, pins, work_dir, sta="sta"):
                 "MP_TOP": top,
                 "MP_SDC": "\n".join(str(path) for path in sdc),
                 "MP_PINS": str(pin_file), "MP_OUT": str(out_file), "MP_REGS": str(regs_file)})
+    if database is not None:
+        env["MP_DB"] = str(database)
     command = [sta, "-no_init", "-no_splash", "-exit", str(STA_SCRIPT)]
     try:
         with log_file.open("w") as log:
@@ -102,37 +105,51 @@ def _format(entries):
     return " ".join(f"{clock}{sense}" for clock, sense in sorted(entries))
 
 
-def compare_clocks(checker, timer, timer_registers=()):
+def compare_clocks(checker, timer, timer_registers=(), timer_name="sta"):
     """Lines naming each pin where the checker's and the timer's clock sets differ."""
     lines = []
     for name in sorted(set(checker) | set(timer)):
         mine = checker.get(name)
         theirs = timer.get(name)
         if name not in checker:
-            lines.append(f"{name}\tmaypole: (not a register clock pin)\tsta: {_format(theirs)}")
+            lines.append(f"{name}\tmaypole: (not a register clock pin)\t"
+                         f"{timer_name}: {_format(theirs)}")
         elif mine != theirs:
-            lines.append(f"{name}\tmaypole: {_format(mine)}\tsta: {_format(theirs)}")
+            lines.append(f"{name}\tmaypole: {_format(mine)}\t{timer_name}: {_format(theirs)}")
     for name in sorted(set(timer_registers) - set(checker) - set(timer)):
-        lines.append(f"{name}\tmaypole: (not a register clock pin)\tsta: (register clock pin)")
+        lines.append(f"{name}\tmaypole: (not a register clock pin)\t"
+                     f"{timer_name}: (register clock pin)")
     return lines
 
 
-def write_diff(path, mode, checker, lines, error=None):
+def write_diff(path, mode, checker, lines, error=None, source=None):
     path = Path(path)
     path.parent.mkdir(parents=True, exist_ok=True)
-    header = [f"# timer-compare mode {mode}: {len(checker)} register clock pins, "
+    against = f" against {source}" if source else ""
+    header = [f"# timer-compare mode {mode}{against}: {len(checker)} register clock pins, "
               f"{len(lines)} differ"]
     if error is not None:
-        header = [f"# timer-compare mode {mode}: the timer run failed, nothing was compared",
-                  f"# {error}"]
+        header = [f"# timer-compare mode {mode}{against}: the timer run failed, "
+                  f"nothing was compared", f"# {error}"]
     path.write_text("\n".join(header + lines) + "\n")
+
+
+def database_of(netlist):
+    """The database that read_odb wrote the netlist from, or None."""
+    for path in netlist:
+        database = getattr(path, "database", None)
+        if database:
+            return database
+    return None
 
 
 def compare_modes(jobs, out_dir, workers=3):
     """Run one timer process per mode, at most `workers` at a time.
 
     Each job is (mode name, checker clock sets, liberty, netlist, top, sdc, hazards). Returns
-    mode -> (difference lines, error text or None).
+    mode -> (difference lines, error text or None). A netlist that read_odb wrote is compared
+    twice: with sta on the netlist, then with OpenROAD on the database itself, whose lines
+    name openroad in place of sta and go to MODE.openroad.diff.
     """
     out_dir = Path(out_dir)
 
@@ -150,7 +167,23 @@ def compare_modes(jobs, out_dir, workers=3):
             return mode, ([], str(error))
         lines = compare_clocks(checker, timer, registers)
         write_diff(out_dir / f"{mode}.diff", mode, checker, lines)
-        return mode, (lines, None)
+
+        # Compare with OpenROAD on the database the netlist came from
+        database = database_of(netlist)
+        if database is None:
+            return mode, (lines, None)
+        diff = out_dir / f"{mode}.openroad.diff"
+        source = f"openroad on {database}"
+        try:
+            timer, registers = run_sta_clocks(liberty, [], top, sdc, sorted(checker),
+                                              out_dir / f"openroad_{mode}", sta="openroad",
+                                              database=database)
+        except TimerError as error:
+            write_diff(diff, mode, checker, [], error=str(error), source=source)
+            return mode, (lines, str(error))
+        database_lines = compare_clocks(checker, timer, registers, timer_name="openroad")
+        write_diff(diff, mode, checker, database_lines, source=source)
+        return mode, (lines + database_lines, None)
 
     out_dir.mkdir(parents=True, exist_ok=True)
     with ThreadPoolExecutor(max_workers=max(1, workers)) as pool:

@@ -7,10 +7,14 @@ proc env_list {name} {
   return {}
 }
 
-# Read the design and the mode's constraints
+# Read the design and the mode's constraints, from a database when OpenROAD is given one
 foreach path [env_list MP_LIBS] { read_liberty $path }
-foreach path [env_list MP_NETLIST] { read_verilog $path }
-link_design $::env(MP_TOP)
+if {[info exists ::env(MP_DB)] && $::env(MP_DB) ne ""} {
+  read_db $::env(MP_DB)
+} else {
+  foreach path [env_list MP_NETLIST] { read_verilog $path }
+  link_design $::env(MP_TOP)
+}
 foreach path [env_list MP_SDC] { read_sdc $path }
 puts "sta_clocks: design and constraints read"
 
