@@ -22,6 +22,8 @@ MAX_PAIR_LEAVES = 8
 MAX_GATE_CONE = 2000
 MAX_GATE_INPUTS = 8
 REGISTER_KINDS = ("flop", "latch", "macro")
+HOLDING_GATES = ("forces one constant and another gate of the hop the other, so together they "
+                 "hold a value as an enable does, where a reset forces only one")
 
 # Setup is the timer's max analysis and hold its min analysis
 ANALYSES = ("max", "min")
@@ -221,6 +223,34 @@ def _path_priority(exception, analysis, from_pins=None, to_pins=None):
     return value
 
 
+def _through(forced, inverted, constant):
+    """Constants that gates can force on a net, carried through one more cell."""
+    after = {value ^ inverted for value in forced}
+    if constant is not None:
+        after.add(constant)
+    return frozenset(after)
+
+
+def _components(count, linked):
+    """Index lists of the connected components of a relation, each in index order."""
+    parent = list(range(count))
+
+    def find(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    for first in range(count):
+        for second in range(first + 1, count):
+            if find(first) != find(second) and linked(first, second):
+                parent[find(first)] = find(second)
+    groups = {}
+    for index in range(count):
+        groups.setdefault(find(index), []).append(index)
+    return list(groups.values())
+
+
 def _looseness(item):
     """Sort key that puts the tighter of two exceptions of equal priority first."""
     exception = item.exception
@@ -248,6 +278,7 @@ class _ModeCrossings:
         self.domain_cache = {}
         self.stopped = {}
         self.stage_notes = {}
+        self.reads_cache = {}
 
     def finding(self, severity, rule, command, objects, reason):
         file = getattr(command, "file", None)
@@ -405,6 +436,8 @@ class _ModeCrossings:
         steps = []
         ports = set()
         seen = set()
+        inverted = False
+        forced = set()
         current = netlist.driver(load)
         while current is not None and current not in seen:
             seen.add(current)
@@ -414,6 +447,7 @@ class _ModeCrossings:
             entry = netlist.transparent.get(inst)
             if entry is not None and entry[1] == current:
                 step_input = entry[0]
+                inverted ^= entry[2]
             else:
                 if foreign is None:
                     break
@@ -432,6 +466,13 @@ class _ModeCrossings:
                         self.stopped[load] = (f"gate {design.inst_name[inst]} in front of it "
                                               f"{problem}")
                     break
+                if passed[3] is not None:
+                    forced.add(passed[3] ^ inverted)
+                if len(forced) > 1:
+                    self.stopped[load] = (f"gate {design.inst_name[inst]} in front of it "
+                                          f"{HOLDING_GATES}")
+                    break
+                inverted ^= passed[2]
                 step_input = candidates[0]
                 ports |= passed[1]
             steps.append((step_input, current))
@@ -441,14 +482,15 @@ class _ModeCrossings:
     def stage_loads(self, output, roots, ports):
         """Final loads of a stage output through transparent cells and held gates, each with
         the pins passed on the way and the reset ports of those gates. A gate passes only
-        with reset ports among ports."""
+        with reset ports among ports, and only where the gates before it on the way force the
+        same constant."""
         netlist = self.netlist
         design = self.design
         finals = []
-        stack = [(output, [], frozenset())]
+        stack = [(output, [], frozenset(), frozenset())]
         seen = set()
         while stack:
-            current, path, used = stack.pop()
+            current, path, used, forced = stack.pop()
             for load in netlist.loads(current):
                 if load in seen:
                     continue
@@ -456,13 +498,17 @@ class _ModeCrossings:
                 inst = int(design.pin_inst[load])
                 entry = netlist.transparent.get(inst) if inst >= 0 else None
                 if entry is not None and entry[0] == load:
-                    stack.append((entry[1], path + [load, entry[1]], used))
+                    stack.append((entry[1], path + [load, entry[1]], used,
+                                  _through(forced, entry[2], None)))
                     continue
                 passed = self.gate_output(inst, load, roots) if inst >= 0 else None
-                if passed is not None and passed[1] <= ports:
-                    stack.append((passed[0], path + [load, passed[0]], used | passed[1]))
+                after = _through(forced, *passed[2:]) if passed is not None else forced
+                if passed is not None and passed[1] <= ports and len(after) <= 1:
+                    stack.append((passed[0], path + [load, passed[0]], used | passed[1], after))
                     continue
-                if passed is not None:
+                if passed is not None and len(after) > 1:
+                    self.stopped[load] = f"gate {design.inst_name[inst]} after it {HOLDING_GATES}"
+                elif passed is not None:
                     names = listed(sorted(design.pin_name[port] for port in passed[1] - ports))
                     self.stopped[load] = (f"gate {design.inst_name[inst]} after it takes the "
                                           f"input {names}, which counts as the destination "
@@ -478,7 +524,8 @@ class _ModeCrossings:
     def gate_output(self, inst, data, roots):
         """Output of a gate that passes data, or its complement, while its other inputs come
         only from registers of roots, from input ports timed on clocks of roots, or from
-        constants (a synchronous reset, say), with the ports it takes. None otherwise."""
+        constants (a synchronous reset, say), with the ports it takes, whether it inverts, and
+        the constant it can force (None where it forces none). None otherwise."""
         key = (inst, data, roots)
         if key in self.gate_cache:
             return self.gate_cache[key]
@@ -505,7 +552,8 @@ class _ModeCrossings:
         known = {other: int(value[pins[other]]) for other in function.pins
                  if other != name and constant[pins[other]]}
         free = sorted(other for other in function.pins if other != name and other not in known)
-        if not self.reset_type(function, name, known, free):
+        kind = self.reset_type(function, name, known, free)
+        if kind is None:
             self.gate_problems[key] = (f"is not an AND- or NOR-type gate for "
                                        f"{design.pin_name[data]} (its other inputs must either "
                                        f"pass that input or force one constant)")
@@ -516,14 +564,15 @@ class _ModeCrossings:
             self.gate_problems[key] = (f"takes {design.pin_name[outside]}, which comes neither "
                                        f"from the destination domain nor from a constant")
             return None
-        self.gate_cache[key] = (outputs[0], ports)
+        self.gate_cache[key] = (outputs[0], ports) + kind
         return self.gate_cache[key]
 
     def reset_type(self, function, name, known, free):
         """Whether the other inputs of a gate either pass its data input, always with the same
-        polarity, or force one and the same constant, as an AND or NOR with a reset does."""
+        polarity, or force one and the same constant, as an AND or NOR with a reset does, as
+        (inverted, forced constant or None), else None."""
         if len(free) > MAX_GATE_INPUTS:
-            return False
+            return None
         passing = set()
         forced = set()
         for bits in range(1 << len(free)):
@@ -532,12 +581,14 @@ class _ModeCrossings:
             low = self.functions.value(function, dict(values, **{name: 0}))
             high = self.functions.value(function, dict(values, **{name: 1}))
             if low is None or high is None:
-                return False
+                return None
             if low != high:
                 passing.add(high)
             else:
                 forced.add(low)
-        return len(passing) == 1 and len(forced) <= 1
+        if len(passing) != 1 or len(forced) > 1:
+            return None
+        return passing.pop() == 0, (forced.pop() if forced else None)
 
     def domain_only(self, loads, roots):
         """The first pin in front of some loads that is neither constant nor launched in
@@ -920,14 +971,15 @@ class _ModeCrossings:
             self.check_held(roots, ends)
 
     def control_registers(self, root):
-        """Registers of a domain that are synchronizer outputs or load from one."""
+        """Registers of a domain that are synchronizer outputs or load from one, each with the
+        synchronizers it comes from, its own first."""
         view = self.view
         controls = {}
         for chain in self.chains:
             if self.roots_of.get(chain.last) and root not in self.roots_of[chain.last]:
                 continue
             for output in self.netlist.outputs(chain.last):
-                controls.setdefault(output, chain)
+                controls.setdefault(output, []).insert(0, chain)
             seeds = np.asarray(self.netlist.outputs(chain.last), dtype=np.int64)
             reached = view.forward(seeds)
             for pin in np.nonzero(reached & view.end_mask)[0].tolist():
@@ -937,7 +989,9 @@ class _ModeCrossings:
                 if self.netlist.data_pin(inst) != pin:
                     continue
                 for output in self.netlist.outputs(inst):
-                    controls.setdefault(output, chain)
+                    found = controls.setdefault(output, [])
+                    if chain not in found:
+                        found.append(chain)
         return controls
 
     def check_held(self, roots, ends):
@@ -965,45 +1019,70 @@ class _ModeCrossings:
                      if foreign & set(self.sources_of(pin, foreign))}
         gated = {}
 
-        def attempt(trial, targets):
-            tainted = cone.tainted(dict(trial), foreign, targets)
-            for pin in list(targets):
-                if pin not in tainted:
-                    gated[pin] = trial
-                    remaining.discard(pin)
+        def chain_of(leaf, related):
+            return next((chain for chain in controls.get(leaf, ())
+                         if related is None or id(chain) in related), None)
 
-        # Try single enables, widest first
-        singles = [((leaf, value),) for leaf in ranked(cone.leaves) for value in (1, 0)]
-        while remaining:
-            best, best_held = None, set()
-            for trial in singles:
-                held = remaining - cone.tainted(dict(trial), foreign, remaining)
-                if len(held) > len(best_held):
-                    best, best_held = trial, held
-            if best is None:
-                break
-            for pin in best_held:
-                gated[pin] = best
-            remaining -= best_held
+        def search(pins, related):
+            """Enables among the control leaves of the related synchronizers (of any where
+            related is None): single ones widest first, then pairs of a synchronizer output
+            with another control leaf."""
+            targets = set(pins) & remaining
+            leaves = ranked(leaf for leaf in cone.leaves if chain_of(leaf, related))
 
-        # Try pairs with a synchronizer output
-        tried = set()
-        for pin in sorted(remaining):
-            if pin not in remaining:
-                continue
-            own = view.backward(np.asarray([pin], dtype=np.int64))
-            candidates = ranked(leaf for leaf in cone.leaves if own[leaf])
-            firsts = [leaf for leaf in candidates if leaf in synchronized][:MAX_PAIR_LEAVES]
-            for first in firsts:
-                for second in candidates[:4 * MAX_PAIR_LEAVES]:
-                    if second == first or pin not in remaining:
-                        continue
-                    for values in ((0, 0), (1, 1), (0, 1), (1, 0)):
-                        trial = ((first, values[0]), (second, values[1]))
-                        if trial in tried or pin not in remaining:
+            # Single enables, widest first
+            singles = [((leaf, value),) for leaf in leaves for value in (1, 0)]
+            while targets:
+                best, best_held = None, set()
+                for trial in singles:
+                    held = targets - cone.tainted(dict(trial), foreign, targets)
+                    if len(held) > len(best_held):
+                        best, best_held = trial, held
+                if best is None:
+                    break
+                for pin in best_held:
+                    gated[pin] = (best, related)
+                targets -= best_held
+
+            # Pairs with a synchronizer output
+            tried = set()
+            for pin in sorted(targets):
+                if pin not in targets:
+                    continue
+                own = view.backward(np.asarray([pin], dtype=np.int64))
+                candidates = [leaf for leaf in leaves if own[leaf]]
+                firsts = [leaf for leaf in candidates if leaf in synchronized][:MAX_PAIR_LEAVES]
+                for first in firsts:
+                    for second in candidates[:4 * MAX_PAIR_LEAVES]:
+                        if second == first or pin not in targets:
                             continue
-                        tried.add(trial)
-                        attempt(trial, set(remaining))
+                        for values in ((0, 0), (1, 1), (0, 1), (1, 0)):
+                            trial = ((first, values[0]), (second, values[1]))
+                            if trial in tried or pin not in targets:
+                                continue
+                            tried.add(trial)
+                            tainted = cone.tainted(dict(trial), foreign, targets)
+                            for held in targets - tainted:
+                                gated[held] = (trial, related)
+                            targets &= tainted
+            remaining.difference_update(gated)
+
+        # Try the synchronizers whose source registers launch with the data first, because
+        # another synchronizer's output can block the data too (an up flag, say) while saying
+        # nothing of whether the data is stable
+        by_related = {}
+        for pin in sorted(remaining):
+            data = frozenset(int(self.design.pin_inst[leaf])
+                             for leaf in self.sources_of(pin, foreign))
+            related = frozenset(id(chain) for chain in self.chains
+                                if self.share_value({chain.source}, data))
+            if related:
+                by_related.setdefault(related, []).append(pin)
+        for related, pins in by_related.items():
+            search(pins, related)
+
+        # Try every synchronizer where none launches with the data
+        search(sorted(remaining), None)
 
         # Report by synchronizer, port or endpoint
         by_chain = {}
@@ -1013,9 +1092,9 @@ class _ModeCrossings:
             from_ports = [source for source in sources if source in ports]
             for port in from_ports:
                 by_port.setdefault((port, launch, capture), [command, []])[1].append(pin)
-            trial = gated.get(pin)
-            if trial is not None:
-                chain = controls[trial[0][0]]
+            if pin in gated:
+                trial, related = gated[pin]
+                chain = chain_of(trial[0][0], related)
                 key = (id(chain), command.file, command.line)
                 entry = by_chain.setdefault(key, [chain, command, launch, capture, [], trial])
                 entry[4].append(pin)
@@ -1040,6 +1119,14 @@ class _ModeCrossings:
                          f"the crossing untimed")
         for chain, command, launch, capture, pins, trial in by_chain.values():
             gate = " and ".join(f"{self.name(leaf)} = {value}" for leaf, value in trial)
+
+            # Name the relation where the opposite values hold the data too
+            if len(trial) == 2:
+                opposite = {leaf: 1 - value for leaf, value in trial}
+                if not cone.tainted(opposite, foreign, set(pins)):
+                    (first, first_value), (second, _) = trial
+                    same = first_value == trial[1][1]
+                    gate = f"{self.name(first)} {'=' if same else '!='} {self.name(second)}"
             self.finding("warning", "XING-HELD-DATA", command,
                          [self.inst_name(chain.last)] + [self.name(pin) for pin in pins[:6]],
                          f"{len(pins)} endpoint{'s' if len(pins) > 1 else ''} of {capture} "
@@ -1286,23 +1373,12 @@ class _ModeCrossings:
                 seeds = np.asarray(self.netlist.outputs(chain.last), dtype=np.int64)
                 reach.append(view.forward(seeds) & view.end_mask)
 
-            # Join bits that meet again
-            parent = list(range(len(entries)))
-
-            def find(index):
-                while parent[index] != index:
-                    parent[index] = parent[parent[index]]
-                    index = parent[index]
-                return index
-
-            for first in range(len(entries)):
-                for second in range(first + 1, len(entries)):
-                    if find(first) != find(second) and (reach[first] & reach[second]).any():
-                        parent[find(first)] = find(second)
-            groups = {}
-            for index in range(len(entries)):
-                groups.setdefault(find(index), []).append(index)
-            for members in groups.values():
+            # Join bits of one value that meet again
+            values = self.value_keys([chain.source for chain, _ in entries])
+            groups = _components(len(entries), lambda first, second: (
+                values[first] is not None and values[first] == values[second]
+                and (reach[first] & reach[second]).any()))
+            for members in groups:
                 if len(members) < 2:
                     continue
                 counts = np.sum([reach[index] for index in members], axis=0)
@@ -1310,6 +1386,63 @@ class _ModeCrossings:
                 chains = [entries[index][0] for index in members]
                 command = entries[members[0]][1]
                 self.prove_group(chains, command, meet_pins, source_root)
+
+    def value_keys(self, sources):
+        """One key for each synchronized source register, alike for registers that carry one
+        value, and None for a register that holds its own state and shares nothing.
+
+        A register that reads neither its own output nor any other source's state cannot be
+        told apart from a bit of a bus loaded from its inputs, so all such registers share one
+        key.
+        """
+        keys = [None] * len(sources)
+        groups = _components(len(sources), lambda first, second: self.share_value(
+            {sources[first]}, {sources[second]}) is not False)
+        for members in groups:
+            if len(members) > 1:
+                for index in members:
+                    keys[index] = members[0]
+                continue
+            index = members[0]
+            reads = self.next_state_reads({sources[index]})
+            if reads is None or ("register", sources[index]) not in reads:
+                keys[index] = -1
+        return keys
+
+    def share_value(self, first, second):
+        """Whether two sets of registers change together, because the next state of one reads
+        the other or both read a common register or input port, or None where either has no
+        next-state function."""
+        reads_first = self.next_state_reads(first)
+        reads_second = self.next_state_reads(second)
+        if reads_first is None or reads_second is None:
+            return None
+        return bool(reads_first & reads_second) \
+            or any(("register", inst) in reads_first for inst in second) \
+            or any(("register", inst) in reads_second for inst in first)
+
+    def next_state_reads(self, insts):
+        """Registers and input ports that the next states of some registers read, or None
+        where none of them has a next-state function."""
+        key = frozenset(insts)
+        if key not in self.reads_cache:
+            targets = []
+            for inst in sorted(key):
+                seq = self.netlist.cell(inst).seq
+                if seq is None or seq.next_state is None:
+                    continue
+                pins = self.design.inst_pins[inst]
+                targets.extend(pins[name] for name in sorted(seq.next_state.pins)
+                               if name in pins)
+            found = None
+            if targets:
+                found = set()
+                for leaf in Cone(self.view, targets).leaves:
+                    owner = int(self.design.pin_inst[leaf])
+                    found.add(("register", owner) if owner >= 0 else ("port", leaf))
+                found = frozenset(found)
+            self.reads_cache[key] = found
+        return self.reads_cache[key]
 
     def prove_group(self, chains, command, meet_pins, source_root):
         sources = sorted({chain.source for chain in chains})
