@@ -12,7 +12,7 @@ from pathlib import Path
 
 from .errors import InputError
 
-PARSER_VERSION = "liberty-11"
+PARSER_VERSION = "liberty-12"
 
 CHECK_PREFIXES = ("setup", "hold", "recovery", "removal", "skew", "min_pulse_width",
                   "minimum_period", "non_seq", "nochange")
@@ -836,13 +836,14 @@ def _classify(cell, group, path, line):
             pin = cell.pins.get(arc.from_pin)
             if pin is not None and pin.is_clock:
                 clock_pins.append(arc.from_pin)
-    # Keep only a macro's pins that launch data, as all_registers -clock_pins does: a pin with
-    # setup and hold checks but no clock-to-output arc (the IHP SRAMs' A_BIST_CLK) is no
-    # register clock pin for the timer
+    # Take a macro's clock pins from its clock-to-output arcs, as all_registers -clock_pins does:
+    # a pin with setup and hold checks but no such arc (the IHP SRAMs' A_BIST_CLK) is no register
+    # clock pin for the timer, and one with such an arc is, clock flag or not
     if cell.kind == "macro":
         launching = {arc.from_pin for arc in cell.arcs
                      if arc.timing_type in SEQUENTIAL_ARC_TYPES}
-        clock_pins = [pin for pin in clock_pins if pin in launching]
+        clock_pins = [pin for pin in clock_pins if pin in launching] + \
+            [pin.name for pin in signal_pins if pin.name in launching]
     if registered:
         cell.clock_pins = list(dict.fromkeys(clock_pins))
     else:

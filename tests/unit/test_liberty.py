@@ -223,7 +223,8 @@ def test_ihp_sram_macro(ihp):
     assert {f"A_DOUT[{bit}]" for bit in range(32)} <= set(cell.pins)
     assert {f"A_DIN[{bit}]" for bit in range(32)} <= set(cell.pins)
     assert cell.pins["A_DOUT[0]"].direction == "output"
-    assert set(cell.clock_pins) == {"A_CLK", "A_BIST_CLK"}
+    # A_BIST_CLK launches nothing, so sta's all_registers -clock_pins leaves it out
+    assert set(cell.clock_pins) == {"A_CLK"}
     assert cell.pins["A_CLK"].is_clock
 
 

@@ -1,0 +1,2 @@
+# Core clock
+create_clock -name clk -period 10 [get_ports clk]
