@@ -211,7 +211,11 @@ Findings
 
 ``severity`` is ``error``, ``warning`` or ``info``. ``file`` and ``line`` locate the SDC command
 the finding is about. They are ``null`` where no SDC line applies (a register reached by two clocks
-through logic, say), and the objects then name the netlist objects. ``objects`` is a list of
+through logic, say), and the objects then name the netlist objects. A file that lies under the
+folder you run the checker from is named relative to it, so that you can open it from there, and
+any other file by its absolute path. A file reached through a link (``build/`` in the repository,
+say) is named through the link wherever the configuration or the working folder names it so, not
+through the link's target. ``report.txt`` names files the same way. ``objects`` is a list of
 object names, ports by their name, pins as ``instance/pin``, clocks as ``clock:NAME``. A waived
 finding keeps its severity and carries the waiver's reason in ``waiver``, and it no longer
 counts toward the exit status. Each waiver gives the ``file`` and ``line`` of its table (the
@@ -419,6 +423,9 @@ Block against parent
    * - BND-DERIVATION
      - error
      - A block generated clock disagrees with the parent's chain in root, overall ratio or edges.
+       As for BND-CLOCK, a block clock that reaches no register clock pin in the mode (``clk_div``
+       in ``func``) is not reported there, because timing the parent with the block's value then
+       changes no endpoint.
    * - BND-IO-OPTIMISTIC
      - error
      - A block I/O delay is optimistic beyond the tolerance against what the parent gives at the
@@ -434,11 +441,17 @@ Block against parent
      - error
      - The parent's constant at a block pin differs from the block's case value.
 
-A boundary finding points at the SDC line of the side that holds the defect. Where one side holds
-a pin alike in two modes that the other side tells apart, that side is taken to be the one in
-error only if it reads different SDC files in those two modes (the parent keeps ``lp_mode`` at 0
-in a mode whose block mode holds 1, while the parent's other mode, read from other files, also
-holds 0, say). A side that reads the same SDC files in both modes has only one mode there.
+A boundary finding points at the SDC line of the side that holds the defect. For a generated
+clock, that is the side whose definition the divider logic contradicts, or cannot prove while it
+proves the other side's (the parent derives ``clk_mem2`` from ``clk_mem_2x`` although the divider
+register is clocked by ``clk_mem``, say). For a case value, it is the parent where the parent
+leaves the block pin free because one of its own case values names that pin under an instance
+path that matches nothing (``u_vu/lp_mode`` after the block moved to ``u_shell/u_vpu``, say).
+Where one side holds a pin alike in two modes that the other side tells apart, that side is
+taken to be the one in error only if it reads different SDC files in those two modes (the parent
+keeps ``lp_mode`` at 0 in a mode whose block mode holds 1, while the parent's other mode, read
+from other files, also holds 0, say). A side that reads the same SDC files in both modes has only
+one mode there.
 Otherwise the finding points at the block's line, and the reason names the parent's line too.
 
 Drops, waivers and the checker itself
@@ -453,15 +466,32 @@ Drops, waivers and the checker itself
      - meaning
    * - MAP-ROLE
      - warning
-     - A name of the previous drop now sits on other logic (a synchronizer stage that became
-       another stage, say).
+     - A name of the previous drop now sits on other logic. This is a key point (a synchronizer
+       stage that became another stage, say) or a hierarchy level whose key points now map
+       into another level (two synchronizers that trade names).
    * - MAP-UNMAPPED
      - info
      - A key point could not be mapped between the drops without ambiguity, or it was added or
-       removed.
+       removed. The reason gives the cause of each.
+   * - MAP-SUMMARY
+     - info
+     - The figures of the key-point map, given with every ``--previous``: for each kind of key
+       point of this drop, how many were mapped and how.
    * - WAIVER-UNUSED
      - warning
-     - A waiver covered nothing in this drop.
+     - A waiver covered nothing in a checked mode that it applies to (its ``modes``, or every
+       mode). A waiver that covered nothing at all gives one finding in each such mode. A waiver
+       that names its modes and covered findings in some of them gives one in each of the others,
+       and its reason names the modes where it is used. A waiver without ``modes`` that covered
+       something in any mode gives none. A waiver of one of the MAP rules, whose findings carry
+       no mode, gives at most one finding, without a mode.
+   * - INPUT-FLATTENED
+     - info
+     - The database has a module hierarchy and was read through its flat nets. The reason
+       names the database and its number of module instances, and says that hierarchical pins
+       are not found and ``-hierarchical`` patterns are matched against full instance names, so
+       that a pattern can match other objects than in OpenROAD on the database. It carries no
+       mode and is given once in every run on such a database.
    * - TOOL-CHECK
      - error
      - A check could not run, and the reason says why.
@@ -547,9 +577,33 @@ counts as the reset in front of the first stage, and between two stages only whe
 the stage before, so that an enable from a port after the first stage ends the synchronizer. A
 gate with an input from the source domain or from a third domain ends it too, and so does a gate
 that merges the data with other data (an XOR, or a mux whose other data input is not constant).
-Bits synchronized from one source domain whose outputs meet again in the destination
-logic form a group, and each group must be proven to change at most one bit per source clock
-cycle, even where every bit has a valid synchronizer.
+The gates of one hop (in front of the first stage, or between two stages) must together force at
+most one constant, as a reset does. A gate that can force the opposite constant to a gate before
+it ends the synchronizer, because the two then hold a value as an enable does (a flag set from
+the synchronizer and held by its own output, say), and the register behind them is logic of the
+destination domain, not a stage.
+
+Bits synchronized from one source domain form a group where they carry one value and their
+outputs meet again in the destination logic. Two source registers carry one value where the next
+state of one reads the other, or both read a common register or input port, as the bits of a
+binary counter do and those of a Gray pointer computed from its own bits or from a binary count.
+A source register whose next state reads its own output, and which shares a value with no other
+source in this way, is an independent flag (a handshake's toggle request, say), and it is judged
+as a single-bit synchronizer. Source registers that read neither their own output nor another
+source cannot be told apart from the bits of a bus loaded from inputs, so they form one value.
+Each group must be proven to change at most one bit per source clock cycle, even where
+every bit has a valid synchronizer. A proof that passes ``gray_max_transitions`` is not made,
+and the group gives XING-GRAY.
+
+Held data is recognized by the enable under which the destination register takes the foreign
+data. The enable is sought among the synchronizer outputs and the registers that load from them,
+first as one of these alone (the one that holds the most endpoints first), then as a
+synchronizer output together with one other (a toggle request against its acknowledge). The
+synchronizers whose source register changes together with the registers of the data, in the
+sense given above for Gray groups, are tried before all others, because another synchronizer's
+output can block the data as well (an up flag, say) without saying whether the data is stable.
+The finding names the synchronizer and the condition under which the data is held, as a
+relation where the opposite values hold it too.
 
 At the boundary, every block I/O delay is compared with the timer's data arrival at the block pin
 less the clock arrival at the block's clock pin (inputs), or with the external requirement that
@@ -562,12 +616,68 @@ Where the parent then times no path through the pin, the block's delay leaves th
 untimed and is optimistic.
 
 Between drops, key points (registers, macro pins, ports, hierarchical instances) are mapped first
-by name, normalized for escaping, ``.`` against ``/``, ``[n]`` against ``_n_``, ``_reg`` and
-synthesis suffixes. A name match is a provisional anchor. It is accepted where its immediate
-neighbours, expressed through the other anchors, agree with the previous drop, and local
-additions such as a new debug register do not count against it. Points that names leave
-unmatched are mapped by structural signatures refined over the register graph until unique, and
-an ambiguous point stays unmapped and is listed.
+by name. Names are compared as written, then normalized for escaping, ``.`` against ``/``,
+``[n]`` against ``_n_``, ``_reg`` and synthesis suffixes, and then through the hierarchy levels
+of the two drops. A level is a hierarchical instance, or a level that a flat escaped name or a
+generate block spells (``u_core`` in ``u_core.lane_en[3]``, ``g_lane[2]`` in
+``u_lanes/g_lane[2].u_icg``). A level of the previous drop is paired with the level of this
+drop with which it shares at least half of the key-point names of each of the two levels, taken
+relative to the level, with a level in between counted by its index only. Ties go to a level below the image of the parent,
+then to one with the same indices (``gen_lane[3]`` against ``g_lane[3]``), then to one with the
+same local name. A tie that is left pairs nothing. A level that resembles no level of the other
+drop is taken as a wrapper that was added or removed, and names pass through it, so that
+``u_clocking/u_clkdiv`` is compared with ``u_clkdiv``. Any other unpaired level is compared by
+its own name under its parent's place.
+
+A name match is a provisional anchor. It is accepted where its immediate neighbours, expressed
+through the other anchors, agree with the previous drop, and local additions such as a new debug
+register do not count against it. Points that names leave unmatched are mapped by structural
+signatures refined over the register graph until unique. Two points that are still unmatched
+are then paired if they have the same kind, cell class and clocks, at least half of their
+fan-in and of their fan-out agree on average through the map, and each is the other's only
+closest point. This is how a flag register is mapped whose loads were rewired by the
+restructure. An ambiguous point stays unmapped and is listed.
+
+Each level of the previous drop then maps onto the deepest level of this drop that holds most
+of the images of its key points. The pair counts as an exact name match where both drops spell
+the level alike, as a normalized name match where the level keeps its local name under its
+parent's image, added wrappers left out, and as a structure match otherwise. A level of this
+drop whose local name, under its parent's image, is that of a previous level that now maps
+elsewhere gives MAP-ROLE. Objects that are not key points, such as a clock mux pin in a route
+or a cell that a pattern matches, follow the mapped levels by name.
+
+With ``--previous``, the map is written to ``map.tsv`` (one line for each key point, where a
+hierarchical instance may map onto a level that the other drop spells only in flat names) and to
+``map.json`` beside it, which holds the figures, the level pairs, the role changes,
+and the unmapped and ambiguous points with their causes. The report gives the figures as one
+MAP-SUMMARY finding: for each kind of key point of this drop, how many were mapped by exact name,
+by normalized name (and of these, how many below renamed or added levels), by structure, and
+how many are ambiguous or have no counterpart. MAP-UNMAPPED gives each unmapped point with one of
+these causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - meaning
+   * - a level that the other drop does not have
+     - a wrapper with no counterpart, with the levels of the other drop that hold its key points
+   * - no level of the other drop holds most of its key points
+     - a level whose key points are spread over several levels, or have no counterpart
+   * - connected to no other key point
+     - a register or macro pin with no key point on either side of it
+   * - feeding no key point but itself, feeding no key point
+     - logic whose result is never used (storage that is never read, say)
+   * - feeding only ports and key points that have no counterpart either
+     - a chain that only the new drop keeps, such as status bits that are always zero
+   * - fed by no key point (constant or unconnected data)
+     - a register whose data comes from no key point
+   * - a port that the other drop does not have
+     - a port added or removed
+   * - no key point of the other drop has the same clock, fan-in and fan-out
+     - anything else
+
+``maypole map OLD NEW`` builds the same map from two output folders and prints the same findings.
 
 Exception precedence
 ~~~~~~~~~~~~~~~~~~~~

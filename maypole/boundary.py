@@ -15,7 +15,7 @@ import numpy as np
 from .clocks import ClockNetwork, ClockRules
 from .errors import InputError
 from .exceptions import KIND_TEXT, Points, unmatched_patterns
-from .findings import Finding, tool_check
+from .findings import Finding, config_locations, pattern_regex, tool_check
 from .graph import TimingGraph
 from .modes import UNKNOWN, GraphArcs, ModeState
 from .netlist import read_verilog
@@ -29,6 +29,7 @@ RECORD_FILE = "boundary.json"
 TIME_EPSILON = 1e-6
 CLOCK_PROBE_PINS = 16
 LISTED = 6
+CASE_COMMANDS = ("set_case_analysis", "set_logic_zero", "set_logic_one")
 
 
 class TimerError(Exception):
@@ -44,12 +45,6 @@ def _listed(names, limit=LISTED):
 
 def _ps(value):
     return f"{value * 1000:.1f} ps"
-
-
-def _where(command):
-    if command is None or command.file is None:
-        return "the netlist"
-    return f"{command.file}:{command.line}"
 
 
 def _tcl_word(text):
@@ -229,14 +224,18 @@ class Side:
 
     def verdict(self, name, options):
         """How a generated clock compares with its divider logic: proven, mismatch, ..."""
+        return self.verdict_detail(name, options)[0]
+
+    def verdict_detail(self, name, options):
+        """(verdict, detail) of a generated clock, the detail saying why it is not proven."""
         if self.derivations is None:
             rules = ClockRules(self.network, self.name, options)
             rules.check_generated_clocks()
             self.derivations = {}
-            for (clock, _), (kind, _) in rules.derivations.items():
-                if self.derivations.get(clock) != "mismatch":
-                    self.derivations[clock] = kind
-        return self.derivations.get(name)
+            for (clock, _), (kind, detail) in rules.derivations.items():
+                if self.derivations.get(clock, (None, ""))[0] != "mismatch":
+                    self.derivations[clock] = (kind, detail)
+        return self.derivations.get(name, (None, ""))
 
     def chain(self, name):
         names = [name]
@@ -407,6 +406,11 @@ class BoundaryMode:
                            "file": file, "line": line, "objects": list(objects),
                            "reason": finding.reason})
             self.records.append(record)
+
+    def where(self, command):
+        if command is None or command.file is None:
+            return "the netlist"
+        return f"{self.checker.locate(command.file)}:{command.line}"
 
     def guarded(self, what, method):
         try:
@@ -746,15 +750,23 @@ class BoundaryMode:
         command = clock.command
         if other is not None:
             block_verdict = self.block_side.verdict(name, self.checker.options)
-            parent_verdict = parent.verdict(other[0], self.checker.options)
+            parent_verdict, parent_detail = parent.verdict_detail(other[0], self.checker.options)
             parent_object = parent.clock(other[0])
             if parent_verdict == "mismatch" and block_verdict != "mismatch" \
                     and parent_object is not None:
                 command = parent_object.command
                 reason += (f". The divider logic agrees with the block, so the parent's "
                            f"{other[0]} is the definition to fix")
+            elif parent_verdict == "unproven" and block_verdict == "proven" \
+                    and parent_object is not None:
+                command = parent_object.command
+                reason += (f". The divider logic proves the block's {name} but not the "
+                           f"parent's {other[0]} ({parent_detail}), so the parent's "
+                           f"definition is the one to fix")
             elif block_verdict == "mismatch" and parent_verdict != "mismatch":
                 reason += ". The divider logic agrees with the parent"
+            elif block_verdict == "unproven" and parent_verdict == "proven":
+                reason += f". The divider logic proves the parent's {other[0]} but not the block's"
         master = clock.master or self.block_side.view.masters.get(name)
         master_map = self.clock_map.get(master) or self.generated_map.get(master)
         record = {"kind": "derivation", "direction": direction, "action": "generated",
@@ -832,10 +844,16 @@ class BoundaryMode:
                 if parent_value == value:
                     continue
                 parent_command = None
+                stale = None
                 if parent_value is None:
                     reason = (f"{command.name} holds {name} at {value} in the block, but the "
                               f"parent leaves {self.parent.prefix + name} free in this mode, so "
                               f"the block drops timing that the parent has")
+                    stale, pattern = self.stale_case(name)
+                    if stale is not None:
+                        reason += (f". The parent's {stale.name} at {self.where(stale)} names "
+                                   f"'{pattern}', which matches nothing in the parent, so that "
+                                   f"line is the one to fix")
                 else:
                     source, parent_command = self.constant_source(pins[0])
                     reason = (f"{command.name} holds {name} at {value} in the block, but "
@@ -843,16 +861,35 @@ class BoundaryMode:
                               f"the parent")
                 record = {"kind": "case", "direction": "change", "value": value,
                           "pins": self.parent_pin_names(pins)}
-                self.pending_cases.append((name, command, parent_command, reason, record))
+                self.pending_cases.append((name, command, parent_command, stale, reason,
+                                           record))
+
+    def stale_case(self, name):
+        """(command, pattern) of a parent case value that names the block pin by its own name
+        under an instance path that matches nothing, such as the block's path before the
+        wrapper was restructured."""
+        parts = name.split("/")
+        for command in self.parent_side.constraints.commands:
+            if command.name not in CASE_COMMANDS:
+                continue
+            for pattern in command.patterns:
+                words = pattern.text.split("/")
+                if pattern.objects or len(words) <= len(parts):
+                    continue
+                if all(pattern_regex(word).match(part)
+                       for word, part in zip(words[-len(parts):], parts)):
+                    return command, pattern.text
+        return None, None
 
     def finish_cases(self, modes):
-        """Report case mismatches at the parent's line only where the parent holds a pin alike
-        in two modes that the block tells apart, and reads different SDC files in them.
+        """Report case mismatches at the parent's line where the parent's own case value on
+        the pin matches nothing, or where the parent holds a pin alike in two modes that the
+        block tells apart and reads different SDC files in them.
 
         A parent that reads the same files in the finding's mode as in such another mode has
         one mode for both, so the finding stays at the block's line.
         """
-        for name, command, parent_command, reason, record in self.pending_cases:
+        for name, command, parent_command, stale, reason, record in self.pending_cases:
             block_value, parent_value = self.case_values[name]
             shared = []
             apart = []
@@ -868,7 +905,9 @@ class BoundaryMode:
                 else:
                     apart.append(other)
             location = command
-            if shared:
+            if stale is not None:
+                location = stale
+            elif shared:
                 other = shared[0]
                 reason += (f". The parent reads the same SDC files in mode "
                            f"{other.parent_mode.name}, where the block holds "
@@ -906,7 +945,7 @@ class BoundaryMode:
                              if design.pin_dir[other] == "input"
                              and state.value[other] != UNKNOWN)
             elif kind in ("case", "logic"):
-                causes.append(f"{what.name} at {_where(what)}")
+                causes.append(f"{what.name} at {self.where(what)}")
                 first = first or what
             elif kind == "tie":
                 causes.append(f"tie cell {design.inst_name[what]}")
@@ -956,11 +995,13 @@ class BoundaryMode:
         hier = [self.parent.prefix + port for port in ports]
         parts = []
         for exception in only_parent:
-            parts.append(f"the parent's {exception_text(exception)} at {_where(exception.command)} "
+            parts.append(f"the parent's {exception_text(exception)} at "
+                         f"{self.where(exception.command)} "
                          f"covers paths through {_listed(hier)}")
         for exception in only_block:
             parts.append(f"the block's {exception_text(exception)} at "
-                         f"{_where(exception.command)} covers paths through {_listed(ports)}")
+                         f"{self.where(exception.command)} covers paths through "
+                         f"{_listed(ports)}")
         missing = "the block has no matching exception" if not only_block else \
             "the parent has none like it" if not only_parent else "they differ"
         reason = ". ".join(part[0].upper() + part[1:] for part in parts) + f", and {missing}"
@@ -1618,6 +1659,7 @@ class BoundaryChecker:
         self.block_netlist = list(block_netlist)
         self.options = options if options is not None else config.options
         self.parent = ParentDesign(config, library, self.block_netlist)
+        self.locate = config_locations(config)
 
     def run(self, block_modes, work_dir, wanted=None, say=print):
         """Findings and confirmation records of every parent mode whose block mode is wanted.
@@ -1722,8 +1764,10 @@ def check_boundary(config, library, block_design, block_netlist, block_modes, ou
     say(f"boundary: read {config.parent.top} with {len(checker.parent.design.inst_name)} "
         f"instances")
     findings, records = checker.run(block_modes, work_dir, wanted=wanted, say=say)
+    # Name each file as findings.json does, since confirm matches the two by file and line
     for record in records:
         if record.get("file"):
             record["file_path"] = os.path.abspath(record["file"])
+            record["file"] = checker.locate(record["file"])
     write_records(out_dir / RECORD_FILE, config, checker, records)
     return findings

@@ -8,7 +8,8 @@ import traceback
 from pathlib import Path
 
 from .errors import InputError
-from .findings import exit_status, tool_check, write_findings_json, write_report
+from .findings import (config_locations, exit_status, tool_check, write_findings_json,
+                       write_report)
 from .reach import ModeInput
 
 STAGE_BUDGETS = {
@@ -88,7 +89,23 @@ class Run:
             self.graph = TimingGraph(self.design, self.library)
         _say(f"read {design_config.top}: {len(self.design.inst_name)} instances, "
              f"{len(self.design.pin_name)} pins")
+        self.input_findings = self._flattened(design_config.odb)
+        for finding in self.input_findings:
+            _say(f"{finding.rule}: {finding.reason}")
         self._arcs = None
+
+    def _flattened(self, database):
+        from .findings import Finding
+        modules = getattr(self.netlist[0], "module_instances", None) if database else None
+        if not modules:
+            return []
+        reason = (f"The database {self.netlist[0].database} holds {len(modules)} module "
+                  f"instances and was read through its flat nets, each leaf instance under its "
+                  f"full name. Its hierarchical pins are not found, and a -hierarchical pattern "
+                  f"is matched against full names rather than against the local name at each "
+                  f"level, so patterns can match other objects than in OpenROAD on the "
+                  f"database or in sta on the hierarchical netlist.")
+        return [Finding("info", "INPUT-FLATTENED", None, None, None, [], reason)]
 
     def modes(self, wanted):
         modes = self.config.modes
@@ -148,6 +165,7 @@ def _rule_stages(run, checked, findings):
     stages = (("exception objects, paths and overrides", check_exceptions),
               ("crossings and Gray proofs", check_crossings),
               ("modes", compare_modes))
+    findings.extend(run.input_findings)
     for stage, check in stages:
         with Timed(run.profile, stage):
             found = check(run.design, run.library, run.graph, checked, run.config.options)
@@ -231,13 +249,15 @@ def command_check(args):
         current, waivers = _drop_stage(run, checked, previous, out_dir, findings)
 
     with Timed(profile, "reports"):
-        uses = apply_anchored_waivers(findings, waivers, run.config.path)
+        uses = apply_anchored_waivers(findings, waivers, run.config.path,
+                                      modes=[mode.name for mode in checked])
         record_waivers(current, waivers, uses)
         current.write(out_dir / SNAPSHOT_FILE)
         mode_names = [mode.name for mode in modes]
+        locate = config_locations(run.config)
         write_findings_json(out_dir / "findings.json", run.config.path, mode_names, findings,
-                            uses)
-        write_report(out_dir / "report.txt", run.config.path, mode_names, findings, uses)
+                            uses, locate)
+        write_report(out_dir / "report.txt", run.config.path, mode_names, findings, uses, locate)
     if args.profile:
         (out_dir / "profile.txt").write_text("\n".join(profile.lines()) + "\n")
         print("\n".join(profile.lines()))
@@ -278,7 +298,7 @@ def _clock_stage_table_only(run, mode, constraints, out_dir, findings):
 
 
 def command_timer_compare(args):
-    from .timer import compare_modes, timer_hazards
+    from .timer import compare_modes, database_of, timer_hazards
     profile = Profile(False)
     out_dir = Path(args.out)
     run = Run(args.config, profile)
@@ -296,19 +316,25 @@ def command_timer_compare(args):
         hazards = timer_hazards(constraints, run.design, run.library)
         jobs.append((mode.name, network.clock_sets(), run.config.design.liberty, run.netlist,
                      run.config.design.top, mode.sdc, hazards))
-    _say(f"running sta on {len(jobs)} modes")
+    timers = "sta and openroad" if database_of(run.netlist) else "sta"
+    _say(f"running {timers} on {len(jobs)} modes")
     results = compare_modes(jobs, out_dir / "timer_compare")
     for mode, (lines, error) in sorted(results.items()):
+        counts = lines.counts
+        figures = ", ".join(f"{count} pins differ from {timer}"
+                            for timer, count in counts.items())
         if error is not None:
             failed = True
             print(f"maypole: timer-compare {mode}: {error}", file=sys.stderr)
+            if counts:
+                _say(f"mode {mode}: {figures} before the comparison failed")
         elif lines:
             failed = True
-            _say(f"mode {mode}: {len(lines)} pins differ from sta")
+            _say(f"mode {mode}: {figures}")
             for line in lines[:10]:
                 print(f"  {line}")
         else:
-            _say(f"mode {mode}: no difference from sta")
+            _say(f"mode {mode}: no difference from {' or '.join(counts)}")
     return 1 if failed else 0
 
 

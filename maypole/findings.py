@@ -1,6 +1,7 @@
 """Findings, waivers and reports"""
 
 import json
+import os
 import re
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -22,9 +23,10 @@ class Finding:
     reason: str
     waiver: str | None = None
 
-    def as_dict(self):
+    def as_dict(self, locate=None):
+        file = locate(self.file) if locate is not None else self.file
         return {"severity": self.severity, "rule": self.rule, "mode": self.mode,
-                "file": self.file, "line": self.line, "objects": list(self.objects),
+                "file": file, "line": self.line, "objects": list(self.objects),
                 "reason": self.reason, "waiver": self.waiver}
 
     def sort_key(self):
@@ -44,11 +46,96 @@ class WaiverUse:
     line: int | None = None
     not_covered: list = field(default_factory=list)
 
-    def as_dict(self):
+    def as_dict(self, locate=None):
+        file = locate(self.file) if locate is not None else self.file
         return {"rule": self.rule, "modes": self.modes, "objects": self.objects,
-                "reason": self.reason, "file": self.file, "line": self.line,
+                "reason": self.reason, "file": file, "line": self.line,
                 "covered": list(self.covered), "moved": self.moved,
                 "not_covered": list(self.not_covered)}
+
+
+# File names in reports
+
+def _under(path, folder):
+    return path == folder or path.startswith(folder.rstrip(os.sep) + os.sep)
+
+
+def _working_directory():
+    """The working directory as the shell names it, links kept, where PWD still names it."""
+    current = os.getcwd()
+    logical = os.environ.get("PWD")
+    if logical and os.path.isabs(logical):
+        try:
+            if os.path.samefile(logical, current):
+                return os.path.normpath(logical)
+        except OSError:
+            pass
+    return current
+
+
+class Locations:
+    """File names relative to the working directory where the file lies under it.
+
+    Tcl names a sourced file by its real path, through any link, so a real path is first
+    mapped back onto the folders that the configuration names and onto the links in the
+    working directory.
+    """
+
+    def __init__(self, folders=(), cwd=None):
+        self.cwd = os.path.normpath(os.path.abspath(cwd)) if cwd else _working_directory()
+        self.real_cwd = os.path.realpath(self.cwd)
+        candidates = [os.path.abspath(folder) for folder in folders if folder]
+        try:
+            with os.scandir(self.cwd) as entries:
+                candidates += [entry.path for entry in entries if entry.is_symlink()]
+        except OSError:
+            pass
+        roots = {}
+        for folder in candidates:
+            logical = os.path.normpath(folder)
+            real = os.path.realpath(logical)
+            if real != logical and os.path.isdir(real):
+                roots.setdefault(real, logical)
+        self.roots = sorted(roots.items(), key=lambda item: -len(item[0]))
+        self.names = {}
+
+    def __call__(self, path):
+        if path is None:
+            return None
+        path = str(path)
+        if path not in self.names:
+            self.names[path] = self.name(path)
+        return self.names[path]
+
+    def name(self, path):
+        absolute = os.path.normpath(os.path.join(self.cwd, path))
+        real = os.path.realpath(absolute)
+        spellings = [absolute]
+        for real_root, logical_root in self.roots:
+            if _under(real, real_root):
+                spellings.append(os.path.join(logical_root, os.path.relpath(real, real_root)))
+        spellings.append(real)
+        for spelling in spellings:
+            if _under(spelling, self.cwd):
+                return os.path.relpath(spelling, self.cwd)
+        if _under(real, self.real_cwd):
+            return os.path.relpath(real, self.real_cwd)
+        return spellings[1] if len(spellings) > 2 else absolute
+
+
+def config_locations(config):
+    """Locations that know every folder a configuration names."""
+    folders = [getattr(config, "folder", None)]
+    for mode in getattr(config, "modes", []) or []:
+        folders += [os.path.dirname(path) for path in mode.sdc]
+    parent = getattr(config, "parent", None)
+    if parent is not None:
+        for mode in parent.modes:
+            folders += [os.path.dirname(path) for path in mode.sdc]
+    for waiver in getattr(config, "waivers", []) or []:
+        if getattr(waiver, "file", None):
+            folders.append(os.path.dirname(waiver.file))
+    return Locations(folders)
 
 
 def tool_check(mode, what, error, file=None, line=None, objects=None):
@@ -86,28 +173,31 @@ def exit_status(findings):
                     for finding in findings) else 0
 
 
-def write_findings_json(path, config, modes, findings, waiver_uses):
+def write_findings_json(path, config, modes, findings, waiver_uses, locate=None):
+    locate = locate or Locations()
     document = {
         "tool": "maypole",
         "version": __version__,
         "config": str(config) if config is not None else None,
         "modes": list(modes),
         "summary": summary(findings),
-        "findings": [finding.as_dict() for finding in sorted(findings, key=Finding.sort_key)],
-        "waivers": [use.as_dict() for use in waiver_uses],
+        "findings": [finding.as_dict(locate)
+                     for finding in sorted(findings, key=Finding.sort_key)],
+        "waivers": [use.as_dict(locate) for use in waiver_uses],
     }
     Path(path).write_text(json.dumps(document, indent=2) + "\n")
 
 
-def _location(finding):
+def _location(finding, locate):
     if finding.file is None:
         return "-"
     if finding.line is None:
-        return finding.file
-    return f"{finding.file}:{finding.line}"
+        return locate(finding.file)
+    return f"{locate(finding.file)}:{finding.line}"
 
 
-def write_report(path, config, modes, findings, waiver_uses):
+def write_report(path, config, modes, findings, waiver_uses, locate=None):
+    locate = locate or Locations()
     counts = summary(findings)
     lines = [f"maypole {__version__} report for {config}",
              f"modes: {', '.join(modes)}",
@@ -127,7 +217,8 @@ def write_report(path, config, modes, findings, waiver_uses):
             for finding in entries:
                 state = f"{finding.severity}, waived" if finding.waiver is not None \
                     else finding.severity
-                lines.append(f"  [{state}] {_location(finding)}  {' '.join(finding.objects)}")
+                lines.append(f"  [{state}] {_location(finding, locate)}  "
+                             f"{' '.join(finding.objects)}")
                 lines.append(f"      {finding.reason}")
                 if finding.waiver is not None:
                     lines.append(f"      waiver: {finding.waiver}")
@@ -139,7 +230,8 @@ def write_report(path, config, modes, findings, waiver_uses):
         lines.append("  none")
     for use in waiver_uses:
         modes_text = ", ".join(use.modes) if use.modes else "every mode"
-        where = f"{use.file}:{use.line}" if use.file and use.line else (use.file or "-")
+        file = locate(use.file)
+        where = f"{file}:{use.line}" if file and use.line else (file or "-")
         lines.append(f"  {use.rule} in {modes_text} for '{use.objects}' "
                      f"({len(use.covered)} covered{', moved' if use.moved else ''}"
                      f"{f', {len(use.not_covered)} not covered' if use.not_covered else ''}) "

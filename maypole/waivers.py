@@ -2,6 +2,9 @@
 
 from .findings import Finding, WaiverUse, pattern_regex
 
+# Rules of the key-point map, whose findings belong to the drop and not to a mode
+DROP_RULE_PREFIX = "MAP-"
+
 
 def _key(rule, modes, objects):
     return (rule, tuple(sorted(modes)) if modes else None, objects)
@@ -103,15 +106,16 @@ def reanchor(waivers, previous=None, drop_map=None):
     return anchored
 
 
-def apply(findings, anchored, config_path=None):
+def apply(findings, anchored, config_path=None, modes=None):
     """Mark each finding an anchored waiver covers and return one WaiverUse for each waiver.
 
     A finding is waived where the waiver covers at least one of its objects and leaves none
-    that its pattern matches uncovered. The first waiver's reason goes on the finding, a waiver
-    that covers nothing gives a WAIVER-UNUSED warning, and names that moved since the previous
-    drop are shown.
+    that its pattern matches uncovered. The first waiver's reason goes on the finding, and
+    names that moved since the previous drop are shown. modes lists the modes that were
+    checked, in which WAIVER-UNUSED is judged (see unused_findings).
     """
     uses = []
+    used_modes = []
     for waiver in anchored:
         use = WaiverUse(rule=waiver.rule, modes=waiver.modes, objects=waiver.objects,
                         reason=waiver.reason, file=waiver.file, line=waiver.line)
@@ -119,6 +123,7 @@ def apply(findings, anchored, config_path=None):
             use.file = str(config_path)
         if use.file is None:
             use.line = None
+        used = set()
         for finding in findings:
             if finding.rule != waiver.rule:
                 continue
@@ -150,28 +155,62 @@ def apply(findings, anchored, config_path=None):
                 finding.waiver = waiver.reason
             use.moved = use.moved or moved
             use.covered.append(where + ", ".join(texts))
+            used.add(finding.mode)
         uses.append(use)
+        used_modes.append(used)
 
     # Report waivers that matched nothing
-    for waiver, use in zip(anchored, uses):
-        if use.covered:
-            continue
-        modes = ", ".join(use.modes) if use.modes else "every mode"
-        reason = (f"waiver of {use.rule} in {modes} for '{use.objects}' covered nothing in this "
-                  f"drop")
-        if waiver.elsewhere:
-            moved = [f"{name} (was {before})" for name, before in sorted(waiver.elsewhere.items())]
-            reason += (f"; its pattern now matches other logic, which it does not cover: "
-                       f"{', '.join(moved[:4])}")
-        if waiver.uncovered:
-            left = [f"{name} ({why})" for name, why in sorted(waiver.uncovered.items())]
-            reason += (f"; its pattern matches logic that it did not cover in the previous "
-                       f"drop, which it does not cover now: {', '.join(left[:4])}")
-        if waiver.lost:
-            reason += f"; it covered {', '.join(waiver.lost[:4])}, which this drop lacks"
-        findings.append(Finding("warning", "WAIVER-UNUSED", None, use.file, use.line,
-                                [use.objects], reason))
+    for waiver, use, used in zip(anchored, uses, used_modes):
+        findings.extend(unused_findings(waiver, use, used, modes))
     return uses
+
+
+def unused_findings(waiver, use, used, modes):
+    """WAIVER-UNUSED for a waiver in each checked mode of its own where it covered nothing.
+
+    A waiver that covered nothing anywhere is reported in every such mode. One that covered
+    findings in some modes is reported in the others only where it names its modes, since a
+    waiver without modes is meant for wherever its finding arises. A waiver of a rule whose
+    findings carry no mode, and every waiver where the checked modes are not given, is judged
+    once for the drop.
+    """
+    if None in used:
+        return []
+    if waiver.rule.startswith(DROP_RULE_PREFIX) or modes is None:
+        left = [] if used else [None]
+    elif used and not waiver.modes:
+        left = []
+    else:
+        left = [mode for mode in modes
+                if (not waiver.modes or mode in waiver.modes) and mode not in used]
+    if not left:
+        return []
+    named = ", ".join(use.modes) if use.modes else "every mode"
+    lead = f"waiver of {use.rule} in {named} for '{use.objects}'"
+    notes = ""
+    if waiver.elsewhere:
+        moved = [f"{name} (was {before})" for name, before in sorted(waiver.elsewhere.items())]
+        notes += (f"; its pattern now matches other logic, which it does not cover: "
+                  f"{', '.join(moved[:4])}")
+    if waiver.uncovered:
+        kept = [f"{name} ({why})" for name, why in sorted(waiver.uncovered.items())]
+        notes += (f"; its pattern matches logic that it did not cover in the previous "
+                  f"drop, which it does not cover now: {', '.join(kept[:4])}")
+    if waiver.lost:
+        notes += f"; it covered {', '.join(waiver.lost[:4])}, which this drop lacks"
+
+    found = []
+    for mode in left:
+        if used:
+            reason = (f"{lead} covers findings in {', '.join(sorted(used))} but nothing in "
+                      f"{mode}, so {mode} can be taken off the waiver")
+        elif mode is None:
+            reason = f"{lead} covered nothing in this drop"
+        else:
+            reason = f"{lead} covered nothing in {mode}, nor in any other mode of this drop"
+        found.append(Finding("warning", "WAIVER-UNUSED", mode, use.file, use.line,
+                             [use.objects], reason + notes))
+    return found
 
 
 def record(snapshot, anchored, uses, label=None):
