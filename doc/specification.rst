@@ -434,6 +434,11 @@ Block against parent
    * - BND-IO-PESSIMISTIC
      - warning
      - A block I/O delay is pessimistic beyond the tolerance, and the finding gives the margin.
+   * - BND-IO-UNTIMED
+     - info
+     - The parent times no path through a block port on which the block sets an I/O delay, so
+       the delay is not compared and bounds nothing at the boundary. ``maypole confirm`` does not
+       re-time it.
    * - BND-EXCEPTION
      - error
      - A parent exception through a block pin and the block's exceptions on that port disagree.

@@ -1286,7 +1286,7 @@ class BoundaryMode:
             block_entries = [table[(analysis, rf)] for rf in ("rise", "fall")]
             if not timed:
                 if any(block_entries) and name not in self.excepted_ports:
-                    results.append(dict(base, rule="BND-IO-PESSIMISTIC", mm=analysis,
+                    results.append(dict(base, rule="BND-IO-UNTIMED", mm=analysis,
                                         problem="untimed", margin=None, rf=None))
                 continue
             if not any(block_entries):
@@ -1415,8 +1415,8 @@ class BoundaryMode:
         problem = first.get("problem")
         if problem == "untimed":
             reason = (f"the parent times no path through {_listed(hier)} in this mode "
-                      f"({analysis} analysis), so the block's {what} delay there cannot be "
-                      f"checked against it and budgets more than the parent needs")
+                      f"({analysis} analysis), so the block's {what} delay there is not "
+                      f"compared with the parent and bounds nothing at the boundary")
         elif problem == "no delay":
             reason = (f"the parent times {check} paths through {_listed(hier)} launched by "
                       f"{_listed(first['parent_clocks'])}, but the block has no -{analysis} "
@@ -1488,7 +1488,9 @@ class BoundaryMode:
         location = None
         if command is None:
             location = (None, None)
-        severity = "error" if rule == "BND-IO-OPTIMISTIC" else "warning"
+        # A port that the parent never times has no budget to compare, and no re-timing can show
+        # a change there, so it is information rather than a mismatch
+        severity = {"BND-IO-OPTIMISTIC": "error", "BND-IO-UNTIMED": "info"}.get(rule, "warning")
         self.finding(severity, rule, command, ports, reason, record, location)
 
     def block_delays(self, port):

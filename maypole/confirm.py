@@ -397,7 +397,7 @@ def confirm_boundary(config_path, out_dir, say=print):
     results = []
     plans = []
     for finding in findings["findings"]:
-        if not finding["rule"].startswith("BND-"):
+        if not finding["rule"].startswith("BND-") or finding["severity"] == "info":
             continue
         record = records.get(_key(finding))
         result = {"finding": finding, "confirmed": False, "changes": [], "problem": None}
