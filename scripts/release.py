@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Release run of the vector unit
+"""Release run of both blocks
 
-Rebuilds every full-size drop from the committed sources, then runs the checker, the timer
-comparison and the boundary confirmation on every drop and mode, the drop chain with --previous,
-and both catalog batches. A job is skipped when the hash of its inputs equals the one stored
-after its last good run, so a stopped run resumes where it was. Flow jobs are make targets,
-whose stages are kept and resumed by the flow itself.
+Rebuilds every full-size drop of the vector unit and the load-store unit from the committed
+sources, then runs the checker, the timer comparison and the boundary confirmation on every drop
+and mode, the drop chains with --previous, and every catalog batch of both blocks. A job is
+skipped when the hash of its inputs equals the one stored after its last good run, so a stopped
+run resumes where it was. Flow jobs are make targets, whose stages are kept and resumed by the
+flow itself.
 """
 import argparse
 import concurrent.futures
@@ -21,7 +22,6 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-CHECKS = ROOT / "blocks" / "vector_unit" / "checks"
 OUT = ROOT / "build" / "release"
 PYTHON = sys.executable
 
@@ -37,24 +37,40 @@ class Job:
     cores: int = 1
 
 
-# Checked drops: configuration, the drop given with --previous
+# Checked drops of each block: configuration, the drop given with --previous
+BLOCKS = {"vu": ROOT / "blocks" / "vector_unit" / "checks",
+          "lsu": ROOT / "blocks" / "lsu" / "checks"}
 DROPS = [
-    ("reva_synth", None),
-    ("reva_cts", "reva_synth"),
-    ("reva_route", "reva_cts"),
-    ("reva_route_odb", "reva_cts"),
-    ("revb_synth", "reva_route"),
-    ("reva_synth_r2", None),
-    ("reva_cts_r2", "reva_synth_r2"),
-    ("reva_route_r2", "reva_cts_r2"),
+    ("vu", "reva_synth", None),
+    ("vu", "reva_cts", "reva_synth"),
+    ("vu", "reva_route", "reva_cts"),
+    ("vu", "reva_route_odb", "reva_cts"),
+    ("vu", "revb_synth", "reva_route"),
+    ("vu", "reva_synth_r2", None),
+    ("vu", "reva_cts_r2", "reva_synth_r2"),
+    ("vu", "reva_route_r2", "reva_cts_r2"),
+    ("vu", "revc_synth", "reva_route"),
+    ("vu", "revc_cts", "revc_synth"),
+    ("vu", "revc_route", "revc_cts"),
+    ("vu", "revc_route_odb", "revc_cts"),
+    ("lsu", "reva_synth", None),
+    ("lsu", "reva_cts", "reva_synth"),
+    ("lsu", "reva_route", "reva_cts"),
+    ("lsu", "reva_route_odb", "reva_cts"),
+    ("lsu", "revb_synth", "reva_route"),
+    ("lsu", "revc_synth", "revb_synth"),
+    ("lsu", "reva_synth_edit", None),
+    ("lsu", "reduced_synth", None),
 ]
 
-# Flow targets with the make variable that sets their cores; the revision C and load-store
-# unit drops are rebuilt here too, and judged by their own catalogs
+# Routed checks timed again once everything else has finished, with the machine to themselves
+IDLE = [("vu", "reva_route"), ("lsu", "reva_route")]
+
+# Flow targets with the make variable that sets their cores
 FLOWS = [("vu-reva", "VU_CORES", 10), ("vu-revb", "VU_CORES", 2),
          ("vu-reduced-synth", "VU_CORES", 2), ("vu-parent", None, 1),
          ("vu-revc", "VU_CORES", 7), ("vu-parent-revc", None, 1),
-         ("lsu-reva", "LSU_CORES", 8), ("lsu-revb", "LSU_CORES", 2),
+         ("lsu-reva", "LSU_CORES", 8), ("lsu-revb", "LSU_CORES", 2), ("lsu-revc", "LSU_CORES", 2),
          ("lsu-reduced-synth", "LSU_CORES", 2), ("lsu-parent", None, 1)]
 BASELINES = ["vu-baseline", "vu-baseline-r2", "vu-baseline-revc", "lsu-baseline"]
 
@@ -104,7 +120,7 @@ def digest(job):
     return total.hexdigest()
 
 
-def build_jobs(jobs_for_catalog, flow_cores):
+def build_jobs(jobs_for_catalog, flow_cores, core_budget):
     jobs = []
 
     # Flows, resumed by the flow's own make rules
@@ -129,27 +145,31 @@ def build_jobs(jobs_for_catalog, flow_cores):
                         deps=baseline_needs[target], kind="flow", cores=2))
 
     # Checks on every drop, as a chain
-    for name, previous in DROPS:
-        config = CHECKS / f"{name}.toml"
-        out = OUT / "check" / name
+    block_flows = {"vu": revision_a + ["flow:vu-revc", "flow:vu-parent-revc"],
+                   "lsu": [f"flow:{target}" for target, _, _ in FLOWS
+                           if target.startswith("lsu-")]}
+    for block, name, previous in DROPS:
+        config = BLOCKS[block] / f"{name}.toml"
+        label = f"{block}.{name}"
+        out = OUT / "check" / block / name
         command = [PYTHON, "-m", "maypole", "check", str(config), "--out", str(out), "--profile"]
-        deps = list(revision_a)
+        deps = list(block_flows[block])
         extra = []
         if previous:
-            command += ["--previous", str(OUT / "check" / previous)]
-            deps.append(f"check:{previous}")
-            extra.append(OUT / "check" / previous / "snapshot.json")
-        jobs.append(Job(f"check:{name}", command, deps=deps, out=out,
+            command += ["--previous", str(OUT / "check" / block / previous)]
+            deps.append(f"check:{block}.{previous}")
+            extra.append(OUT / "check" / block / previous / "snapshot.json")
+        jobs.append(Job(f"check:{label}", command, deps=deps, out=out,
                         inputs=lambda config=config, extra=extra: config_inputs(config)
                         + source_files() + extra))
-        jobs.append(Job(f"timer-compare:{name}",
+        jobs.append(Job(f"timer-compare:{label}",
                         [PYTHON, "-m", "maypole", "timer-compare", str(config), "--out",
-                         str(OUT / "timer-compare" / name)], deps=revision_a, kind="timer-compare",
-                        out=OUT / "timer-compare" / name,
+                         str(OUT / "timer-compare" / block / name)], deps=block_flows[block],
+                        kind="timer-compare", out=OUT / "timer-compare" / block / name,
                         inputs=lambda config=config: config_inputs(config) + source_files()))
-        jobs.append(Job(f"confirm:{name}",
+        jobs.append(Job(f"confirm:{label}",
                         [PYTHON, "-m", "maypole", "confirm", str(config), "--out", str(out)],
-                        deps=[f"check:{name}"], kind="confirm", out=out,
+                        deps=[f"check:{label}"], kind="confirm", out=out,
                         inputs=lambda config=config, out=out: config_inputs(config)
                         + source_files() + [out / "findings.json"]))
 
@@ -170,6 +190,19 @@ def build_jobs(jobs_for_catalog, flow_cores):
                                           "--configuration", "full", "--jobs",
                                           str(jobs_for_catalog)],
                     deps=["catalog-lsu:qualify"], kind="preview", cores=jobs_for_catalog))
+
+    # Routed checks on an otherwise idle machine: they wait for every other job and take
+    # every core, so nothing starts beside them
+    others = [job.name for job in jobs]
+    for block, name in IDLE:
+        config = BLOCKS[block] / f"{name}.toml"
+        out = OUT / "idle" / block / name
+        jobs.append(Job(f"idle:{block}.{name}",
+                        [PYTHON, "-m", "maypole", "check", str(config), "--out", str(out),
+                         "--profile"], deps=others + [f"idle:{b}.{n}" for b, n in IDLE
+                                                      if (b, n) < (block, name)],
+                        kind="check", out=out, cores=core_budget,
+                        inputs=lambda config=config: config_inputs(config) + source_files()))
     return jobs
 
 
@@ -193,11 +226,15 @@ def run_job(job, log_dir):
 
     log = log_dir / (job.name.replace(":", "_") + ".log")
     start = time.time()
+    started = time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime(start))
     with open(log, "w") as handle:
-        result = subprocess.run(job.command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+        # Every job runs this checkout's checker, not an installed copy elsewhere
+        environment = dict(os.environ, PYTHONPATH=str(ROOT))
+        result = subprocess.run(job.command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+                                env=environment)
     wall = time.time() - start
     record = {"job": job.name, "key": key, "exit": result.returncode, "wall": round(wall, 1),
-              "log": str(log.relative_to(ROOT)), "resumed": False,
+              "log": str(log.relative_to(ROOT)), "resumed": False, "started": started,
               "finished": time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime())}
 
     # Exit 1 of check, timer-compare, confirm and the load-store unit's first score is a result,
@@ -251,6 +288,29 @@ def schedule(jobs, workers, core_budget):
     return records
 
 
+def beside(records, name):
+    """Jobs of this invocation that ran while the named job ran, flows named first."""
+    record = records.get(name, {})
+    if record.get("resumed") or "started" not in record:
+        return "done before" if record.get("resumed") else "-"
+
+    def span(entry):
+        begin = time.mktime(time.strptime(entry["started"], "%Y-%m-%d %H:%M:%S"))
+        end = time.mktime(time.strptime(entry["finished"], "%Y-%m-%d %H:%M:%S"))
+        return begin, end
+
+    begin, end = span(record)
+    names = []
+    for other, entry in records.items():
+        if other == name or entry.get("resumed") or "started" not in entry:
+            continue
+        other_begin, other_end = span(entry)
+        if other_begin < end and other_end > begin:
+            names.append(other)
+    names.sort(key=lambda item: (not item.startswith(("flow:", "baseline:", "catalog")), item))
+    return ", ".join(names) if names else "nothing"
+
+
 def summarize(records, started):
     """Judge every bar from the outputs and write summary.md and times.tsv."""
     lines = ["# Release run", ""]
@@ -262,12 +322,13 @@ def summarize(records, started):
                  f"finished {time.strftime('%Y-%m-%d %H:%M:%S', time.gmtime())} UTC, "
                  f"wall {time.time() - started:.0f} s in this invocation.")
     lines += ["", "| drop | errors | warnings | without reason | waived | timer differences "
-              "| boundary findings confirmed | check time (s) |", "| --- | --- | --- | --- | "
-              "--- | --- | --- | --- |"]
+              "| boundary findings confirmed | check time (s) | ran beside the check |",
+              "| --- | --- | --- | --- | --- | --- | --- | --- | --- |"]
     failed = False
-    for name, _ in DROPS:
-        check = OUT / "check" / name
-        row = [name]
+    for block, name, _ in DROPS:
+        label = f"{block}.{name}"
+        check = OUT / "check" / block / name
+        row = [label]
         try:
             findings = json.loads((check / "findings.json").read_text())
             items = findings["findings"]
@@ -281,8 +342,8 @@ def summarize(records, started):
         except (OSError, KeyError, ValueError) as error:
             row += [f"missing ({type(error).__name__})", "-", "-", "-"]
             failed = True
-        diff_dir = OUT / "timer-compare" / name / "timer_compare"
-        record = records.get(f"timer-compare:{name}", {})
+        diff_dir = OUT / "timer-compare" / block / name / "timer_compare"
+        record = records.get(f"timer-compare:{label}", {})
         diffs = list(diff_dir.glob("*.diff")) if diff_dir.is_dir() else []
         counts = [re.search(r"(\d+) differ", path.read_text()) for path in diffs]
         if record.get("exit") in (0, 1) and diffs and all(counts):
@@ -302,7 +363,24 @@ def summarize(records, started):
         profile = check / "profile.txt"
         total = re.search(r"total\s+([\d.]+)", profile.read_text()) if profile.is_file() else None
         row.append(total.group(1) if total else "-")
+        row.append(beside(records, f"check:{label}"))
         lines.append("| " + " | ".join(str(item) for item in row) + " |")
+
+    # Routed checks alone on the machine
+    lines += ["", "| routed check, machine otherwise idle | errors | check time (s) |",
+              "| --- | --- | --- |"]
+    for block, name in IDLE:
+        out = OUT / "idle" / block / name
+        try:
+            items = json.loads((out / "findings.json").read_text())["findings"]
+            errors = sum(1 for item in items if item["severity"] == "error"
+                         and not item.get("waiver"))
+        except (OSError, KeyError, ValueError):
+            errors = "missing"
+            failed = True
+        profile = out / "profile.txt"
+        total = re.search(r"total\s+([\d.]+)", profile.read_text()) if profile.is_file() else None
+        lines.append(f"| {block}.{name} | {errors} | {total.group(1) if total else '-'} |")
 
     # Catalog figures as the scoring script printed them
     for label, log in (("Vector unit catalog", "catalog_score.log"),
@@ -320,7 +398,7 @@ def summarize(records, started):
             result = "done before" if record.get("resumed") else record["status"]
             lines.append(f"| {name} | {result} | {record['wall']} |")
             times.write(f"{name}\t{result}\t{record['wall']}\t{record.get('exit')}\t"
-                        f"{record.get('finished', '')}\n")
+                        f"{record.get('started', '')}\t{record.get('finished', '')}\n")
             failed |= record["status"] != "ok"
     (OUT / "summary.md").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -337,7 +415,7 @@ def main():
 
     started = time.time()
     OUT.mkdir(parents=True, exist_ok=True)
-    jobs = build_jobs(min(args.workers, 10), args.flow_cores)
+    jobs = build_jobs(min(args.workers, 10), args.flow_cores, args.cores)
     if args.only:
         wanted = set()
         todo = list(args.only)
