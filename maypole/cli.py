@@ -99,12 +99,16 @@ class Run:
         modules = getattr(self.netlist[0], "module_instances", None) if database else None
         if not modules:
             return []
+        outside = getattr(self.design, "leaves_kept_at_top", 0)
         reason = (f"The database {self.netlist[0].database} holds {len(modules)} module "
-                  f"instances and was read through its flat nets, each leaf instance under its "
-                  f"full name. Its hierarchical pins are not found, and a -hierarchical pattern "
-                  f"is matched against full names rather than against the local name at each "
-                  f"level, so patterns can match other objects than in OpenROAD on the "
-                  f"database or in sta on the hierarchical netlist.")
+                  f"instances. It was read through its flat nets, and its module instances "
+                  f"and hierarchical pins were taken from the database for object names and "
+                  f"patterns. sta on the flat netlist finds no hierarchical pin, so where the "
+                  f"SDC names one, timer-compare can find sta's clocks differ from the "
+                  f"checker's and OpenROAD's.")
+        if outside:
+            reason += (f" {outside} leaf instances that the flow added inside a module under a "
+                       f"name without the module's path are kept at the top.")
         return [Finding("info", "INPUT-FLATTENED", None, None, None, [], reason)]
 
     def modes(self, wanted):

@@ -1007,7 +1007,88 @@ def read_verilog(paths, top, library, physical_cells=None):
     elaborator = _Elaborator(modules, library, top, physical_cells, parsers)
     design = elaborator.run()
     design.files = [str(path) for path in paths]
+
+    # Give a database's flat netlist the database's module hierarchy, unless it is linked
+    # under a parent
+    for path in paths:
+        hierarchy = getattr(path, "hierarchy", None)
+        if hierarchy is not None and hierarchy.modules and modules[top].file == str(path):
+            _graft_hierarchy(design, hierarchy, str(path))
     return design
+
+
+_PIN_DIRECTIONS = {"input": "input", "output": "output", "bidirect": "inout", "tristate": "output"}
+
+
+def _graft_hierarchy(design, hierarchy, path):
+    """Module instances, leaf parents and hierarchical pins of a database on its flat design.
+
+    The flat nets are kept for connectivity. Each flat net gets one segment for every module
+    instance that it has pins in, and each hierarchical pin joins the segment outside it to the
+    one inside, so that a pin's two sides are found as on an elaborated hierarchical netlist.
+    """
+    parent_of = {}
+    for name, module, parent in hierarchy.modules:
+        design.hier_insts[name] = module
+        parent_of[name] = parent
+
+    # Place each leaf instance in its module instance where its name carries the module's path
+    missing = []
+    design.leaves_kept_at_top = 0
+    for name, parent, cell in hierarchy.leaves:
+        name = printed(name)
+        inst = design.lookup_inst(name)
+        if inst is None:
+            if cell not in design.physical_count:
+                missing.append(name)
+        elif parent not in parent_of:
+            raise InputError(f"leaf instance {name} lies in {parent}, which is not a module "
+                             "instance of the database", path)
+        elif name.startswith(parent + "/"):
+            design.inst_parent[inst] = parent
+        else:
+            design.leaves_kept_at_top += 1
+    if missing:
+        raise InputError(f"{len(missing)} leaf instances of the module hierarchy are not in "
+                         f"the netlist, {missing[0]} first", path)
+
+    # Put each hierarchical pin on the flat net of its port or leaf pin
+    for name, direction, on in hierarchy.pins:
+        instance = name.rpartition("/")[0]
+        if instance not in parent_of:
+            raise InputError(f"hierarchical pin {name} is not on a module instance", path)
+        if on:
+            on = printed(on)
+            pin = design.lookup_pin(on)
+            if pin is None or int(design.pin_net[pin]) < 0:
+                raise InputError(f"hierarchical pin {name} is on {on}, which the netlist "
+                                 "does not connect", path)
+            net = int(design.pin_net[pin])
+        else:
+            net = len(design.net_name)
+            design.net_name.append(name)
+            design.net_drivers.append([])
+            design.net_loads.append([])
+            design.net_const.append(None)
+        design.hier_pins[name] = net
+        design.hier_pin_dir[name] = _PIN_DIRECTIONS.get(direction, "inout")
+        design.net_lookup.setdefault(name, net)
+
+    # Make one segment per flat net and module instance
+    segments = {}
+    pin_segment = np.full(len(design.pin_name), -1, dtype=np.int32)
+    for pin, (net, inst) in enumerate(zip(design.pin_net.tolist(), design.pin_inst.tolist())):
+        if net >= 0:
+            scope = design.inst_parent[inst] if inst >= 0 else ""
+            pin_segment[pin] = segments.setdefault((net, scope), len(segments))
+    design.pin_segment = pin_segment
+    design.hier_pin_segments = {}
+    for name, net in design.hier_pins.items():
+        instance = name.rpartition("/")[0]
+        outer = segments.setdefault((net, parent_of[instance]), len(segments))
+        inner = segments.setdefault((net, instance), len(segments))
+        design.hier_pin_segments[name] = (outer, inner)
+    design._segment_links = None
 
 
 # Routed databases
@@ -1020,6 +1101,7 @@ _ODB_SCRIPT = """\
 set scratch [odb::dbDatabase_create]
 odb::read_db $scratch {odb}
 if {{[$scratch hasHierarchy]}} {{
+  puts "maypole: module hierarchy found"
   set block [[$scratch getChip] getBlock]
   foreach inst [$block getInsts] {{
     foreach iterm [$inst getITerms] {{
@@ -1028,6 +1110,31 @@ if {{[$scratch hasHierarchy]}} {{
   }}
   foreach bterm [$block getBTerms] {{
     if {{[$bterm getModNet] ne "NULL"}} {{ $bterm disconnectDbModNet }}
+  }}
+
+  # Move module constants onto the top's own constant nets. A constant inside a module sits on
+  # a ground or power net such as u_gate/zero_, which the flat writer would print as an
+  # undeclared net that no reader takes for a constant.
+  foreach {{type name}} {{GROUND zero_ POWER one_}} {{
+    set target [$block findNet $name]
+    if {{$target ne "NULL" && [$target getSigType] ne $type}} {{
+      error "net $name of the database is not of type $type"
+    }}
+    foreach net [$block getNets] {{
+      if {{[$net getSigType] ne $type || [$net getName] eq $name || [$net isSpecial]
+          || [llength [$net getBTerms]] > 0}} {{
+        continue
+      }}
+      if {{$target eq "NULL"}} {{
+        set target [odb::dbNet_create $block $name]
+        $target setSigType $type
+      }}
+      foreach iterm [$net getITerms] {{
+        $iterm disconnect
+        $iterm connect $target
+      }}
+      odb::dbNet_destroy $net
+    }}
   }}
   $scratch setHierarchy 0
   odb::write_db $scratch {flat}
@@ -1044,14 +1151,103 @@ if {{[[ord::get_db] hasHierarchy]}} {{
 write_verilog {netlist}
 """
 
+# The module hierarchy is listed from a second read of the database, as OpenROAD's timer sees
+# it: each module instance with its parent, each leaf instance below the top with its module
+# instance, and each hierarchical pin with a leaf pin or port of its net (a driver first).
+# Leaf instances and pins are named as the database and the flat netlist name them, which
+# differs from the timer's hierarchical name for a cell that the flow added inside a module
+# under a name without the module's path (clkbuf_0_u_lanes/g_lane[0].clk_gated in u_lanes).
+_ODB_HIERARCHY_SCRIPT = """\
+read_db {odb}
+set out [open {hierarchy} w]
+set top [sta::top_instance]
+set stack [list $top]
+set count 0
+set shadowed 0
+while {{[llength $stack]}} {{
+  set instance [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  set parent [expr {{$instance eq $top ? "" : [get_full_name $instance]}}]
+  set children [$instance child_iterator]
+  while {{[$children has_next]}} {{
+    set child [$children next]
+    if {{[$child is_leaf]}} {{
+      if {{$parent ne ""}} {{
+        set database_name [[sta::sta_to_db_inst $child] getName]
+        puts $out "leaf\t$database_name\t$parent\t[get_name [$child cell]]"
+      }}
+      continue
+    }}
+    puts $out "module\t[get_full_name $child]\t[get_name [$child cell]]\t$parent"
+    incr count
+    lappend stack $child
+
+    # Name each hierarchical pin's net by a port or leaf pin on it. Skip a pin that another
+    # pin of the same printed name hides (a port \\lane_addr[0] beside bus bit lane_addr[0]),
+    # as the timer's own lookup by name does.
+    set pins [$child pin_iterator]
+    while {{[$pins has_next]}} {{
+      set pin [$pins next]
+      if {{[sta::find_pin [get_full_name $pin]] ne $pin}} {{
+        incr shadowed
+        continue
+      }}
+      set on ""
+      set port ""
+      set net [$pin net]
+      if {{$net ne "NULL"}} {{
+        set connected [$net connected_pin_iterator]
+        while {{[$connected has_next]}} {{
+          set other [$connected next]
+          if {{[$other is_hierarchical]}} {{ continue }}
+          if {{[$other is_top_level_port]}} {{
+            set port [get_full_name $other]
+          }} elseif {{$on eq "" || [get_property $other direction] eq "output"}} {{
+            set on [[sta::sta_to_db_pin $other] getName]
+          }}
+        }}
+        $connected finish
+      }}
+      if {{$port ne ""}} {{ set on $port }}
+      puts $out "pin\t[get_full_name $pin]\t[get_property $pin direction]\t$on"
+    }}
+    $pins finish
+  }}
+  $children finish
+}}
+close $out
+puts "maypole: $count module instances listed, $shadowed hidden pins left out"
+"""
+
 
 class DatabaseNetlist(str):
     """Path of a netlist written by read_odb; .database is the database it was written from."""
 
 
+class DatabaseHierarchy(NamedTuple):
+    modules: list
+    leaves: list
+    pins: list
+
+
 def _from_database(netlist, odb_path):
     path = DatabaseNetlist(str(netlist))
     path.database = os.path.abspath(odb_path)
+    hierarchy = Path(netlist).with_name("hierarchy.tsv")
+    if not hierarchy.is_file():
+        raise InputError("the module hierarchy of the database is missing from the cache",
+                         str(hierarchy))
+    path.hierarchy = DatabaseHierarchy([], [], [])
+    kinds = {"module": (4, path.hierarchy.modules), "leaf": (4, path.hierarchy.leaves),
+             "pin": (4, path.hierarchy.pins)}
+    for number, line in enumerate(hierarchy.read_text().splitlines(), start=1):
+        fields = line.split("\t")
+        width, found = kinds.get(fields[0], (None, None))
+        if len(fields) != width:
+            raise InputError(f"unreadable line {line!r} in the module hierarchy",
+                             str(hierarchy), number)
+        found.append(tuple(fields[1:]))
+    path.module_instances = [(name, module) for name, module, _ in path.hierarchy.modules]
     return [path]
 
 
@@ -1060,20 +1256,29 @@ def read_odb(odb_path, library_paths=None, cache_dir=None):
 
     OpenROAD writes fill, tap and decap instances with no connections, and read_verilog drops
     and counts those. The Liberty files are not needed to write the netlist. The path carries
-    the database as .database, so that the timer comparison can also read the database itself.
+    the database as .database, so that the timer comparison can also read the database itself,
+    and the database's module hierarchy as .hierarchy, which read_verilog puts on the design.
+    .module_instances lists (full name, module) pairs and is empty for a flat database.
     """
     odb_path = str(odb_path)
     if not os.path.isfile(odb_path):
         raise InputError("OpenROAD database not found", odb_path)
-    key = content_key([odb_path], "odb-2")
+    openroad = shutil.which("openroad")
+    if openroad is None:
+        raise InputError("openroad is not on PATH, so the database cannot be read", odb_path)
+
+    # Key the netlist on the script and the OpenROAD build as well as the database
+    version = subprocess.run([openroad, "-version"], capture_output=True, text=True,
+                             stdin=subprocess.DEVNULL)
+    if version.returncode != 0 or not version.stdout.strip():
+        raise InputError(f"openroad -version failed with status {version.returncode}", odb_path)
+    salt = "\0".join(("odb-3", _ODB_SCRIPT, _ODB_HIERARCHY_SCRIPT, version.stdout.strip()))
+    key = content_key([odb_path], salt)
     folder = cache_root(cache_dir) / "odb" / key
     netlist = folder / "netlist.v"
     if netlist.is_file():
         return _from_database(netlist, odb_path)
 
-    openroad = shutil.which("openroad")
-    if openroad is None:
-        raise InputError("openroad is not on PATH, so the database cannot be read", odb_path)
     folder.mkdir(parents=True, exist_ok=True)
     work = Path(tempfile.mkdtemp(dir=folder, prefix=".run-")).resolve()
     script = work / "write_netlist.tcl"
@@ -1086,6 +1291,23 @@ def read_odb(odb_path, library_paths=None, cache_dir=None):
         message = (result.stdout + result.stderr).strip().splitlines()[-5:]
         shutil.rmtree(work, ignore_errors=True)
         raise InputError("openroad could not write the netlist: " + " | ".join(message), odb_path)
+
+    # List the module hierarchy of a hierarchical database
+    if "maypole: module hierarchy found" in result.stdout:
+        script = work / "write_hierarchy.tcl"
+        script.write_text(_ODB_HIERARCHY_SCRIPT.format(
+            odb=_tcl_quote(os.path.abspath(odb_path)),
+            hierarchy=_tcl_quote(str(work / "hierarchy.tsv"))))
+        result = subprocess.run([openroad, "-exit", "-no_init", "-no_splash", str(script)],
+                                capture_output=True, text=True, cwd=work)
+        if result.returncode != 0 or not (work / "hierarchy.tsv").is_file():
+            message = (result.stdout + result.stderr).strip().splitlines()[-5:]
+            shutil.rmtree(work, ignore_errors=True)
+            raise InputError("openroad could not list the module hierarchy: "
+                             + " | ".join(message), odb_path)
+    else:
+        (work / "hierarchy.tsv").write_text("")
+    os.replace(work / "hierarchy.tsv", folder / "hierarchy.tsv")
     os.replace(work / "netlist.v", netlist)
     shutil.rmtree(work, ignore_errors=True)
     return _from_database(netlist, odb_path)

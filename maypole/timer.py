@@ -134,6 +134,18 @@ def write_diff(path, mode, checker, lines, error=None, source=None):
     path.write_text("\n".join(header + lines) + "\n")
 
 
+class Differences(list):
+    """Difference lines of one mode, with the number of lines of each timer it was compared with.
+
+    A mode compared with sta alone counts {"sta": n}, and one read from a database counts
+    {"sta": n, "openroad": m}, so a caller can name each timer with its own figure.
+    """
+
+    def __init__(self, lines=(), counts=None):
+        super().__init__(lines)
+        self.counts = dict(counts or {})
+
+
 def database_of(netlist):
     """The database that read_odb wrote the netlist from, or None."""
     for path in netlist:
@@ -147,7 +159,7 @@ def compare_modes(jobs, out_dir, workers=3):
     """Run one timer process per mode, at most `workers` at a time.
 
     Each job is (mode name, checker clock sets, liberty, netlist, top, sdc, hazards). Returns
-    mode -> (difference lines, error text or None). A netlist that read_odb wrote is compared
+    mode -> (Differences, error text or None). A netlist that read_odb wrote is compared
     twice: with sta on the netlist, then with OpenROAD on the database itself, whose lines
     name openroad in place of sta and go to MODE.openroad.diff.
     """
@@ -158,20 +170,20 @@ def compare_modes(jobs, out_dir, workers=3):
         if hazards:
             error = "; ".join(hazards)
             write_diff(out_dir / f"{mode}.diff", mode, checker, [], error=error)
-            return mode, ([], error)
+            return mode, (Differences(), error)
         work = out_dir / f"sta_{mode}"
         try:
             timer, registers = run_sta_clocks(liberty, netlist, top, sdc, sorted(checker), work)
         except TimerError as error:
             write_diff(out_dir / f"{mode}.diff", mode, checker, [], error=str(error))
-            return mode, ([], str(error))
+            return mode, (Differences(), str(error))
         lines = compare_clocks(checker, timer, registers)
         write_diff(out_dir / f"{mode}.diff", mode, checker, lines)
 
         # Compare with OpenROAD on the database the netlist came from
         database = database_of(netlist)
         if database is None:
-            return mode, (lines, None)
+            return mode, (Differences(lines, {"sta": len(lines)}), None)
         diff = out_dir / f"{mode}.openroad.diff"
         source = f"openroad on {database}"
         try:
@@ -180,10 +192,11 @@ def compare_modes(jobs, out_dir, workers=3):
                                               database=database)
         except TimerError as error:
             write_diff(diff, mode, checker, [], error=str(error), source=source)
-            return mode, (lines, str(error))
+            return mode, (Differences(lines, {"sta": len(lines)}), str(error))
         database_lines = compare_clocks(checker, timer, registers, timer_name="openroad")
         write_diff(diff, mode, checker, database_lines, source=source)
-        return mode, (lines + database_lines, None)
+        counts = {"sta": len(lines), "openroad": len(database_lines)}
+        return mode, (Differences(lines + database_lines, counts), None)
 
     out_dir.mkdir(parents=True, exist_ok=True)
     with ThreadPoolExecutor(max_workers=max(1, workers)) as pool:

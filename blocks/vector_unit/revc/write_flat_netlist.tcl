@@ -26,6 +26,33 @@ foreach bterm [$block getBTerms] {
 }
 puts "write_flat_netlist: [llength [$block getModInsts]] module instances,\
       $detached pins taken off their module nets"
+
+# Move module constants onto the top's own zero_ and one_ nets. The writer would otherwise
+# print a constant inside a module as an undeclared net (u_gate/zero_), which sta leaves free.
+set moved 0
+foreach {type name} {GROUND zero_ POWER one_} {
+  set target [$block findNet $name]
+  if {$target ne "NULL" && [$target getSigType] ne $type} {
+    error "write_flat_netlist: net $name of $::env(VU_DB) is not of type $type"
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne $type || [$net getName] eq $name || [$net isSpecial]
+        || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    if {$target eq "NULL"} {
+      set target [odb::dbNet_create $block $name]
+      $target setSigType $type
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "write_flat_netlist: $moved pins moved onto zero_ and one_"
 $scratch setHierarchy 0
 
 # Read the flat copy back so that the netlist writer sees no hierarchy
