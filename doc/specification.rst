@@ -404,7 +404,10 @@ Exceptions, case values and modes
    * - MODE-UNTIMED
      - warning
      - Something is timed in one mode and not in another (a port constrained in one mode only, a
-       register clocked in one mode only), and the finding states the difference.
+       register clocked in one mode only), and the finding states the difference. A register
+       clocked in one mode only points at the case value that stops its clock in the other mode,
+       on the clock pin itself or at a mux or gate of the clock's route. Where no case value
+       does, the finding has no SDC line.
 
 Block against parent
 ~~~~~~~~~~~~~~~~~~~~
@@ -457,6 +460,23 @@ taken to be the one in error only if it reads different SDC files in those two m
 keeps ``lp_mode`` at 0 in a mode whose block mode holds 1, while the parent's other mode, read
 from other files, also holds 0, say). A side that reads the same SDC files in both modes has only
 one mode there.
+
+The I/O delays of a port whose block registers (those that launch an output or capture an
+input) are all on one divided clock follow the rule that such a port gets that clock or its
+phase. Where the block's delay names that clock or a phase of it, while the delays of the
+parent port wired straight to the block pin name only other clocks, the finding points at the
+parent's delay (the parent times ``mem_refresh`` on ``clk_mem`` although the block launches it on
+``clk_mem4``, say). A phase is the clock shifted by whole periods of its divider's master. A
+delay on the falling edge of a divide-by-2 clock therefore names its other phase, so it does not
+tell the two sides apart.
+
+A clock period, or an I/O delay at a block pin wired straight to a parent port, that is exactly
+1000 times the other side's value is taken as a value written in the wrong unit. Where SDC values
+are read in ns, the larger value is the one written in ps, and where they are read in ps, the
+smaller value is the one written in ns. The finding points at the side that holds it. For a
+period of the parent, that is the ``create_clock`` at the root of the clock's chain, provided
+the divider logic proves every generated clock along the chain.
+
 Otherwise the finding points at the block's line, and the reason names the parent's line too.
 
 Drops, waivers and the checker itself

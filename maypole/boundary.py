@@ -28,6 +28,7 @@ STA_WORKERS = 3
 RECORD_FILE = "boundary.json"
 TIME_EPSILON = 1e-6
 CLOCK_PROBE_PINS = 16
+UNIT_STEP = 1000.0
 LISTED = 6
 CASE_COMMANDS = ("set_case_analysis", "set_logic_zero", "set_logic_one")
 
@@ -370,6 +371,35 @@ def _wave_text(wave, sense=0):
     return text + (" inverted" if sense else "")
 
 
+def unit_slip(unit_ns, block_value, parent_value):
+    """The side whose value is the other's in the next smaller or larger time unit.
+
+    In an SDC read in ns, a value written in ps comes out exactly 1000 times too large, and in
+    one read in ps, a value written in ns comes out 1000 times too small.
+    """
+    if block_value is None or parent_value is None:
+        return None
+    if abs(block_value) < TIME_EPSILON or abs(parent_value) < TIME_EPSILON:
+        return None
+    if math.isclose(unit_ns, 1.0):
+        larger = True
+    elif math.isclose(unit_ns, 0.001):
+        larger = False
+    else:
+        return None
+    ratio = parent_value / block_value
+    if math.isclose(ratio, UNIT_STEP, rel_tol=1e-6):
+        return "parent" if larger else "block"
+    if math.isclose(ratio, 1.0 / UNIT_STEP, rel_tol=1e-6):
+        return "block" if larger else "parent"
+    return None
+
+
+def _slip_text(unit_ns):
+    """(unit the value was written in, unit the timer reads) for a slip in this library."""
+    return ("ps", "ns") if math.isclose(unit_ns, 1.0) else ("ns", "ps")
+
+
 # The checks of one parent mode
 
 class BoundaryMode:
@@ -552,6 +582,13 @@ class BoundaryMode:
             command = parent_clock_object.command
             reason += (f". The parent's {parent_clock} disagrees with its own divider logic, so "
                        f"the parent's definition is the one to fix")
+        elif block_wave and parent_wave:
+            command, note = self.period_slip(clock, parent_clock, block_wave, parent_wave)
+            reason += note
+        if command is clock.command and parent_clock_object is not None and \
+                parent_clock_object.command is not None:
+            reason += (f". The parent defines {parent_clock} at "
+                       f"{self.where(parent_clock_object.command)}")
         waveform = None
         if block_wave:
             waveform = block_wave[1] if not sense else _inverted(block_wave[0], block_wave[1])
@@ -573,6 +610,30 @@ class BoundaryMode:
                 record.update(action="shift", pins=self.parent_pin_names(pins),
                               drivers=self.parent_pin_names(drivers), rise=rise, fall=fall)
         self.finding("error", "BND-CLOCK", command, objects, reason, record)
+
+    def period_slip(self, clock, parent_clock, block_wave, parent_wave):
+        """(command, note) where one side's period is the other's written in another unit."""
+        parent = self.parent_side
+        unit = self.checker.library.time_unit_ns
+        slip = unit_slip(unit, block_wave[0], parent_wave[0])
+        written, read = _slip_text(unit)
+        lead = (f". The two periods differ by a factor of exactly {UNIT_STEP:g}, as a value "
+                f"written in {written} does where the timer reads {read}")
+        if slip == "block":
+            return clock.command, f"{lead}, and the block's is the one so written"
+        if slip == "parent":
+
+            # Point at the clock whose -period sets the parent's chain, where the divider logic
+            # proves every generated clock along it, so that no ratio can hold the factor
+            chain = parent.chain(parent_clock)
+            root = parent.clock(chain[-1])
+            proven = all(parent.verdict(name, self.checker.options) == "proven"
+                         for name in chain[:-1])
+            if root is not None and not root.is_generated and root.command is not None \
+                    and proven:
+                return root.command, (f"{lead}, so the parent's {root.name} at "
+                                      f"{self.where(root.command)} is the definition to fix")
+        return clock.command, ""
 
     def report_extra_clock(self, port, parent_clock, sense, block_names, pins):
         parent = self.parent_side
@@ -1488,15 +1549,176 @@ class BoundaryMode:
         location = None
         if command is None:
             location = (None, None)
+        elif problem != "untimed":
+            command, note = self.io_side(results, command)
+            reason += note
         # A port that the parent never times has no budget to compare, and no re-timing can show
         # a change there, so it is information rather than a mismatch
         severity = {"BND-IO-OPTIMISTIC": "error", "BND-IO-UNTIMED": "info"}.get(rule, "warning")
         self.finding(severity, rule, command, ports, reason, record, location)
 
+    # Which side holds an I/O delay defect
+
+    def io_side(self, results, command):
+        """(command, note): the parent's delay where every port of a finding shows the parent's
+        delay to hold the defect, else the block's command with what the block's side shows."""
+        found = [self.io_fault(result) for result in results]
+        if all(item is not None and item[0] == "parent" for item in found) and \
+                len({id(item[1]) for item in found}) == 1:
+            return found[0][1], found[0][2]
+        for item in found:
+            if item is not None and item[0] == "block":
+                return command, item[2]
+        lines = []
+        for result in results:
+            for delay in self.parent_delays(result):
+                text = f"{delay.command.name} at {self.where(delay.command)}"
+                if text not in lines:
+                    lines.append(text)
+        if lines:
+            return command, f". The parent's value comes from the {_listed(lines, 2)}"
+        return command, ""
+
+    def io_fault(self, result):
+        """(side, command, note) from a port's own delays, where they tell which side is wrong."""
+        name = result["port"]
+        direction = result["direction"]
+        analysis = result["mm"]
+        port = self.straight_port(name, direction)
+        if port is None:
+            return None
+        parent_table = self.expand_delays(self.port_delays(port))
+        block_table = self.expand_delays(self.block_delays(name))
+        edges = [result["rf"]] if result.get("rf") else ["rise", "fall"]
+        for rf in edges:
+            parent_entries = parent_table[(analysis, rf)]
+            block_entries = block_table[(analysis, rf)]
+            if not parent_entries or not block_entries:
+                continue
+            found = self.divided_fault(name, direction, block_entries, parent_entries) or \
+                self.value_slip(block_entries, parent_entries)
+            if found is not None:
+                return found
+        return None
+
+    def port_delays(self, port):
+        return [delay for delay in self.parent_side.constraints.io_delays
+                if isinstance(delay.port, (int, np.integer)) and int(delay.port) == port]
+
+    def parent_delays(self, result):
+        """The parent's delays that apply to a result at a straight-through port."""
+        port = self.straight_port(result["port"], result["direction"])
+        if port is None:
+            return []
+        table = self.expand_delays(self.port_delays(port))
+        edges = [result["rf"]] if result.get("rf") else ["rise", "fall"]
+        return [delay for rf in edges for _, delay in table[(result["mm"], rf)].values()]
+
+    def straight_port(self, name, direction):
+        """The parent port wired straight to a block port, with nothing else on its side."""
+        drivers, _, outside = self.parent.port_sides(name)
+        pins = drivers if direction == "input" else outside
+        if len(pins) != 1 or int(self.parent.design.pin_inst[pins[0]]) >= 0:
+            return None
+        return int(pins[0])
+
+    def divided_fault(self, name, direction, block_entries, parent_entries):
+        """A port whose block registers are on a divided clock must be timed by the parent on
+        that clock or a phase of it, so a parent delay on another clock holds the defect."""
+        block = self.block_side
+        parent = self.parent_side
+        tolerance = self.tolerance["period_ns"]
+        clocks = self.port_clocks(self.block_design.ports[name], direction)
+        if len(clocks) != 1:
+            return None
+        divided = next(iter(clocks))
+        if not self.divided(divided):
+            return None
+        image = self.generated_map.get(divided) or self.clock_map.get(divided)
+        if image is None:
+            return None
+
+        # The block's own delay must name the port's clock or a phase of it
+        step = block.phase_step(divided)
+        for block_clock, _ in block_entries:
+            if block_clock != divided and not _phase_of(block.wave(block_clock),
+                                                        block.wave(divided), step, tolerance):
+                return None
+
+        step = parent.phase_step(image[0])
+        wrong = [(clock, delay) for (clock, _), (_, delay) in parent_entries.items()
+                 if clock != image[0] and not _phase_of(parent.wave(clock) if clock else None,
+                                                        parent.wave(image[0]), step,
+                                                        tolerance)]
+        if len(wrong) != len(parent_entries):
+            return None
+        clock, delay = wrong[0]
+        what = "registers that launch it" if direction == "output" else \
+            "registers that capture it"
+        note = (f". The block's {what} are on the divided clock {divided}, which the parent "
+                f"delivers as {image[0]}, but the parent's {delay.command.name} at "
+                f"{self.where(delay.command)} times {self.parent.prefix + name} against "
+                f"{clock or 'no clock'}, neither that clock nor a phase of it, so the parent's "
+                f"delay is the one to fix")
+        return "parent", delay.command, note
+
+    def value_slip(self, block_entries, parent_entries):
+        """A delay on one side that is the other side's value written in another unit."""
+        unit = self.checker.library.time_unit_ns
+        written, read = _slip_text(unit)
+        for block_value, block_delay in block_entries.values():
+            for parent_value, parent_delay in parent_entries.values():
+                slip = unit_slip(unit, block_value, parent_value)
+                if slip is None:
+                    continue
+                lead = (f". The block's {_ps(block_value)} and the parent's {_ps(parent_value)} "
+                        f"at {self.where(parent_delay.command)} differ by a factor of exactly "
+                        f"{UNIT_STEP:g}, as a value written in {written} does where the timer "
+                        f"reads {read}")
+                if slip == "parent":
+                    return "parent", parent_delay.command, \
+                        f"{lead}, so the parent's delay is the one to fix"
+                return "block", block_delay.command, \
+                    f"{lead}, and the block's is the one so written"
+        return None
+
+    def port_clocks(self, pin, direction):
+        """Clocks of the block registers where the paths of a port start or end."""
+        view = self.block_side.view
+        design = self.block_design
+        clocks = set()
+        if direction == "output":
+            for start in view.starts_behind(view.backward([pin])):
+                if int(design.pin_inst[start]) >= 0:
+                    clocks |= view.start_clocks.get(start, set())
+        else:
+            reached = view.forward([pin]) & view.end_mask
+            for end in np.nonzero(reached)[0].tolist():
+                if view.end_kind.get(end) != "port":
+                    clocks |= view.end_clocks.get(end, set())
+        return clocks
+
+    def divided(self, name):
+        """Whether a block clock is generated at a longer period than its master's."""
+        block = self.block_side
+        clock = block.clock(name)
+        if clock is None or not clock.is_generated:
+            return False
+        master = clock.master or block.view.masters.get(name)
+        wave, master_wave = block.wave(name), block.wave(master) if master else None
+        return bool(wave and master_wave and wave[0] > master_wave[0] + TIME_EPSILON)
+
     def block_delays(self, port):
         pin = self.block_design.ports.get(port)
         return [delay for delay in self.block_side.constraints.io_delays
                 if isinstance(delay.port, (int, np.integer)) and int(delay.port) == pin]
+
+
+def _phase_of(wave, reference, step, tolerance):
+    """Whether a waveform is the reference's up to whole phase steps."""
+    if wave is None or reference is None:
+        return False
+    return same_clock(wave, reference, 0, step, tolerance)
 
 
 def _same_files(first, second):

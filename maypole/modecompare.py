@@ -311,13 +311,25 @@ class _Pair:
         clocks_first = first.register_clocks()
         clocks_second = second.register_clocks()
         changes = {}
+        causes = {None: None}
         for pin in sorted(set(clocks_first) | set(clocks_second)):
             one = clocks_first.get(pin, frozenset())
             other = clocks_second.get(pin, frozenset())
-            if one != other:
-                changes.setdefault((one, other), []).append(pin)
-        for (one, other), pins in sorted(changes.items(), key=lambda item: sorted(map(sorted,
-                                                                                  item[0]))):
+            if one == other:
+                continue
+
+            # Group pins left unclocked by the case value that stops their clock
+            cause = None
+            if not one or not other:
+                cause = next(iter(self.explain(pin, one - other, other - one)), None)
+            key = None if cause is None else id(cause)
+            causes[key] = cause
+            changes.setdefault((one, other, key), []).append(pin)
+        for (one, other, key), pins in sorted(
+                changes.items(), key=lambda item: (sorted(map(sorted, item[0][:2])),
+                                                   _where(causes[item[0][2]])
+                                                   if item[0][2] is not None else "")):
+            cause = causes[key]
             one_text = _series(sorted(one)) or "no clock"
             other_text = _series(sorted(other)) or "no clock"
             objects = [names[pin] for pin in pins[:8]]
@@ -330,8 +342,10 @@ class _Pair:
             text += f" {one_text} in {first.name} and {other_text} in {second.name}"
             if not one or not other:
                 untimed = first if not one else second
-                self.finding("warning", "MODE-UNTIMED", None, objects,
-                             f"{text}, so {register} untimed in {untimed.name}",
+                reason = f"{text}, so {register} untimed in {untimed.name}"
+                if cause is not None:
+                    reason += f", because of the {cause.name} at {_where(cause)}"
+                self.finding("warning", "MODE-UNTIMED", cause, objects, reason,
                              mode=untimed.name)
                 continue
             commands = self.explain(pins[0], one - other, other - one)
@@ -343,18 +357,23 @@ class _Pair:
                 self.finding("info", "MODE-DIFF", None, objects, text)
 
     def explain(self, pin, only_first, only_second):
-        """Case commands that block, in the other mode, a route the clock takes in one mode."""
+        """Case commands that block, in the other mode, a route the clock takes in one mode,
+        or that hold the register clock pin itself constant there."""
         design = self.design
         commands = []
         for side, other, clocks in ((self.first, self.second, only_first),
                                     (self.second, self.first, only_second)):
             for clock in sorted(clocks):
+                groups = []
                 for route in side.routes(pin, clock):
                     pins = []
                     for token in route:
                         if token >= 0:
                             inst = int(design.pin_inst[token])
                             pins.extend(design.inst_pins[inst].values())
+                    groups.append(pins)
+                groups.append([pin])
+                for pins in groups:
                     for command in other.case_causes(pins):
                         if command not in commands:
                             commands.append(command)
