@@ -8,6 +8,9 @@ it. A row whose last column says *open* has its fix specified but no covering ru
 
 Rows O1 to B4 come from the first review, rows R1 to R6 from a second one, and rows T1 to T9
 from a third, which read the load-store unit's design and the rules changed for release 1.0.
+Rows H1 to H6 come from a review of the front end's reading of a routed database with a module
+hierarchy, made when release two began to read such databases, and rows H7 onward from a second
+look at its fix.
 
 .. list-table::
    :header-rows: 1
@@ -199,9 +202,11 @@ from a third, which read the load-store unit's design and the rules changed for 
        from ``clk_mem`` meet at ``req_ready`` and give XING-GRAY in both modes, although each is a
        crossing of its own.
      - high
-     - *open*. The load-store unit's catalog was scored first, with no rule changed on the
-       block, and the clean-drop check of the block comes next.
-     - *open*
+     - Synchronized bits form a Gray group only where their source registers carry one value
+       (one reads the other, or both read a common register or port). A self-held source that
+       shares nothing is judged as a single-bit synchronizer, and the read pointer is proven on
+       its own bits.
+     - ``tests/unit/test_gray_groups.py``; 0 errors on every clean load-store unit drop in both modes (runs/lsu/checker.md)
 
    * - T4
      - XING-SYNC-HOP ignored ``-reset_path`` and reported a false path that a later
@@ -246,3 +251,49 @@ from a third, which read the load-store unit's design and the rules changed for 
      - The sizing takes 4 memory and 4 core edges, so memory stays busy with 8 entries at equal
        rates, and the reduced size cannot keep it busy.
      - doc/lsu.rst, Queue sizes
+
+   * - H1
+     - Read flat, a database with a module hierarchy lost its module instances and hierarchical
+       pins, so ``get_cells -hierarchical u_lanes/*`` matched three cells where OpenROAD and sta
+       on the hierarchical netlist match none, and ``get_pins u_lanes/thru_in`` gave a false
+       SDC-NO-MATCH. On revision C, ``-hierarchical *u_lane*`` gave 34,744 objects against 235.
+     - high
+     - A second OpenROAD run lists the module instances, their leaf instances and the
+       hierarchical pins, and the checker rebuilds the hierarchy on the flat nets.
+     - ``tests/unit/test_odb_hierarchy_patterns.py`` (102 patterns against sta on the hierarchical netlist)
+
+   * - H2
+     - A constant tied inside a module became an undeclared net in the flat copy, so a clock
+       gate held by it passed its clock in the checker and in sta on the flat netlist, while
+       OpenROAD on the database left the registers unclocked.
+     - high
+     - Pins on a module's constant nets are moved onto the top's constant nets, in the front end
+       and in the flat netlist drops alike.
+     - ``tests/unit/test_odb_hierarchy_patterns.py`` (constant inside a module)
+
+   * - H3
+     - Nothing in the report said that the database had been read through its flat nets.
+     - medium
+     - INPUT-FLATTENED (information) names the database, its module instances and the cells kept
+       at the top.
+     - ``tests/unit/test_odb_hierarchy_patterns.py``
+
+   * - H4
+     - timer-compare printed "3 pins differ from sta" where only OpenROAD differed.
+     - low
+     - Each timer's differences are counted and named apart.
+     - ``tests/unit/test_odb_hierarchy_patterns.py``
+
+   * - H5
+     - The database cache was keyed by the database alone, so a changed script reused an old
+       netlist.
+     - low
+     - The key covers both OpenROAD scripts and OpenROAD's version.
+     - ``tests/unit/test_odb_hierarchy_patterns.py``
+
+   * - H6
+     - An escaped net ``\w[0]`` and bit 0 of a bus ``w`` in one module print alike at the top, and
+       the checker keeps one of them.
+     - low
+     - *open*. Listed in the known issues with the other escaped-name limits.
+     - *open*
