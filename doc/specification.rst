@@ -36,7 +36,9 @@ drop.
      - the clock arrival table only, with ``--mode`` and ``--out``
    * - ``maypole timer-compare CONFIG``
      - runs ``sta`` on the same inputs, dumps the timer's clocks on every register clock pin, and
-       compares them with the checker's table. Exit status 1 on any difference
+       compares them with the checker's table. On a database, OpenROAD on the database itself
+       is compared too, and each timer's differences are counted and written apart
+       (``MODE.diff`` and ``MODE.openroad.diff``). Exit status 1 on any difference
    * - ``maypole map OLD NEW``
      - the key-point map between two drops (two output folders of ``check``), written to
        ``map.tsv`` in ``--out DIR`` (default the NEW folder)
@@ -512,11 +514,20 @@ Drops, waivers and the checker itself
        no mode, gives at most one finding, without a mode.
    * - INPUT-FLATTENED
      - info
-     - The database has a module hierarchy and was read through its flat nets. The reason
-       names the database and its number of module instances, and says that hierarchical pins
-       are not found and ``-hierarchical`` patterns are matched against full instance names, so
-       that a pattern can match other objects than in OpenROAD on the database. It carries no
-       mode and is given once in every run on such a database.
+     - The database has a module hierarchy. It was read through its flat nets, and its module
+       instances, hierarchical pins and module nets were taken from the database, so that
+       patterns match as in OpenROAD on the database and a module net is found by its full
+       name. Each module net is one segment of its flat net, and each hierarchical pin joins
+       its outer and inner module nets, so a clock or disable on one pin never reaches another
+       pin's loads. Every leaf instance is placed in the module that holds it in the database.
+       A cell that the flow added inside a module under a name without the module's path keeps
+       that name, and the reason gives their number. Under a parent the hierarchy is placed on
+       the block's instance, so the parent SDC can name the block's hierarchical pins. sta
+       reads the flat netlist and finds no hierarchical pin, so its clocks can differ in
+       ``timer-compare`` where the SDC names one, and a parent SDC that names one makes the
+       boundary checks fail with TOOL-CHECK. A module net that reaches no leaf pin, port or
+       hierarchical pin is not found. The finding carries no mode and is given once in every
+       run on such a database.
    * - TOOL-CHECK
      - error
      - A check could not run, and the reason says why.

@@ -99,16 +99,23 @@ class Run:
         modules = getattr(self.netlist[0], "module_instances", None) if database else None
         if not modules:
             return []
-        outside = getattr(self.design, "leaves_kept_at_top", 0)
+        renamed = getattr(self.design, "leaves_renamed", 0)
         reason = (f"The database {self.netlist[0].database} holds {len(modules)} module "
-                  f"instances. It was read through its flat nets, and its module instances "
-                  f"and hierarchical pins were taken from the database for object names and "
-                  f"patterns. sta on the flat netlist finds no hierarchical pin, so where the "
-                  f"SDC names one, timer-compare can find sta's clocks differ from the "
-                  f"checker's and OpenROAD's.")
-        if outside:
-            reason += (f" {outside} leaf instances that the flow added inside a module under a "
-                       f"name without the module's path are kept at the top.")
+                  f"instances. It was read through its flat nets, and its module instances, "
+                  f"hierarchical pins and module nets were taken from the database for object "
+                  f"names, patterns and the two sides of each hierarchical pin. sta on the flat "
+                  f"netlist finds no hierarchical pin, so where the SDC names one, "
+                  f"timer-compare can find sta's clocks differ from the checker's and "
+                  f"OpenROAD's.")
+        if getattr(self.config, "parent", None):
+            reason += (" The hierarchy was also placed on the block's instance in the parent, "
+                       "so the parent SDC can name the block's hierarchical pins. sta times the "
+                       "parent for the boundary checks on the flat netlist, so a parent SDC that "
+                       "names one makes those checks fail with TOOL-CHECK.")
+        if renamed:
+            reason += (f" {renamed} leaf instances that the flow added inside a module under a "
+                       f"name without the module's path are placed in that module and keep "
+                       f"their flat names.")
         return [Finding("info", "INPUT-FLATTENED", None, None, None, [], reason)]
 
     def modes(self, wanted):

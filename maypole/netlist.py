@@ -1008,35 +1008,50 @@ def read_verilog(paths, top, library, physical_cells=None):
     design = elaborator.run()
     design.files = [str(path) for path in paths]
 
-    # Give a database's flat netlist the database's module hierarchy, unless it is linked
-    # under a parent
+    # Give a database's flat netlist the database's module hierarchy, at the top or on the
+    # one instance that links it under a parent
     for path in paths:
         hierarchy = getattr(path, "hierarchy", None)
-        if hierarchy is not None and hierarchy.modules and modules[top].file == str(path):
+        if hierarchy is None or not hierarchy.modules:
+            continue
+        if modules[top].file == str(path):
             _graft_hierarchy(design, hierarchy, str(path))
+            continue
+        block = next(name for name, module in modules.items() if module.file == str(path))
+        instances = [name for name, module in design.hier_insts.items() if module == block]
+        if len(instances) != 1:
+            raise InputError(f"the database's module {block} is linked {len(instances)} times, "
+                             "so its module hierarchy cannot be placed", str(path))
+        _graft_hierarchy(design, hierarchy, str(path), instances[0])
     return design
 
 
 _PIN_DIRECTIONS = {"input": "input", "output": "output", "bidirect": "inout", "tristate": "output"}
 
 
-def _graft_hierarchy(design, hierarchy, path):
-    """Module instances, leaf parents and hierarchical pins of a database on its flat design.
+def _graft_hierarchy(design, hierarchy, path, instance=""):
+    """Module instances, leaf parents, hierarchical pins and module nets of a database on its
+    flat design, or on the block instance that links the database under a parent.
 
-    The flat nets are kept for connectivity. Each flat net gets one segment for every module
-    instance that it has pins in, and each hierarchical pin joins the segment outside it to the
-    one inside, so that a pin's two sides are found as on an elaborated hierarchical netlist.
+    The flat nets are kept for connectivity. Each module net inside a module instance of the
+    database is one segment, and each hierarchical pin joins the segment outside it to the one
+    inside, so that a pin's two sides are found as on an elaborated hierarchical netlist. A
+    module net of the database's top keeps the segment that the elaboration gave its flat net,
+    and a leaf pin on no module net gets a segment for its flat net in its module instance.
     """
+    prefix = instance + "/" if instance else ""
     parent_of = {}
     for name, module, parent in hierarchy.modules:
-        design.hier_insts[name] = module
-        parent_of[name] = parent
+        design.hier_insts[prefix + name] = module
+        parent_of[prefix + name] = prefix + parent if parent else instance
 
-    # Place each leaf instance in its module instance where its name carries the module's path
+    # Place each leaf instance in the module instance that holds it in the database. A leaf
+    # that the flow added without the module's path keeps its flat name for lookup.
     missing = []
-    design.leaves_kept_at_top = 0
+    design.leaves_renamed = 0
     for name, parent, cell in hierarchy.leaves:
-        name = printed(name)
+        name = prefix + printed(name)
+        parent = prefix + printed(parent)
         inst = design.lookup_inst(name)
         if inst is None:
             if cell not in design.physical_count:
@@ -1044,26 +1059,25 @@ def _graft_hierarchy(design, hierarchy, path):
         elif parent not in parent_of:
             raise InputError(f"leaf instance {name} lies in {parent}, which is not a module "
                              "instance of the database", path)
-        elif name.startswith(parent + "/"):
-            design.inst_parent[inst] = parent
         else:
-            design.leaves_kept_at_top += 1
+            design.inst_parent[inst] = parent
+            if not name.startswith(parent + "/"):
+                design.leaves_renamed += 1
     if missing:
         raise InputError(f"{len(missing)} leaf instances of the module hierarchy are not in "
                          f"the netlist, {missing[0]} first", path)
 
     # Put each hierarchical pin on the flat net of its port or leaf pin
-    for name, direction, on in hierarchy.pins:
-        instance = name.rpartition("/")[0]
-        if instance not in parent_of:
+    for name, direction, on, _, _ in hierarchy.pins:
+        name = prefix + name
+        owner = name.rpartition("/")[0]
+        if owner not in parent_of:
             raise InputError(f"hierarchical pin {name} is not on a module instance", path)
         if on:
-            on = printed(on)
-            pin = design.lookup_pin(on)
-            if pin is None or int(design.pin_net[pin]) < 0:
+            net = _net_of_terminal(design, prefix + printed(on))
+            if net is None:
                 raise InputError(f"hierarchical pin {name} is on {on}, which the netlist "
                                  "does not connect", path)
-            net = int(design.pin_net[pin])
         else:
             net = len(design.net_name)
             design.net_name.append(name)
@@ -1074,21 +1088,81 @@ def _graft_hierarchy(design, hierarchy, path):
         design.hier_pin_dir[name] = _PIN_DIRECTIONS.get(direction, "inout")
         design.net_lookup.setdefault(name, net)
 
-    # Make one segment per flat net and module instance
+    # Number new segments after the elaboration's own
+    elaborated = design.pin_segment
+    pin_segment = elaborated.copy()
+    first = max([int(elaborated.max()) if len(elaborated) else -1]
+                + [max(sides) for sides in design.hier_pin_segments.values()]) + 1
     segments = {}
-    pin_segment = np.full(len(design.pin_name), -1, dtype=np.int32)
+
+    def segment_of(key):
+        if key not in segments:
+            segments[key] = first + len(segments)
+        return segments[key]
+
+    # Make one segment per module net. A leaf pin or port of the database's top keeps its
+    # elaborated segment and lends it to its module net.
+    module_net_of = {}
+    for terminal, module_net in hierarchy.wires:
+        terminal = prefix + printed(terminal)
+        module_net = prefix + printed(module_net)
+        net = _net_of_terminal(design, terminal)
+        if net is None:
+            continue
+        module_net_of.setdefault(module_net, net)
+        pin = design.lookup_pin(terminal)
+        if pin is None:
+            segments.setdefault(module_net, design.hier_pin_segments[terminal][1])
+            continue
+        inst = int(design.pin_inst[pin])
+        scope = design.inst_parent[inst] if inst >= 0 else ""
+        if scope == instance:
+            segments.setdefault(module_net, int(elaborated[pin]))
+        pin_segment[pin] = segment_of(module_net)
+
+        # Let a pin on the same flat net in the same module instance but on no module net
+        # join this segment
+        segments.setdefault((net, scope), int(pin_segment[pin]))
+    wired = {prefix + printed(terminal) for terminal, _ in hierarchy.wires}
+
+    # Give every other pin inside a module instance a segment for its flat net there
     for pin, (net, inst) in enumerate(zip(design.pin_net.tolist(), design.pin_inst.tolist())):
-        if net >= 0:
-            scope = design.inst_parent[inst] if inst >= 0 else ""
-            pin_segment[pin] = segments.setdefault((net, scope), len(segments))
+        if net < 0 or inst < 0:
+            continue
+        scope = design.inst_parent[inst]
+        if scope in parent_of and design.pin_name[pin] not in wired:
+            pin_segment[pin] = segment_of((net, scope))
     design.pin_segment = pin_segment
-    design.hier_pin_segments = {}
-    for name, net in design.hier_pins.items():
-        instance = name.rpartition("/")[0]
-        outer = segments.setdefault((net, parent_of[instance]), len(segments))
-        inner = segments.setdefault((net, instance), len(segments))
-        design.hier_pin_segments[name] = (outer, inner)
+
+    # Join the outer and inner module nets of each hierarchical pin
+    for name, _, _, outer_net, inner_net in hierarchy.pins:
+        name = prefix + name
+        owner = name.rpartition("/")[0]
+        net = design.hier_pins[name]
+        sides = []
+        for module_net, scope in ((outer_net, parent_of[owner]), (inner_net, owner)):
+            if module_net:
+                module_net = prefix + printed(module_net)
+                module_net_of.setdefault(module_net, net)
+                sides.append(segment_of(module_net))
+            else:
+                sides.append(segment_of((net, scope)))
+        design.hier_pin_segments[name] = tuple(sides)
     design._segment_links = None
+
+    # Index every module net under its full name
+    for module_net, net in module_net_of.items():
+        design.net_lookup.setdefault(module_net, net)
+
+
+def _net_of_terminal(design, name):
+    """Flat net of a leaf pin, a port, or a block port linked under a parent."""
+    pin = design.lookup_pin(name)
+    if pin is not None:
+        net = int(design.pin_net[pin])
+        return net if net >= 0 else None
+    net = design.hier_pins.get(name)
+    return net if net is not None and net >= 0 else None
 
 
 # Routed databases
@@ -1152,18 +1226,34 @@ write_verilog {netlist}
 """
 
 # The module hierarchy is listed from a second read of the database, as OpenROAD's timer sees
-# it: each module instance with its parent, each leaf instance below the top with its module
-# instance, and each hierarchical pin with a leaf pin or port of its net (a driver first).
-# Leaf instances and pins are named as the database and the flat netlist name them, which
-# differs from the timer's hierarchical name for a cell that the flow added inside a module
-# under a name without the module's path (clkbuf_0_u_lanes/g_lane[0].clk_gated in u_lanes).
+# it: each module instance with its parent, each hierarchical pin with a leaf pin or port of its
+# flat net (a driver first) and its outer and inner module nets, each leaf instance below the top
+# with the module instance that holds it, and the module net of each leaf pin and port. Leaf
+# instances and pins are named as the database and the flat netlist name them, which differs
+# from the timer's hierarchical name for a cell that the flow added inside a module under a name
+# without the module's path (clkbuf_0_u_lanes/g_lane[0].clk_gated in u_lanes).
 _ODB_HIERARCHY_SCRIPT = """\
 read_db {odb}
+set block [ord::get_db_block]
 set out [open {hierarchy} w]
 set top [sta::top_instance]
 set stack [list $top]
 set count 0
 set shadowed 0
+proc module_net_name {{net}} {{
+  if {{$net eq "NULL"}} {{ return "" }}
+  return [$net getHierarchicalName]
+}}
+
+# Find a database object by the timer's name. The database escapes brackets that do not index a
+# bus (g_lane\\[0\\].u_lane, lane_en\\[0\\]_1349), which the timer prints bare.
+proc find_escaped {{owner method name}} {{
+  set found [$owner $method $name]
+  if {{$found eq "NULL"}} {{
+    set found [$owner $method [string map {{[ {{\\[}} ] {{\\]}}}} $name]]
+  }}
+  return $found
+}}
 while {{[llength $stack]}} {{
   set instance [lindex $stack end]
   set stack [lrange $stack 0 end-1]
@@ -1171,16 +1261,14 @@ while {{[llength $stack]}} {{
   set children [$instance child_iterator]
   while {{[$children has_next]}} {{
     set child [$children next]
-    if {{[$child is_leaf]}} {{
-      if {{$parent ne ""}} {{
-        set database_name [[sta::sta_to_db_inst $child] getName]
-        puts $out "leaf\t$database_name\t$parent\t[get_name [$child cell]]"
-      }}
-      continue
-    }}
+    if {{[$child is_leaf]}} {{ continue }}
     puts $out "module\t[get_full_name $child]\t[get_name [$child cell]]\t$parent"
     incr count
     lappend stack $child
+    set module_instance [find_escaped $block findModInst [get_full_name $child]]
+    if {{$module_instance eq "NULL"}} {{
+      error "module instance [get_full_name $child] is not in the database"
+    }}
 
     # Name each hierarchical pin's net by a port or leaf pin on it. Skip a pin that another
     # pin of the same printed name hides (a port \\lane_addr[0] beside bus bit lane_addr[0]),
@@ -1209,11 +1297,39 @@ while {{[llength $stack]}} {{
         $connected finish
       }}
       if {{$port ne ""}} {{ set on $port }}
-      puts $out "pin\t[get_full_name $pin]\t[get_property $pin direction]\t$on"
+
+      # Take the module net on each side of the pin
+      set term [find_escaped $module_instance findModITerm [get_name [$pin port]]]
+      if {{$term eq "NULL"}} {{
+        error "hierarchical pin [get_full_name $pin] is not in the database"
+      }}
+      set outer [module_net_name [$term getModNet]]
+      set inner ""
+      if {{[$term getChildModBTerm] ne "NULL"}} {{
+        set inner [module_net_name [[$term getChildModBTerm] getModNet]]
+      }}
+      puts $out "pin\t[get_full_name $pin]\t[get_property $pin direction]\t$on\t$outer\t$inner"
     }}
     $pins finish
   }}
   $children finish
+}}
+
+# List each leaf below the top in the module instance that holds it, and every leaf pin and
+# port on a module net
+foreach leaf [$block getInsts] {{
+  set holder [[$leaf getModule] getModInst]
+  if {{$holder ne "NULL"}} {{
+    puts $out "leaf\t[$leaf getName]\t[$holder getHierarchicalName]\t[[$leaf getMaster] getName]"
+  }}
+  foreach term [$leaf getITerms] {{
+    set name [module_net_name [$term getModNet]]
+    if {{$name ne ""}} {{ puts $out "wire\t[$term getName]\t$name" }}
+  }}
+}}
+foreach term [$block getBTerms] {{
+  set name [module_net_name [$term getModNet]]
+  if {{$name ne ""}} {{ puts $out "wire\t[$term getName]\t$name" }}
 }}
 close $out
 puts "maypole: $count module instances listed, $shadowed hidden pins left out"
@@ -1228,6 +1344,7 @@ class DatabaseHierarchy(NamedTuple):
     modules: list
     leaves: list
     pins: list
+    wires: list
 
 
 def _from_database(netlist, odb_path):
@@ -1237,9 +1354,9 @@ def _from_database(netlist, odb_path):
     if not hierarchy.is_file():
         raise InputError("the module hierarchy of the database is missing from the cache",
                          str(hierarchy))
-    path.hierarchy = DatabaseHierarchy([], [], [])
+    path.hierarchy = DatabaseHierarchy([], [], [], [])
     kinds = {"module": (4, path.hierarchy.modules), "leaf": (4, path.hierarchy.leaves),
-             "pin": (4, path.hierarchy.pins)}
+             "pin": (6, path.hierarchy.pins), "wire": (3, path.hierarchy.wires)}
     for number, line in enumerate(hierarchy.read_text().splitlines(), start=1):
         fields = line.split("\t")
         width, found = kinds.get(fields[0], (None, None))
@@ -1272,7 +1389,7 @@ def read_odb(odb_path, library_paths=None, cache_dir=None):
                              stdin=subprocess.DEVNULL)
     if version.returncode != 0 or not version.stdout.strip():
         raise InputError(f"openroad -version failed with status {version.returncode}", odb_path)
-    salt = "\0".join(("odb-3", _ODB_SCRIPT, _ODB_HIERARCHY_SCRIPT, version.stdout.strip()))
+    salt = "\0".join(("odb-4", _ODB_SCRIPT, _ODB_HIERARCHY_SCRIPT, version.stdout.strip()))
     key = content_key([odb_path], salt)
     folder = cache_root(cache_dir) / "odb" / key
     netlist = folder / "netlist.v"

@@ -144,12 +144,9 @@ UNUSED_PORT_NETS = ("an unconnected module port (u_lanes/unused_in) is listed as
 FILTER_DIRECTION = ("-filter direction on a hierarchical pin follows the drivers of its net, not "
                     "the module port's direction, so a pass-through, tied or unconnected output "
                     "is taken for an input")
-MERGED_TIE_NET = ("the lane's tie net u_lanes/zero_ is joined in the database to the port net t "
-                  "through tie_out, and the read names a module net only by its flat net or a "
-                  "hierarchical pin, so it is not found")
 KNOWN_MISSES = {
-    ("lanes", "get_nets -hierarchical *"): f"{UNUSED_PORT_NETS}, and {MERGED_TIE_NET}",
-    ("lanes", "get_nets u_lanes/*"): f"{UNUSED_PORT_NETS}, and {MERGED_TIE_NET}",
+    ("lanes", "get_nets -hierarchical *"): UNUSED_PORT_NETS,
+    ("lanes", "get_nets u_lanes/*"): UNUSED_PORT_NETS,
     ("lanes", "get_pins -hierarchical -filter {direction == input} u_lanes/*"): FILTER_DIRECTION,
     ("lanes", "get_pins -filter {direction == output} u_lanes/*"): FILTER_DIRECTION,
 }
@@ -386,10 +383,10 @@ def test_flattened_read_counts_cells_added_in_a_module(databases, library):
     assert re.search(r"\b1 leaf instances that the flow added inside a module\b",
                      found[0]["reason"]), found[0]["reason"]
 
-    # The added cell keeps its own name at the top
+    # The added cell keeps its own name but lies in its module
     design = read_database(databases["lanes_added"], library, databases["cache"])
     assert design.lookup_inst("clkbuf_added") is not None
-    assert design.inst_parent[design.lookup_inst("clkbuf_added")] == ""
+    assert design.inst_parent[design.lookup_inst("clkbuf_added")] == "u_lanes"
     assert design.inst_parent[design.lookup_inst("u_lanes/q_reg[0]")] == "u_lanes"
 
 
