@@ -274,8 +274,8 @@ look at its fix.
    * - H3
      - Nothing in the report said that the database had been read through its flat nets.
      - medium
-     - INPUT-FLATTENED (information) names the database, its module instances and the cells kept
-       at the top.
+     - INPUT-FLATTENED (information) names the database, its module instances and the cells that
+       the flow added inside a module under a name without the module's path.
      - ``tests/unit/test_odb_hierarchy_patterns.py``
 
    * - H4
@@ -297,3 +297,49 @@ look at its fix.
      - low
      - *open*. Listed in the known issues with the other escaped-name limits.
      - *open*
+
+   * - H7
+     - Two hierarchical pins of one instance on one flat net shared one segment, so a clock or a
+       disable on one reached the other's loads (152 pins on revision C's routed database).
+     - high
+     - Each module net is its own segment, and each hierarchical pin joins its outer and inner
+       module nets, as the database lists them.
+     - ``tests/unit/test_odb_hierarchy_segments.py``, written with the fix
+
+   * - H8
+     - The clock tree buffers that CTS placed inside a module under a top-level name sat outside
+       every module, so a clock created on a pin they drive reached none of the 1,380 registers
+       that OpenROAD times from it.
+     - high
+     - Every leaf is placed in the module that holds it in the database, and keeps its flat name.
+     - ``tests/unit/test_odb_hierarchy_segments.py``, written with the fix
+
+   * - H9
+     - A module net that the flow had renamed was not found by name, a false SDC-NO-MATCH on
+       ``get_nets {cmd_wdata[3]}``.
+     - medium
+     - Module nets are listed by their full names and found by them.
+     - ``tests/unit/test_odb_hierarchy_segments.py``, written with the fix
+
+   * - H10
+     - Under a parent the block was linked flat, so a parent SDC naming a pin inside the block
+       stopped the run with exit status 2.
+     - medium
+     - The block's hierarchy is placed on its instance in the parent. The boundary checks still
+       time the parent in sta on the flat netlist, so such an SDC makes them fail with
+       TOOL-CHECK, which INPUT-FLATTENED and the specification say.
+     - ``tests/unit/test_odb_hierarchy_segments.py``; the TOOL-CHECK part is *open*
+
+   * - H11
+     - ``-through`` a hierarchical pin takes every load of the flat net, in the netlist and the
+       database reads alike, so a false path through one branch gave no EXC-NO-PATH.
+     - medium
+     - *open*. The segments now allow the exception check to use the pin's own wires.
+     - *open*
+
+   * - H12
+     - The specification's INPUT-FLATTENED row did not describe the rebuilt hierarchy or its
+       limits.
+     - low
+     - The row gives what the read does and where sta and the checker can differ.
+     - doc/specification.rst, Rules
