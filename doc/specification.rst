@@ -667,12 +667,38 @@ its own name under its parent's place.
 
 A name match is a provisional anchor. It is accepted where its immediate neighbours, expressed
 through the other anchors, agree with the previous drop, and local additions such as a new debug
-register do not count against it. Points that names leave unmatched are mapped by structural
-signatures refined over the register graph until unique. Two points that are still unmatched
-are then paired if they have the same kind, cell class and clocks, at least half of their
-fan-in and of their fan-out agree on average through the map, and each is the other's only
-closest point. This is how a flag register is mapped whose loads were rewired by the
-restructure. An ambiguous point stays unmapped and is listed.
+register do not count against it. Each neighbour counts in inverse proportion to the number of
+points it reaches in the drop that has it, so a signal shared by many registers counts for
+little and a private one counts fully. A local logic change therefore leaves a name match
+standing (the request registers that ``mem_req_ready`` no longer enables keep their names),
+while a synchronizer stage whose name passed to the next stage loses its match. Once structure
+has mapped the rest, the name matches are checked again against every mapped neighbour, and the
+map is made again without those that now disagree. This catches a stage name whose neighbours
+had all been renamed, so that no anchor could speak against it at first.
+
+Points that names leave unmatched are mapped by structural signatures refined over the register
+graph until unique. Symmetric logic, such as the 32 entries of a store queue or the 16 slots of
+a FIFO, leaves classes of equal points that no signature can split. The points of such a class
+are paired by the indices in their names (``sq_addr_q[5][3]`` against
+``sq_entry_addr_q[5][3]``) where their base names, the names without the indices, are paired.
+Two base names are paired where the class holds one base name on each side, or where the points
+mapped so far take the one to the other and to no other base name.
+
+Both steps are then repeated with the anchors on changed logic left out of the signatures. An
+anchor is on changed logic where the number of unmatched points that it feeds, or that feed it,
+differs between the drops (a port that no longer reaches a FIFO's read pointer, say). Where
+points are still left, both steps are repeated once more with signatures of the next neighbours
+only, so that a change between two unmatched registers does not spread through the signatures
+of every unmatched register behind it. A removed block and an added one of the same local shape
+look alike there, so this step pairs a class only where the mapped neighbours that it shares on
+both sides weigh at least one half, each weighted as for the name matches.
+
+Two points that are still unmatched are then paired if they have the same kind, cell class and
+clocks, at least half of their fan-in and of their fan-out agree on average through the map (a
+point that feeds itself agrees with one that does too), and each is the other's only closest
+point. This is how a flag register is mapped whose loads were rewired by the restructure. A
+point that is left is ambiguous where its class, with the anchors on changed logic left out,
+holds points of both drops. It stays unmapped and is listed.
 
 Each level of the previous drop then maps onto the deepest level of this drop that holds most
 of the images of its key points. The pair counts as an exact name match where both drops spell

@@ -16,8 +16,14 @@ STRUCTURE = "structure"
 # reset or enable counts for little and a private data neighbour counts fully.
 TOLERANCE = 0.25
 MAX_ROUNDS = 40
-MAX_PASSES = 10
+MAX_STEPS = 100
+MAX_CHECKS = 4
 LISTED = 6
+
+# A class seen through next neighbours only is paired where the private neighbours it shares
+# with the map weigh at least ANCHORED, one private neighbour weighing 1
+LOCAL_ROUNDS = 1
+ANCHORED = 0.5
 
 KIND_LABELS = {REGISTER: "registers", MACRO_PIN: "macro pins", PORT: "ports",
                HIERARCHY: "hierarchical instances"}
@@ -28,6 +34,7 @@ _REG_SUFFIX = re.compile(r"_reg(?=(?:\[\d+\]|_\d+_)*$)")
 _BIT = re.compile(r"\[(\d+)\]")
 _INDEX = re.compile(r"(?:_\d+_)+$")
 _NUMBER = re.compile(r"\d+")
+_INDEX_PART = re.compile(r"_(\d+)_")
 
 # Places in the previous drop's levels, or a level of this drop that names cannot place
 OLD = "old"
@@ -67,6 +74,22 @@ def _relations(keys):
 
 def _data_relations(keys):
     return (keys.fanin, keys.fanout)
+
+
+# Signatures of the structural steps, as (hide anchors on changed logic, refinement rounds):
+# exact, then with those anchors left out, then next neighbours only
+SIGNATURES = ((False, MAX_ROUNDS), (True, MAX_ROUNDS), (True, LOCAL_ROUNDS))
+
+# The relation of _relations that runs the other way (clock against clocked, fan-in against
+# fan-out)
+MIRROR = (3, 2, 1, 0)
+
+
+def _indexed(name):
+    """(base name, indices) of a name, the indices being every [n] or _n_ in it."""
+    normal = normalize(name)
+    return _INDEX_PART.sub("_#_", normal), tuple(int(part) for part in
+                                                 _INDEX_PART.findall(normal))
 
 
 class Levels:
@@ -263,11 +286,25 @@ class DropMap:
         self._indexes = {}
 
         self._place_levels()
-        anchors, source = self._name_anchors()
-        rejected = self._check_anchors(anchors)
-        for old_point, new_point in anchors.items():
-            self._set(old_point, new_point, source[old_point])
-        self._refine()
+        named, source = self._name_anchors()
+
+        # Check the name anchors again once structure has mapped their neighbours, because a
+        # stage name that passed to the next stage looks right while none of its neighbours
+        # is an anchor yet
+        refused = []
+        for _ in range(MAX_CHECKS):
+            anchors = dict(named)
+            for old_point, new_point in refused:
+                del anchors[old_point]
+            rejected = refused + self._check_anchors(anchors)
+            self.forward, self.backward, self.how = {}, {}, {}
+            for old_point, new_point in anchors.items():
+                self._set(old_point, new_point, source[old_point])
+            self._refine()
+            late = self._disagreeing(anchors)
+            if not late:
+                break
+            refused.extend(late)
 
         # Name pairs that the structure confirms after all are kept as name matches
         for old_point, new_point in rejected:
@@ -382,22 +419,28 @@ class DropMap:
         """Weighted (mismatch, match) of a name anchor's data neighbours, through the anchors.
 
         Clock neighbours do not count, because a register moved to another clock is still the
-        same register, and CLK-CHANGED reports the move.
+        same register, and CLK-CHANGED reports the move. A neighbour that only one drop has is
+        weighted by its spread in that drop, so that an enable which the other drop no longer
+        routes here counts as the shared signal it was.
         """
+        old_keys = self.old.keys
         keys = self.new.keys
         match = 0.0
         mismatch = 0.0
-        for old_list, new_list, opposite in zip(_data_relations(self.old.keys),
-                                                _data_relations(keys),
-                                                (keys.fanout, keys.fanin)):
+        for old_list, new_list, opposite, old_opposite in zip(
+                _data_relations(old_keys), _data_relations(keys),
+                (keys.fanout, keys.fanin), (old_keys.fanout, old_keys.fanin)):
             expected = {anchors[point] for point in old_list[old_point] if point in anchors}
             found = {point for point in new_list[new_point] if point in images}
             for point in expected | found:
-                weight = 1.0 / max(1, len(opposite[point]))
-                if point in expected and point in found:
-                    match += weight
+                if point in found:
+                    weight = 1.0 / max(1, len(opposite[point]))
+                    if point in expected:
+                        match += weight
+                    else:
+                        mismatch += weight
                 else:
-                    mismatch += weight
+                    mismatch += 1.0 / max(1, len(old_opposite[images[point]]))
         return mismatch, match
 
     def _check_anchors(self, anchors):
@@ -445,14 +488,94 @@ class DropMap:
                                  if other in images)
                 dirty -= fixed
 
+    def _disagreeing(self, anchors):
+        """Name anchors whose neighbours, now mapped, disagree most, as (old, new) pairs."""
+        old_keys = self.old.keys
+        shares = {}
+        for old_point, new_point in anchors.items():
+            if old_keys.kinds[old_point] == PORT and \
+                    old_keys.names[old_point] == self.new.keys.names[new_point]:
+                continue
+            mismatch, match = self._score(old_point, new_point, self.forward, self.backward)
+            if mismatch > TOLERANCE * match:
+                shares[old_point] = mismatch / (mismatch + match)
+        if not shares:
+            return []
+        worst = max(shares.values())
+        return [(point, anchors[point]) for point, share in shares.items()
+                if share >= worst - 1e-9]
+
     # Structural refinement
 
     def _refine(self):
-        for _ in range(MAX_PASSES):
-            self._refine_exact()
+        """Pair what names left, each step only where the steps before it found nothing.
+
+        Each kind of signature in SIGNATURES pairs classes of one point on each side, then the
+        points of larger classes by the indices in their names. The closest neighbours come
+        last.
+        """
+        for _ in range(MAX_STEPS):
+            old_active, new_active = self._active()
+            if not old_active or not new_active:
+                break
+            if any(self._refine_exact(signature) or self._pair_indices(signature)
+                   for signature in SIGNATURES):
+                continue
             if not self._pair_closest():
                 break
         self._classify()
+
+    def _active(self):
+        old_keys = self.old.keys
+        new_keys = self.new.keys
+        old_active = [point for point in range(len(old_keys))
+                      if point not in self.forward and old_keys.kinds[point] != HIERARCHY]
+        new_active = [point for point in range(len(new_keys))
+                      if point not in self.backward and new_keys.kinds[point] != HIERARCHY]
+        return old_active, new_active
+
+    def _classes(self, signature):
+        """Colour classes of the unmapped points as (old points, new points).
+
+        A signature that looks only at the points next to each other lets a removed block
+        and an added one of the same local shape look alike. Its classes are kept only where
+        the map reaches them through private neighbours (see _anchored).
+        """
+        old_active, new_active = self._active()
+        if not old_active and not new_active:
+            return []
+        hide, rounds = signature
+        hidden = self._hidden(old_active, new_active) if hide else None
+        old_colour, new_colour = self._colours(old_active, new_active, hidden, rounds)
+        classes = {}
+        for point in old_active:
+            classes.setdefault(old_colour[point], ([], []))[0].append(point)
+        for point in new_active:
+            classes.setdefault(new_colour[point], ([], []))[1].append(point)
+        if rounds < MAX_ROUNDS:
+            return [pair for pair in classes.values() if self._anchored(*pair)]
+        return list(classes.values())
+
+    def _anchored(self, old_points, new_points):
+        """Whether mapped data neighbours that both sides share tie a class to the map.
+
+        Each shared neighbour counts in inverse proportion to the points it reaches, as in
+        _score, so a reset shared by the whole block counts for almost nothing and the queue
+        entries that share one private neighbour count for one together.
+        """
+        old_keys = self.old.keys
+        new_keys = self.new.keys
+        weight = 0.0
+        for old_relation, new_relation, mirror in ((old_keys.fanin, new_keys.fanin,
+                                                    old_keys.fanout),
+                                                   (old_keys.fanout, new_keys.fanout,
+                                                    old_keys.fanin)):
+            found = {other for point in new_points for other in new_relation[point]}
+            for point in old_points:
+                for other in old_relation[point]:
+                    if self.forward.get(other) in found:
+                        weight += 1.0 / max(1, len(mirror[other]))
+        return weight >= ANCHORED
 
     def _pair_closest(self):
         """Pair leftover points that are each other's closest by their mapped neighbours.
@@ -460,14 +583,13 @@ class DropMap:
         Exact signatures fail where resynthesis rewired a few neighbours of a point. Two
         leftover points of one kind, class and clock are paired here when at least half of
         their fan-in and of their fan-out agree on average through the map, and each is the
-        other's only best. Returns whether anything was paired.
+        other's only best. A loop from a point onto itself on both sides agrees too. Returns
+        whether anything was paired.
         """
         old_keys = self.old.keys
         new_keys = self.new.keys
-        old_active = [point for point in range(len(old_keys))
-                      if point not in self.forward and old_keys.kinds[point] != HIERARCHY]
-        new_active = {point for point in range(len(new_keys))
-                      if point not in self.backward and new_keys.kinds[point] != HIERARCHY}
+        old_active, new_list = self._active()
+        new_active = set(new_list)
         if not old_active or not new_active:
             return False
 
@@ -475,35 +597,51 @@ class DropMap:
             clock = frozenset(images.get(other, (side, other)) for other in keys.clock[point])
             return keys.kinds[point], keys.classes[point], clock
 
-        def close(old_point, new_point):
-            total = 0.0
-            for old_list, new_list in zip(_data_relations(old_keys), _data_relations(new_keys)):
-                expected = [self.forward.get(other) for other in old_list[old_point]]
-                found = new_list[new_point]
-                mapped = {other for other in expected if other is not None}
-                shared = len(mapped & set(found))
-                size = len(expected) + len(found) - shared
-                total += shared / size if size else 1.0
-            return total / 2
-
-        # Candidates share a mapped neighbour and the signature
         identity = {point: point for point in self.backward}
+        new_signature = {point: signature(new_keys, point, identity, NEW)
+                         for point in new_active}
+        new_sets = {point: (set(new_keys.fanin[point]), set(new_keys.fanout[point]))
+                    for point in new_active}
+
+        # A pair below one half on both relations cannot score one half on average, so a
+        # candidate shares at least half of one relation's neighbours. Only the rarest
+        # mapped neighbours of that relation need to be looked through to find it, and all
+        # of them where one or two neighbours make the half.
+        inverse = (new_keys.fanout, new_keys.fanin)
         best_old = {}
         best_new = {}
         for old_point in old_active:
             wanted = signature(old_keys, old_point, self.forward, OLD)
-            neighbours = set()
+            expected = []
+            candidates = set()
             for old_list in _data_relations(old_keys):
-                for other in old_list[old_point]:
-                    image = self.forward.get(other)
-                    if image is not None:
-                        for relation in _data_relations(new_keys):
-                            neighbours.update(point for point in relation[image]
-                                              if point in new_active)
-            for new_point in neighbours:
-                if signature(new_keys, new_point, identity, NEW) != wanted:
+                images = [self.forward.get(other) for other in old_list[old_point]]
+                expected.append((len(images), {image for image in images
+                                               if image is not None},
+                                 old_point in old_list[old_point]))
+            for relation, (count, mapped, looped) in enumerate(expected):
+                needed = (count + 1) // 2 - looped
+                rarest = sorted(mapped, key=lambda image: len(inverse[relation][image]))
+                for image in rarest[:len(mapped) - max(needed, 1) + 1]:
+                    candidates.update(inverse[relation][image])
+
+                # A relation that scores in full without a mapped neighbour (empty, or only
+                # the point's own loop) leaves the candidates to the other one
+                if count == looped:
+                    other = 1 - relation
+                    for image in expected[other][1]:
+                        candidates.update(inverse[other][image])
+            for new_point in candidates:
+                if new_signature.get(new_point) != wanted:
                     continue
-                score = close(old_point, new_point)
+                total = 0.0
+                for (count, mapped, looped), found in zip(expected, new_sets[new_point]):
+                    shared = len(mapped & found) + (looped and new_point in found)
+                    size = count + len(found) - shared
+                    total += shared / size if size else 1.0
+                score = total / 2
+                if score < 0.5:
+                    continue
                 for table, key, value in ((best_old, old_point, new_point),
                                           (best_new, new_point, old_point)):
                     held = table.get(key)
@@ -514,57 +652,88 @@ class DropMap:
         paired = False
         for old_point, (score, new_point, tied) in best_old.items():
             back = best_new.get(new_point)
-            if score < 0.5 or tied or back is None or back[2] or back[1] != old_point:
+            if tied or back is None or back[2] or back[1] != old_point:
                 continue
             self._set(old_point, new_point, STRUCTURE)
             paired = True
         return paired
 
-    def _refine_exact(self):
-        old_keys = self.old.keys
-        new_keys = self.new.keys
-        for _ in range(MAX_PASSES):
-            old_active = [point for point in range(len(old_keys))
-                          if point not in self.forward and old_keys.kinds[point] != HIERARCHY]
-            new_active = [point for point in range(len(new_keys))
-                          if point not in self.backward and new_keys.kinds[point] != HIERARCHY]
-            if not old_active or not new_active:
-                break
-            old_colour, new_colour = self._colours(old_active, new_active)
-
-            classes = {}
-            for point in old_active:
-                classes.setdefault(old_colour[point], ([], []))[0].append(point)
-            for point in new_active:
-                classes.setdefault(new_colour[point], ([], []))[1].append(point)
-            progress = False
-            for old_points, new_points in classes.values():
+    def _refine_exact(self, signature):
+        """Pair classes of one point on each side until none is left. Returns any progress."""
+        progress = False
+        for _ in range(MAX_STEPS):
+            paired = False
+            for old_points, new_points in self._classes(signature):
                 if len(old_points) == 1 and len(new_points) == 1:
                     self._set(old_points[0], new_points[0], STRUCTURE)
-                    progress = True
-            if not progress:
+                    paired = True
+            if not paired:
                 break
+            progress = True
+        return progress
+
+    def _pair_indices(self, signature):
+        """Pair the points of classes that structure cannot split by the indices in their names.
+
+        Symmetric logic (the entries of a queue, the slots of a FIFO) gives classes of equal
+        points. Within such a class a point is paired with the point of the same indices whose
+        base name (the name without its indices) is paired with its own. A base name is paired
+        where the class holds one base name on each side, or where the points already mapped
+        take it to one base name only. Returns whether anything was paired.
+        """
+        old_keys = self.old.keys
+        new_keys = self.new.keys
+        base_pairs = None
+        paired = False
+        for old_points, new_points in self._classes(signature):
+            if not old_points or not new_points:
+                continue
+            old_split = {point: _indexed(old_keys.names[point]) for point in old_points}
+            new_split = {point: _indexed(new_keys.names[point]) for point in new_points}
+            if any(not indices for _, indices in old_split.values()):
+                continue
+            old_bases = {base for base, _ in old_split.values()}
+            new_bases = {base for base, _ in new_split.values()}
+            if len(old_bases) == 1 and len(new_bases) == 1:
+                bases = {next(iter(old_bases)): next(iter(new_bases))}
+            else:
+                if base_pairs is None:
+                    base_pairs = self._base_pairs()
+                bases = {base: base_pairs[base] for base in old_bases
+                         if base_pairs.get(base) in new_bases}
+            targets = {}
+            for point, key in new_split.items():
+                targets.setdefault(key, []).append(point)
+            taken = set()
+            for point, (base, indices) in old_split.items():
+                match = targets.get((bases.get(base), indices))
+                if match is None or len(match) != 1 or match[0] in taken:
+                    continue
+                taken.add(match[0])
+                self._set(point, match[0], STRUCTURE)
+                paired = True
+        return paired
+
+    def _base_pairs(self):
+        """Base names of the previous drop that the mapped points take to one base name only."""
+        old_keys = self.old.keys
+        new_keys = self.new.keys
+        seen = {}
+        for old_point, new_point in self.forward.items():
+            old_base, old_indices = _indexed(old_keys.names[old_point])
+            new_base, new_indices = _indexed(new_keys.names[new_point])
+            if old_indices and old_indices == new_indices:
+                seen.setdefault(old_base, set()).add(new_base)
+        forward = {base: next(iter(images)) for base, images in seen.items() if len(images) == 1}
+        counts = Counter(forward.values())
+        return {base: image for base, image in forward.items() if counts[image] == 1}
 
     def _classify(self):
         """Sort what is left into ambiguous classes and points without a counterpart."""
-        old_keys = self.old.keys
-        new_keys = self.new.keys
         self.ambiguous = []
         self.removed = []
         self.added = []
-        old_active = [point for point in range(len(old_keys))
-                      if point not in self.forward and old_keys.kinds[point] != HIERARCHY]
-        new_active = [point for point in range(len(new_keys))
-                      if point not in self.backward and new_keys.kinds[point] != HIERARCHY]
-        if not old_active and not new_active:
-            return
-        old_colour, new_colour = self._colours(old_active, new_active)
-        classes = {}
-        for point in old_active:
-            classes.setdefault(old_colour[point], ([], []))[0].append(point)
-        for point in new_active:
-            classes.setdefault(new_colour[point], ([], []))[1].append(point)
-        for old_points, new_points in classes.values():
+        for old_points, new_points in self._classes(SIGNATURES[1]):
             if old_points and new_points:
                 self.ambiguous.append((old_points, new_points))
             elif old_points:
@@ -572,8 +741,40 @@ class DropMap:
             else:
                 self.added.extend(new_points)
 
-    def _colours(self, old_active, new_active):
-        """Colour refinement over the register graph, with every mapped pair one fixed colour."""
+    def _hidden(self, old_active, new_active):
+        """Mapped points whose links to unmapped points differ in number between the drops.
+
+        Such an anchor sits on changed logic (a port that no longer feeds a queue, say), so
+        the unmapped points next to it cannot agree on it. For each relation of the unmapped
+        points, the set of anchors to leave out on each side.
+        """
+        old_keys = self.old.keys
+        new_keys = self.new.keys
+        old_open = bytearray(len(old_keys))
+        new_open = bytearray(len(new_keys))
+        for point in old_active:
+            old_open[point] = 1
+        for point in new_active:
+            new_open[point] = 1
+        old_relations = _relations(old_keys)
+        new_relations = _relations(new_keys)
+        hidden = [(set(), set()) for _ in old_relations]
+        for old_point, new_point in self.forward.items():
+            for relation, mirror in enumerate(MIRROR):
+                old_count = sum(old_open[other] for other in old_relations[relation][old_point])
+                new_count = sum(new_open[other] for other in new_relations[relation][new_point])
+                if old_count != new_count:
+                    hidden[mirror][0].add(old_point)
+                    hidden[mirror][1].add(new_point)
+        return hidden
+
+    def _colours(self, old_active, new_active, hidden=None, rounds=MAX_ROUNDS):
+        """Colour refinement over the register graph, with every mapped pair one fixed colour.
+
+        Anchors in hidden (from _hidden) are left out of the signatures of their unmapped
+        neighbours. Fewer rounds keep a colour to the points within that many links, so that
+        a change further away does not split a pair.
+        """
         old_keys = self.old.keys
         new_keys = self.new.keys
         table = {}
@@ -593,19 +794,33 @@ class DropMap:
         for point in new_active:
             new_colour[point] = intern((new_keys.kinds[point], new_keys.classes[point]))
 
+        # Neighbour lists once, with hidden anchors left out
+        old_lists = {}
+        new_lists = {}
+        for side, active, keys, lists in ((0, old_active, old_keys, old_lists),
+                                          (1, new_active, new_keys, new_lists)):
+            relations = _relations(keys)
+            for point in active:
+                if hidden is None:
+                    lists[point] = [relation[point] for relation in relations]
+                else:
+                    lists[point] = [[other for other in relation[point]
+                                     if other not in hidden[index][side]]
+                                    for index, relation in enumerate(relations)]
+
         count = len({old_colour[point] for point in old_active}
                     | {new_colour[point] for point in new_active})
-        for _ in range(MAX_ROUNDS):
+        for _ in range(rounds):
             next_old = {}
             for point in old_active:
                 next_old[point] = intern((old_colour[point],) + tuple(
-                    tuple(sorted(old_colour[other] for other in relation[point]))
-                    for relation in _relations(old_keys)))
+                    tuple(sorted(old_colour[other] for other in relation))
+                    for relation in old_lists[point]))
             next_new = {}
             for point in new_active:
                 next_new[point] = intern((new_colour[point],) + tuple(
-                    tuple(sorted(new_colour[other] for other in relation[point]))
-                    for relation in _relations(new_keys)))
+                    tuple(sorted(new_colour[other] for other in relation))
+                    for relation in new_lists[point]))
             for point, colour in next_old.items():
                 old_colour[point] = colour
             for point, colour in next_new.items():
