@@ -167,6 +167,8 @@ def build_jobs(jobs_for_catalog, flow_cores, core_budget):
                          str(OUT / "timer-compare" / block / name)], deps=block_flows[block],
                         kind="timer-compare", out=OUT / "timer-compare" / block / name,
                         inputs=lambda config=config: config_inputs(config) + source_files()))
+        if "parent" not in tomllib.loads(config.read_text()):
+            continue
         jobs.append(Job(f"confirm:{label}",
                         [PYTHON, "-m", "maypole", "confirm", str(config), "--out", str(out)],
                         deps=[f"check:{label}"], kind="confirm", out=out,
@@ -353,13 +355,16 @@ def summarize(records, started):
         else:
             row.append(f"failed (exit {record.get('exit')})")
             failed = True
-        try:
-            confirm = json.loads((check / "confirm.json").read_text())["summary"]
-            row.append(f"{confirm['confirmed']} of {confirm['findings']}")
-            failed |= confirm["confirmed"] != confirm["findings"] or confirm["tool_checks"]
-        except (OSError, KeyError, ValueError):
-            row.append("no confirm result")
-            failed = True
+        if f"confirm:{label}" not in records:
+            row.append("no wrapper")
+        else:
+            try:
+                confirm = json.loads((check / "confirm.json").read_text())["summary"]
+                row.append(f"{confirm['confirmed']} of {confirm['findings']}")
+                failed |= confirm["confirmed"] != confirm["findings"] or confirm["tool_checks"]
+            except (OSError, KeyError, ValueError):
+                row.append("no confirm result")
+                failed = True
         profile = check / "profile.txt"
         total = re.search(r"total\s+([\d.]+)", profile.read_text()) if profile.is_file() else None
         row.append(total.group(1) if total else "-")
