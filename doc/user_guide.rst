@@ -324,7 +324,8 @@ the previous drop also does not spread to new logic that its pattern happens to 
 report lists such objects under the waiver as matching but not covered, and their findings count
 until you review them and write a waiver of their own. Note that a drop checked
 without ``--previous`` has no map, so a waiver written in older names covers nothing there.
-Revision B checked alone gives two WAIVER-UNUSED warnings and six unwaived held-data warnings.
+Revision B checked alone gives six WAIVER-UNUSED warnings (two waivers in each of three modes) and
+six unwaived held-data warnings.
 
 Comparing against the parent and confirming
 -------------------------------------------
@@ -428,6 +429,125 @@ synthesis:
 A flow script that is not make does the same. It runs the commands in order, stops at the first
 exit status that is not 0, and passes on only a drop whose check returned 0 and whose boundary
 findings are all confirmed.
+
+A block on IHP SG13G2
+---------------------
+
+The load-store unit (``blocks/lsu``) is checked the same way. Its configurations in
+``blocks/lsu/checks/`` name the kit's slow-corner standard-cell and SRAM Liberty as installed, not
+the flow's run-time copies:
+
+.. code-block:: toml
+
+   [design]
+   top = "lsu"
+   netlist = ["../../../build/lsu/drops/revA/6_final.v"]
+   liberty = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
+              "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib"]
+
+The IHP Liberty is in ns and pF, so every SDC value of the block and its wrapper is read in ns, as
+the timer reads it, and ``[tolerance] io_delay_ns`` is in ns as on every kit. A value written in ps
+into such a file is 1000 times too large. The checker does not guess the unit of a single value,
+but where a clock period or a delay at a pin wired straight through differs from the other side's
+by exactly 1000, the boundary finding points at the side whose value is the ps one.
+
+Two conventions of the kit's SRAM views matter:
+
+* ``A_BIST_CLK`` is marked ``clock : true`` and has setup and hold checks, but no arc to an
+  output. sta does not count it as a register clock pin, and neither does the checker, so a tied
+  BIST clock gives no CLK-UNCLOCKED. ``A_CLK`` is the SRAM's register clock pin.
+* ``A_DOUT`` has a ``max_capacitance`` of 6.4e-14 in a library whose unit is 1 pF. The flow's
+  resizer rejects it, which is why the flow reads a run-time copy. The checker reads no limit or
+  delay, only functions and arcs, so the installed file is read as it is.
+
+The block's falling-edge capture registers appear in the clock table with sense ``-``, and in test
+mode the store-queue registers have two rows each, one through the clock gate ``sg13g2_lgcp_1``
+and one through the bypass mux, which the block's waiver file accepts for that mode. From the
+release run, on the routed database of revision A:
+
+.. code-block:: text
+
+   # timer-compare mode func: 3202 register clock pins, 0 differ
+   # timer-compare mode func against openroad on .../lsu/revA/6_final.odb: 3202 register clock pins, 0 differ
+
+A block input that the wrapper never times (``cg_bypass`` in test mode drives only a clock mux
+select) gives BND-IO-UNTIMED, an information finding that ``maypole confirm`` does not re-time.
+
+A hierarchical netlist drop
+---------------------------
+
+A netlist that keeps its module hierarchy is read as it is. Hierarchical names, module pins and
+``-hierarchical`` patterns then match as sta matches them on the same netlist. Revision C of the
+vector unit was synthesized and routed with its hierarchy kept.
+
+OpenROAD's hierarchical netlist writer leaves clock tree nets that CTS built across module
+boundaries undriven, so sta finds 2,736 lane register clock pins of revision C unclocked in the
+post-CTS and routed netlists that the flow writes, while OpenROAD times the databases correctly
+(``make vu-revc-hier-case`` shows the fault on a one-module design). Do not check such a netlist.
+Check the database itself, or a flat netlist written from it by
+``blocks/vector_unit/revc/write_flat_netlist.tcl``, which keeps every instance under its
+hierarchical name as an escaped identifier (``\u_lanes/g_lane[0].u_icg``).
+
+A database with a module hierarchy is read through its flat nets, and its module instances,
+hierarchical pins and module nets are taken from the database, so that patterns match as in
+OpenROAD on the database. Every such run says so once:
+
+.. code-block:: text
+
+   -- INPUT-FLATTENED (1)
+     [info] -
+         The database .../revC/6_final.odb holds 30 module instances. It was read through its
+         flat nets, and its module instances, hierarchical pins and module nets were taken from
+         the database ...
+
+``maypole timer-compare`` on a configuration that names a database compares the clock table with
+sta on the written netlist and with OpenROAD on the database, and names each timer's count. On
+revision C's routed database both gave 0 differences on 3,802 register clock pins in all three
+modes. Where the SDC names a hierarchical pin, sta on the flat netlist cannot find it and will
+differ, which the finding's reason says.
+
+The chain across a renamed hierarchy
+------------------------------------
+
+Revision C moved the vector unit's logic into new wrappers (``u_clocking``, ``u_lanes``, ``u_bus``,
+``u_cdc``), renamed the generate blocks and let the two flag synchronizers trade names. Check it
+with the routed drop of revision A as the previous drop, as you would any later drop:
+
+.. code-block:: shell
+
+   maypole check blocks/vector_unit/checks/revc_synth.toml --out out/revc_synth \
+       --previous out/reva_route
+
+MAP-SUMMARY gives what the map did, by kind. From the release run:
+
+.. code-block:: text
+
+   Key points mapped from the previous drop (revA/6_final.v): 3822 registers of this drop, 0 mapped
+   by exact name, 3770 by normalized name (3770 below renamed or added levels), 8 by structure,
+   0 ambiguous and 44 without counterpart; 900 macro pins of this drop, ... 900 by normalized
+   name; 164 ports of this drop, 164 mapped by exact name; 30 hierarchical instances of this drop,
+   0 mapped by exact name, 20 by normalized name, 6 by structure, 0 ambiguous and 4 without
+   counterpart. Every key point of the previous drop has a counterpart.
+
+Hierarchy levels are paired by the names of the key points below them, and a level that resembles
+nothing in the previous drop is taken as an added wrapper. The two synchronizers that trade names
+are reported as MAP-ROLE on their levels, not paired by name:
+
+.. code-block:: text
+
+   [warning] -  u_bus/u_rbus_sync
+       u_bus/u_rbus_sync holds other logic than u_rbus_sync in the previous drop (revA/6_final.v),
+       whose name it carries: the key points of the previous u_rbus_sync are now in
+       u_cdc/u_core_sync, and those of this drop's u_bus/u_rbus_sync were in u_core_sync
+
+MAP-UNMAPPED lists the key points without a counterpart with their cause (here the 32 command
+FIFO bits that revision C's synthesis keeps and the 12 status bits that are always zero). Keep
+the waiver files that revision A used. The held-data waivers, written in revision A's names,
+follow their synchronizers into ``u_cdc`` and are shown as moved. A waiver whose finding now also
+names logic that it never covered does not spread to it: the ``rbus_wdata*`` boundary waiver
+covers nothing on revision C synthesized, because the finding there also names the four bits
+``rbus_wdata[15:12]`` that revision A's synthesis removed, and you must review those and write a
+waiver of your own.
 
 Special cases
 -------------

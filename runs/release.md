@@ -1,0 +1,118 @@
+# Release 2.0 run
+
+`make release` (scripts/release.py) ran from a fresh clone of the repository in its own folder
+with an empty build folder, on the 15-core machine. It rebuilt every full-size drop of both
+blocks from the committed files, ran `check`, `timer-compare` and `confirm` on every clean drop
+and mode of the vector unit (revisions A, B and C, SDC revision 2) and of the load-store unit
+(revision A synthesized, post-CTS, routed netlist and database, revision B, revision C, the SDC
+edit drop, the reduced configuration), the two drop chains with `--previous`, every catalog batch
+of both blocks, and finally the routed check of each block alone on the machine. Later commits
+were pulled into the clone between invocations, and each invocation redid only the jobs whose
+inputs had changed.
+
+## Invocations
+
+| invocation | commit | start (UTC) | end (UTC) | wall | what ran |
+| --- | --- | --- | --- | --- | --- |
+| 1 | 191cfe4 | 02:00:47 | 04:01:41 | 2 h 1 min | the ten flows of the blocks, alone (`--only`, 11 cores, 6 threads for the large flows), while the checker was still being changed |
+| 2 | ab22135 | 04:08:03 | 04:09:55 | 2 min | the flows again (make no-ops, 0.3 to 1.3 s each), the new load-store unit revision C synthesis (22.0 s), the revision C flat netlists written from the kept databases (10.1 s), and the four timer baselines |
+| 3 | 44815e8 | 04:13:00 | 04:25:58 | 13 min | every check, timer comparison, confirmation and catalog batch. The reduced load-store unit's confirm stopped because that configuration has no wrapper, so the idle-machine jobs, which wait for every other job, were not run |
+| 4 | 59af4c8 | 04:28:20 | 04:28:55 | 35 s | the driver fix (no confirm without a wrapper); every finished job was skipped by its stamp, the catalogs were called and answered from their caches in 0.5 to 1.2 s, and the two idle-machine checks ran |
+
+From the first start to the last end the release took 2 hours 28 minutes, within the 6 hours that
+the budget allows. The flows are most of it: the vector unit's revision A took 3,623 s, revision C
+2,828 s after it, and the load-store unit's revision A 804 s after that, one after another
+because the core budget of invocation 1 did not let two large flows run together. The checker's
+part of the run, invocation 3, took 13 minutes.
+
+## Stage times
+
+| job | wall |
+| --- | --- |
+| vector unit revision A, synthesis to final report | 3,623 s |
+| vector unit revision C, hierarchical, synthesis to final report | 2,828 s |
+| load-store unit revision A, synthesis to final report | 804 s |
+| vector unit revision B, reduced, wrappers; load-store unit revision B, reduced, wrapper | 0.4 to 86 s |
+| load-store unit revision C synthesis | 22.0 s |
+| revision C flat netlists from the kept databases | 10.1 s |
+| timer baselines (vector unit A and B, SDC revision 2, revision C; load-store unit) | 61, 66, 49, 21 s |
+| `check`, 20 drop configurations | 1.1 to 43.7 s each |
+| `timer-compare`, 20 drop configurations | 1.1 to 38.0 s each |
+| `confirm`, 19 drop configurations | 21 to 101 s each |
+| vector unit catalog, qualification and score (three batches) | 165 s and 311 s |
+| load-store unit catalog, qualification and score (two batches) | 31 s and 107 s |
+
+Invocation 3 ran 10 workers within a budget of 16 cores, so every check ran beside up to nine
+other release jobs at a time: the first ones beside the timer comparisons and the baselines'
+tail, the later ones beside confirmations, which re-time the wrapper in sta. No other work ran on
+the machine during invocations 3 and 4. The check times in the table below are the checker's own
+profile totals under that load. The routed check of each block was then run once more after
+every other job, with every core reserved for it, so that nothing else ran beside it:
+
+| routed check, with its wrapper, every mode | beside the other release jobs | alone on the machine |
+| --- | --- | --- |
+| vector unit revision A, three modes | 37.1 s | 19.8 s |
+| load-store unit revision A, two modes | 15.2 s | 8.2 s |
+
+## Results at commit 59af4c8
+
+The checks, comparisons and confirmations come from invocation 3 (commit 44815e8). Invocation 4
+changed only the release driver and skipped them by their stamps, which hash the checker's code,
+the configurations and every file they read.
+
+| drop | errors | warnings | waived, with their reason | timer differences | boundary findings confirmed | check time (s) |
+| --- | --- | --- | --- | --- | --- | --- |
+| vector unit revision A synthesized | 0 | 24 | 24 | 0 | 18 of 18 | 23.8 |
+| revision A post-CTS | 0 | 24 | 24 | 0 | 18 of 18 | 31.3 |
+| revision A routed | 0 | 24 | 24 | 0 | 18 of 18 | 37.1 |
+| revision A routed (`.odb`) | 0 | 24 | 24 | 0, sta and OpenROAD | 18 of 18 | 37.7 |
+| revision B synthesized | 0 | 37 | 24 | 0 | 18 of 18 | 35.9 |
+| SDC revision 2, synthesized | 0 | 24 | 24 | 0 | 18 of 18 | 26.5 |
+| SDC revision 2, post-CTS | 0 | 24 | 24 | 0 | 18 of 18 | 35.1 |
+| SDC revision 2, routed | 0 | 24 | 24 | 0 | 18 of 18 | 41.1 |
+| revision C synthesized | 0 | 29 | 18 | 0 | 18 of 18 | 36.6 |
+| revision C post-CTS | 0 | 24 | 24 | 0 | 18 of 18 | 38.8 |
+| revision C routed | 0 | 24 | 24 | 0 | 18 of 18 | 35.3 |
+| revision C routed (`.odb`) | 0 | 24 | 24 | 0, sta and OpenROAD | 18 of 18 | 42.7 |
+| load-store unit revision A synthesized | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 15.0 |
+| revision A post-CTS | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 12.8 |
+| revision A routed | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 15.2 |
+| revision A routed (`.odb`) | 0 | 1,036 | 1,036 | 0, sta and OpenROAD | 8 of 8 | 16.3 |
+| revision B synthesized | 0 | 1,049 | 1,036 | 0 | 8 of 8 | 21.2 |
+| revision C synthesized | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 17.5 |
+| SDC edit drop | 0 | 1,046 | 1,036 | 0 | 18 of 18 | 13.4 |
+| reduced | 0 | 36 | 36 | 0 | no wrapper | 0.6 |
+
+Every warning carries its reason. The timer comparisons covered 3,790 register clock pins per
+mode on the vector unit's revisions A and B, 3,834 on revision C synthesized and 3,802 on its
+post-CTS and routed drops (whose floorplan removed 32 unused command FIFO bits), and 3,202 on the
+load-store unit's revisions A and B, 3,205 on its revision C and 269 on the reduced drop. On each
+database the comparison ran against sta on the written netlist and against OpenROAD on the
+database itself. The 1,036 waived load-store unit warnings are 1,024 store-queue clock pins
+reached through the clock gate and its bypass in test mode, four held-data findings and eight
+pessimistic boundary budgets. The unwaived warnings are the role changes of the renamed
+synchronizer stages (13 on the load-store unit's revision B, 13 on the vector unit's revision B,
+two levels on revision C), the SDC edit drop's ten pessimistic budgets, and on revision C
+synthesized six `rbus_wdata` budgets with three WAIVER-UNUSED for their waiver (runs/vector_unit/chain.md).
+The information findings (MODE-DIFF, MAP-SUMMARY, MAP-UNMAPPED, BND-IO-UNTIMED, INPUT-FLATTENED)
+are not counted.
+
+| catalog | batch | flagged in this run | first score |
+| --- | --- | --- | --- |
+| vector unit | 1 | 50 of 52 (96%) | 50 of 52 at release 1.0 |
+| vector unit | 2 | 23 of 23 | 16 of 23 at 233e0c9 |
+| vector unit | 3 (revision C) | 16 of 16 | 13 of 16 at aea9a5e |
+| vector unit | rows that apply to the reduced drop | 48 of 48 | |
+| load-store unit | 1 | 59 of 62 (95%) | 59 of 62 at 32e11a3 |
+| load-store unit | 2, held out | 23 of 24 (96%) | 18 of 24 at 907d5e3 |
+| load-store unit | rows that apply to the reduced drop | 45 of 46 | |
+
+The misses and their causes are in runs/vector_unit/catalog.md and runs/lsu/catalog.md.
+
+## Not run or not met
+
+The stop and restart of release 1.0 was not repeated. The flows ran alone in invocation 1, at an
+earlier commit, while the checker was being changed, and their results were taken up by make
+without a rebuild in the later invocations, because none of their inputs changed. Invocation 3
+failed one job, the reduced load-store unit's confirm, which the driver should not have run; the
+fix is the only change of invocation 4. No netlist was simulated.
