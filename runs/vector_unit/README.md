@@ -88,3 +88,30 @@ Warning: There are 2748 register/latch pins with multiple clocks.
 It lists every register and SRAM behind a lane clock gate, in the func and lowpower modes too, where `get_property clocks` and the arrivals give those pins one clock. The check ignores the case value on `lp_mode`. On the reduced netlist the warning went away when `set_disable_timing -from B1 -to Y` was added on `u_clkmux`, which the committed SDC does not do.
 
 The sense is read from `sta::report_arrival_wrt_clks`: a rising clock edge that arrives as a rise, or a falling edge as a fall, is written `+`, and the opposite is `-`. Every pin of this block is `+`, so the `-` case has not been seen on it. A pin that no clock reaches is written with empty clock and sense fields, and there are none here.
+
+### Baseline by clock tags
+
+`dump_clocks.tcl` now reads each register clock pin's clocks from the timer's clock tags, as
+`timer-compare` and the load-store unit's copy do, so a data arrival at a clock pin no longer
+counts as a clock. It stops with an error on a design without register clock pins, on a tag it
+cannot read and on a clock port without a pin, where the earlier script skipped. On the drops of
+this record both methods give byte-identical tables in all 42 drop and mode runs. On this block
+the mode input's data arrival reaches `u_clkmux/A2` and `B2` in switch mode but stops at
+`u_clkmux/Y`, where the lane clocks are defined, so it never reached a register clock pin. With
+the mux's generated clocks taken out of the reduced drop's switch SDC, the old method adds
+`clk_core -` on all 148 lane pins and the new one does not.
+
+Rebuilt with the new script, 39 of the 42 tables match the ones above byte for byte. The three
+that differ are the reduced drop's, whose netlist was synthesized again after the multiplier of
+`vu_lane.sv` was split: 16 `prod3_q` pins are gone and 12 `low3_q` and 12 `high3_q` pins are new,
+on the lane clocks with sense `+`, and `check_setup` counts 146 pins with multiple clocks instead
+of 138.
+
+| drop | mode | pins | rows | clocks (sense, pins) | check_setup pins | clocks.tsv |
+| --- | --- | --- | --- | --- | --- | --- |
+| reduced-synth | func | 447 | 447 | clk_core+ 345, clk_rbus+ 102 | 146 | 48947ce5a378 |
+| reduced-synth | lowpower | 447 | 447 | clk_core+ 197, clk_div+ 148, clk_rbus+ 102 | 146 | d0195f5261e5 |
+| reduced-synth | switch | 447 | 595 | clk_core+ 197, clk_rbus+ 102, lane_core+ 148, lane_div+ 148 | 146 | dc23e2bfc99e |
+
+The release run rebuilt every baseline with this script from the rebuilt drops
+(runs/release.md, invocation 2).

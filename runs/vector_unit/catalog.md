@@ -107,6 +107,25 @@ same result, at aea9a5e:
 
 The first and second batches gave 50 of 52 and 23 of 23 in the same run.
 
+After the batch was scored, VU-208, VU-210 and VU-211 were traced and fixed: WAIVER-UNUSED is
+now given in each checked mode, and BND-CASE points at the parent's line where the block holds a
+pin and the parent's case value on it names nothing because its instance path changed (commit
+0224076). The release 2.0 run (runs/release.md, commit 44815e8) re-scored every batch:
+
+| batch | flagged at aea9a5e | flagged at 44815e8 |
+| --- | --- | --- |
+| 1 | 50 of 52 (96%) | 50 of 52 (96%) |
+| 2 | 23 of 23 | 23 of 23 |
+| 3, full size | 13 of 16 (81%) | 16 of 16 |
+| rows that apply to the reduced drop | 48 of 48 | 48 of 48 |
+
+VU-039 and VU-051 stay misses. In func, the case value on `lp_mode` leaves `clk_div` on no
+register clock pin, and sta shows that the parent with the block's divide ratio in place of its
+own gives no slack or path change there: "No paths found" from or to `clk_div`, and the setup and
+hold lines of all 5,393 endpoints and the pulse-width checks are identical with a divide by 2 and
+by 4, while lowpower differs on 8,112 setup lines. A finding in func could therefore never be
+confirmed, so the rows' func expectation is wrong, and the rows stay as they are.
+
 ## Not run
 
 No row covers a binary pointer register synthesized from RTL, because synthesis of the block

@@ -78,6 +78,62 @@ All 18 boundary findings of each drop, routed included, were confirmed by a slac
 
 A run of revision A through the make fragment of the user guide (`VU_SIGNOFF=build/guide/make`) gave findings and clock tables identical to the chain's on all three drops, and a `confirm.txt` of the routed drop identical to the chain's.
 
+## Across the renamed hierarchy, revision A to revision C
+
+The release 2.0 run (runs/release.md, commit 44815e8) checked revision C synthesized with revision
+A routed as the previous drop, then revision C post-CTS and routed (netlist and database) each
+from the drop before it, in all three modes with the revision C wrapper and revision A's waiver
+files. MAP-SUMMARY of the synthesized drop:
+
+| kind (revision C) | exact name | normalized name, through renamed or added levels | structure | without counterpart |
+| --- | --- | --- | --- | --- |
+| registers (3,822) | 0 | 3,770 | 8 | 44 |
+| macro pins (900) | 0 | 900 | 0 | 0 |
+| ports (164) | 164 | 0 | 0 | 0 |
+| hierarchical instances (30) | 0 | 20 | 6 | 4 |
+
+Every key point of revision A has a counterpart, none is ambiguous, and all 50 hierarchy levels
+of revision A's names map. The unmapped points of revision C are listed with their cause under
+MAP-UNMAPPED: the 32 command FIFO bits `u_cdc/u_cmdq/mem_q[*][15:12]`, which feed no key point but
+themselves, the 12 always-zero status bits, which feed only ports and points without a
+counterpart, and the four added wrappers `u_bus`, `u_cdc`, `u_clocking` and `u_lanes`, levels that
+revision A does not have. The two flag synchronizers that trade names are role changes of their
+levels, and their registers map by structure:
+
+```
+[warning] -  u_bus/u_rbus_sync
+    u_bus/u_rbus_sync holds other logic than u_rbus_sync in the previous drop (revA/6_final.v),
+    whose name it carries: the key points of the previous u_rbus_sync are now in
+    u_cdc/u_core_sync, and those of this drop's u_bus/u_rbus_sync were in u_core_sync
+```
+
+The waivers of revision A followed their logic into the new hierarchy:
+
+```
+  XING-HELD-DATA in every mode for 'u_cmd_fifo.u_wptr_sync.sync2_q*' (3 covered, moved) at blocks/vector_unit/checks/waivers.toml:4
+  XING-HELD-DATA in every mode for 'u_status_hs.u_req_sync.sync2_q*' (3 covered, moved) at blocks/vector_unit/checks/waivers.toml:9
+  BND-IO-PESSIMISTIC in every mode for 'vout_data*' (6 covered) at blocks/vector_unit/checks/waivers_boundary.toml:4
+  BND-IO-PESSIMISTIC in every mode for 'rbus_wdata*' (0 covered, 6 not covered) at blocks/vector_unit/checks/waivers_boundary.toml:19
+```
+
+Five of the six waivers cover their findings. `rbus_wdata*` covers nothing on the synthesized
+drop and is reported as WAIVER-UNUSED in each mode, because the boundary finding there also names
+`rbus_wdata[15:12]`, which revision A's synthesis removed and revision C's keeps, and a carried
+waiver does not spread to logic it never covered. On the post-CTS and routed drops, where the
+floorplan has removed those bits, all six cover their findings. No EXC-COVERAGE-CHANGED, SDC-SHRUNK
+or CLK-CHANGED was given anywhere in the chain. Post-CTS to routed mapped every key point by exact
+name, and the database's 30 hierarchical instances mapped by exact name onto the netlist's levels.
+Catalog rows VU-205, VU-206 and VU-214, which give revision A as the previous drop with its own
+SDC, were flagged in the same run: EXC-COVERAGE-CHANGED fires on VU-214, where a bound now also
+reaches 33 read data and valid registers, and stays quiet on the other two.
+
+| drop | previous | errors | open warnings | check time (s) |
+| --- | --- | --- | --- | --- |
+| revision C synthesized | revision A routed | 0 | 11 | 36.6 |
+| revision C post-CTS | revision C synthesized | 0 | 0 | 38.8 |
+| revision C routed | revision C post-CTS | 0 | 0 | 35.3 |
+| revision C routed (`.odb`) | revision C post-CTS | 0 | 0 | 42.7 |
+
 ## Not run
 
 `maypole timer-compare` and `--profile` were not run in this chain, nor the configuration that reads `6_final.odb`, the drops of revision C or the load-store unit. `maypole confirm` was not run on the SDC revision 2 chain.

@@ -72,9 +72,9 @@ root buffer reads a top-level wire (`u_lanes/g_lane[0].clk_gated_regs`) that not
 while the clock gate's output stays on the lane array's own net. The flow's own
 `results/.../revC/6_final.v` shows the same four warnings. The databases are correct: OpenROAD
 reading `4_cts.odb` and `6_final.odb` with the same SDC reports only the multiple-clock warning
-that every drop has, and times the lane registers on `clk_core`. Revision C's netlist drop is
-therefore the synthesized one only, and `make vu-revc` writes only `build/vu/drops/revC/1_synth.v`.
-The later netlists can be written for inspection with
+that every drop has, and times the lane registers on `clk_core`. The post-CTS and routed drops
+are therefore written flat from the databases (Post-CTS and routed drops, below). The
+hierarchical netlists can still be written for inspection with
 `make -f blocks/vector_unit/vector_unit.mk build/vu/revc-stages/6_final.v` (absolute path).
 
 ## Failed attempts and reruns
@@ -183,14 +183,67 @@ lane registers on `clk_div` only. VU-205, VU-206 and VU-214 give the checker
 testbench, the derivation script and templates, the flow settings, the SDC and wrapper files,
 the derived and staged files), of the drops and of every stage's database.
 
+## Post-CTS and routed drops
+
+The post-CTS and routed stages are now real drops, written flat from the kept databases by
+`revc/write_flat_netlist.tcl` (`make vu-revc-netlists`, keyed by the content of the database and
+the script). The script reads a copy of the database without its module nets and hierarchy flag,
+moves any pin on a module's own constant net onto the top's constant nets, and writes every
+instance under its hierarchical name as an escaped identifier (`\u_lanes/g_lane[0].u_icg`). sta on
+`4_cts.v` and `6_final.v` finds the same clocks at every register clock pin as OpenROAD reading
+the databases, in all three modes, reads the SDC without a message, and gives only the 2748-pin
+multiple-clock warning of the synthesized drop. `make vu-revc-hier-case` shows the hierarchical
+writer's fault on a one-module design (a clock gate feeding an SRAM and four registers, CTS with
+`link_design -hier`): the hierarchical netlist has `clkbuf_regs_0_clk` reading `clk_gated`,
+which nothing drives, and four unclocked registers, while the flat netlist of the same database
+is clean. On revision C it is the twelve buffers that CTS split off for the lane registers
+(`clkbuf_regs_1..12_clk_core`) that read the undriven `g_lane[i].clk_gated`.
+
+`make vu-baseline-revc` compares the new drops with revision A at the same stage:
+
+```
+compare_clocks: func: revision A 3790 pins, revision C 3802 pins, 3790 in both, 0 differ, 0 only in A, 12 only in C, 0 name collisions
+```
+
+| drop | mode | pins | rows | clocks (sense, pins) | check_setup pins | clocks.tsv |
+| --- | --- | --- | --- | --- | --- | --- |
+| revC-cts, revC-route | func | 3802 | 3802 | clk_core+ 3601, clk_rbus+ 201 | 2748 | eda66a5813b8 |
+| revC-cts, revC-route | lowpower | 3802 | 3802 | clk_core+ 841, clk_div+ 2760, clk_rbus+ 201 | 2748 | f95e3ccb464f |
+| revC-cts, revC-route | switch | 3802 | 6562 | clk_core+ 841, clk_rbus+ 201, lane_core+ 2760, lane_div+ 2760 | 2748 | 0de2a0039dc7 |
+
+The 12 pins only revision C has are the status bits that are always zero; the 32 command FIFO
+bits of the synthesized drop were removed at floorplan.
+
+The checker reads the routed database itself (`revc_route_odb.toml`) through its flat nets and
+rebuilds its module instances, hierarchical pins and module nets from the database, so that
+patterns match as they do in OpenROAD on the database, and says so in an INPUT-FLATTENED finding.
+Two independent reviews of that reading found twelve faults (doc/design_review.rst, rows H1 to
+H12), of which ten are fixed and two are open.
+
+## Checker on revision C
+
+The release run (runs/release.md, commit 44815e8) checked revision C at every stage against the
+revision C wrapper, in all three modes, with revision A's waiver files, as a chain from revision
+A routed (runs/vector_unit/chain.md):
+
+| drop | errors | warnings | waived | timer differences | boundary findings confirmed | check time (s) |
+| --- | --- | --- | --- | --- | --- | --- |
+| synthesized | 0 | 29 | 18 | 0 on 3,834 pins | 18 of 18 | 36.6 |
+| post-CTS | 0 | 24 | 24 | 0 on 3,802 pins | 18 of 18 | 38.8 |
+| routed | 0 | 24 | 24 | 0 on 3,802 pins | 18 of 18 | 35.3 |
+| routed (`.odb`) | 0 | 24 | 24 | 0 on 3,802 pins, against sta and OpenROAD | 18 of 18 | 42.7 |
+
+The eleven open warnings of the synthesized drop are the two role changes of the flag
+synchronizers' levels, and six pessimistic `rbus_wdata` budgets with three WAIVER-UNUSED for their
+waiver, because the finding there also names the bits `rbus_wdata[15:12]` that revision A never
+had, and a carried waiver does not spread to logic it did not cover. Every warning has its reason.
+Catalog batch 3 scored 16 of 16 in the same run.
+
 ## Not run or not met
 
-The checker (check, clocks, timer-compare, map, confirm) was not run on revision C. Revision C
-has no post-CTS or routed netlist drop, so the bar of clock agreement after CTS and routing cannot
-be judged on it by netlist. GDS was not merged, KLayout DRC, LVS and sign-off were not run, only
-the slow corner was timed, and only in the func mode. Hold is missed by 38.0 ps after
-extraction. The synthesized netlist was not simulated, and its equivalence with revision A was
-not proven: the evidence is the derivation's one-statement-one-place check, the identical
-testbench figures and the identical clock tables. The previous-drop mechanics of VU-205, VU-206
-and VU-214 were not exercised, because scoring was not run and the revision A drops were being
-rebuilt.
+GDS was not merged, KLayout DRC, LVS and sign-off were not run, only the slow corner was timed,
+and only in the func mode. Hold is missed by 38.0 ps after extraction. No netlist was simulated,
+and the equivalence of revision C with revision A was not proven: the evidence is the derivation's
+one-statement-one-place check, the identical testbench figures and the identical clock tables.
+The hierarchical netlists that OpenROAD writes after CTS stay unusable, and the flat drops and the
+database read are the way around them.
