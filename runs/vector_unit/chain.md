@@ -124,8 +124,10 @@ floorplan has removed those bits, all six cover their findings. No EXC-COVERAGE-
 or CLK-CHANGED was given anywhere in the chain. Post-CTS to routed mapped every key point by exact
 name, and the database's 30 hierarchical instances mapped by exact name onto the netlist's levels.
 Catalog rows VU-205, VU-206 and VU-214, which give revision A as the previous drop with its own
-SDC, were flagged in the same run: EXC-COVERAGE-CHANGED fires on VU-214, where a bound now also
-reaches 33 read data and valid registers, and stays quiet on the other two.
+SDC, were flagged in the same run. EXC-COVERAGE-CHANGED is VU-214's rule, where a bound now also
+reaches 33 read data and valid registers. On VU-205 and VU-206 it stayed quiet when the rows were
+scored while the map was being changed, at an earlier state of the code; the release run's scoring
+records only whether each row's expected finding was given.
 
 | drop | previous | errors | open warnings | check time (s) |
 | --- | --- | --- | --- | --- |
