@@ -603,8 +603,11 @@ command FIFO storage that the core never reads and 12 status bits that are alway
 The module hierarchy survives every stage of the OpenROAD databases, but the hierarchical
 netlists that OpenROAD writes from the post-CTS and routed databases lose the clock tree nets that
 cross into the lane modules, so the timer finds the lane registers unclocked in them. The
-synthesized netlist is therefore revision C's only netlist drop, while the databases of the later
-stages are kept and time correctly in OpenROAD.
+post-CTS and routed drops are therefore written flat from the databases by
+``revc/write_flat_netlist.tcl``, each instance under its hierarchical name as an escaped
+identifier, and sta times them as OpenROAD times the databases. The checker can also read the
+routed database itself, whose module hierarchy it rebuilds. ``make vu-revc-hier-case`` shows the
+writer's fault on a one-module design.
 
 The SDC in ``blocks/vector_unit/sdc_revc`` differs from ``sdc`` only in the paths of the clock
 cells. The wrapper in ``blocks/vector_unit/parent_revc`` puts the block and the wrapper's I/O
@@ -619,7 +622,8 @@ never a module's pins.
      - does
    * - ``make vu-revc``
      - derives and stages revision C, takes it through routing in ``FLOW_VARIANT=revC`` on 7
-       cores, keeping every stage's database, and writes ``1_synth.v`` into ``build/vu/drops/revC``
+       cores, keeping every stage's database, and writes ``1_synth.v`` and the flat ``4_cts.v``
+       and ``6_final.v`` into ``build/vu/drops/revC``
    * - ``make vu-tb-revc``
      - the testbench on the revision C RTL, reduced size
    * - ``make vu-parent-revc``
