@@ -25,17 +25,17 @@ on the PATH for `timer-compare` and `confirm`.
 ## Tests
 
 The test command is `make ci`. CI runs it from `.ci/run`, which installs what it needs first and
-prints the wall and CPU time of each phase (about 8 minutes in a clean clone).
+prints the wall and CPU time of each phase (about 12 minutes in a clean clone).
 
 | target | does |
 | --- | --- |
 | `make unit` | unit and reference tests, most of them pinned against `sta` |
-| `make vu-tb`, `make lsu-tb` | the testbenches of both blocks on their reduced configurations, against reference models |
+| `make vu-tb`, `make lsu-tb` | the testbenches of both blocks on their reduced configurations, against reference models; the load-store unit's on revisions A and C, each with its listed fault |
 | `make vu-formal` | the proof behind the vector unit's reset synchronizer false paths |
 | `make ci` | all of the above, the checker on the reduced vector unit, the catalog rows that apply to it, both catalog locks and the planted bugs |
 | `make model` | the load-store unit's Murphi models (outside CI, needs `rumur`) |
 | `make vu-drops`, `make lsu-drops` | the full-size drops of each block (an hour or more each, outside CI) |
-| `make release` | the release run: every full-size drop rebuilt from the committed files, then check, timer-compare and confirm on every vector unit drop and mode, the drop chain, and every catalog batch. A stopped run resumes without redoing finished jobs |
+| `make release` | the release run: every full-size drop of both blocks rebuilt from the committed files, then check, timer-compare and confirm on every drop and mode, both drop chains, every catalog batch, and the routed check of each block alone. A stopped run resumes without redoing finished jobs |
 | `make vu-check-kept` | the checks on the vector unit's drops as they are kept |
 
 ## Release 1.0: the vector unit
@@ -62,115 +62,161 @@ revision B, written after the first batch's rules) scored 16 of 23 when first me
 233e0c9 and 23 of 23 after the fixes that followed, at 2fa686c and in the release run. It was not
 fully held out (see the known issues).
 
-## Release two: the load-store unit and revision C
+## Release 2.0: the load-store unit and the renamed hierarchy
 
-The load-store unit (IHP SG13G2, two RM_IHPSG13 SRAMs, `clk_core` and the asynchronous `clk_mem`
-with a two-level divided chain, falling-edge capture registers, a clock gate with a bypass mux,
-two modes) is specified, model-checked, tested, routed and frozen with its baseline
-(runs/lsu/README.md). Revision C of the vector unit renames and restructures the hierarchy; it is
-synthesized with the hierarchy kept and routed, and its synthesized netlist is the drop
-(runs/vector_unit/revc.md). Both catalogs are committed and locked, and CI checks both locks. The
-release run scored them for the first time; the clean-drop, clock and boundary bars have not
-been run on either block yet.
+Release 2.0 meets the same bars on the load-store unit (IHP SG13G2, two RM_IHPSG13 SRAMs,
+`clk_core` and the asynchronous `clk_mem` with a two-level divided chain, falling-edge capture
+registers, a clock gate with a bypass mux, two modes) and on revision C of the vector unit, whose
+hierarchy is renamed and kept through synthesis, CTS and routing. Its figures come from one
+release run, `make release` from a fresh clone, in four invocations between 02:00:47 and 04:28:55
+UTC on 2026-12-21. The checks, comparisons, confirmations and catalogs ran at commit 44815e8 and
+the last invocation finished at commit 59af4c8, which changed only the release driver
+(runs/release.md). The clean drops are the vector unit's revisions A, B and C (synthesized,
+post-CTS, routed netlist and routed database) and SDC revision 2, and the load-store unit's
+revision A (synthesized, post-CTS, routed netlist and database), revision B, revision C, the SDC
+edit drop and the reduced configuration, twenty drop configurations in all.
 
-| catalog | rows | qualifying | flagged when first scored |
+| bar | vector unit | load-store unit | run |
 | --- | --- | --- | --- |
-| load-store unit, first batch | 63 | 62 (17, 29 and 16 by priority) | 59 of 62 (95%) |
-| vector unit revision C (third batch) | 16 | 16 | 13 of 16 (81%) |
+| clean drops: no error in any mode, a reason on every warning | met on 12 configurations in 3 modes, revision C at every stage included | met on 8 configurations in 2 modes, revision C included | runs/release.md |
+| clock agreement with the timer, synthesized, post-CTS and routed | met: 0 differences on every register clock pin (3,790, 3,834 on revision C synthesized, 3,802 after CTS), against OpenROAD on each database as well | met: 0 differences on 3,202 pins (3,205 on revision C, 269 reduced), sense included, against OpenROAD on the database as well | runs/release.md |
+| defect catalog, at least 90% of the first batch | met: 50 of 52 (96%) | met: 59 of 62 (95%) | runs/vector_unit/catalog.md, runs/lsu/catalog.md |
+| every boundary finding confirmed by the timer | met: 18 of 18 on each of 12 configurations | met: 8 of 8 (18 of 18 on the SDC edit drop) on 7 configurations; the reduced drop has no wrapper | runs/release.md |
+| full check of the routed block within 10 minutes, every mode, in one process | met: 37.1 s beside the other release jobs, 19.8 s alone | met: 15.2 s and 8.2 s | runs/release.md |
+| drops as a chain with `--previous` | revision A routed to revision C: every revision A key point mapped, the traded flag synchronizers reported as role changes, the held-data waivers moved, no EXC-COVERAGE-CHANGED | revision A to B to C: every key point mapped, 13 role changes for the renamed stages, all three design waivers moved, no EXC-COVERAGE-CHANGED | runs/vector_unit/chain.md, runs/lsu/chain.md |
+| release run from a clean checkout within 6 hours | met: 2 hours 28 minutes from first start to last end | | runs/release.md |
+
+Later catalog batches are scored on their own, and every first score is kept beside the later
+ones:
+
+| catalog | rows | first score | release 2.0 run |
+| --- | --- | --- | --- |
+| vector unit, batch 2 | 23 | 16 of 23 at 233e0c9 | 23 of 23 |
+| vector unit, batch 3 (revision C) | 16 | 13 of 16 at aea9a5e | 16 of 16 |
+| load-store unit, batch 2, held out | 24 | 18 of 24 at 907d5e3 | 23 of 24 |
+
+The load-store unit's second batch was written and locked before any checker run touched its
+rows, so its first score is a held-out figure. The later figure is not, because the misses were
+then fixed on its rows. The load-store unit's revision C fixes the request port that stayed open
+after `rst_mem_n` asserts (doc/lsu.rst, Resets in revision C). Two independent reviews of the
+checker's new reading of a routed database with a module hierarchy are in
+doc/design_review.rst (rows H1 to H12).
 
 The figures in this README come from the runs at the commits named above and in the run
-records; the repository's later commits change only documents and records.
+records. The later commits change only tests, documents and records.
 
 ## Known issues
 
 Each item is a missed target, a failing or skipped test, a part not built, or a weakness found
 while building, with its reason.
 
-1. **Catalog misses.** First batch: VU-039 and VU-051, where BND-DERIVATION is not reported in
-   func, in which `clk_div` clocks no register, only in lowpower and switch. Third batch: VU-208
-   (WAIVER-UNUSED carries no mode), VU-210 and VU-211 (BND-CASE points at the block where the
-   parent's stale case value holds nothing). Load-store unit: LSU-053 (BND-DERIVATION at the
-   block's line, not the wrapper's edited one), LSU-060 and LSU-062 (no BND-EXCEPTION and no
-   BND-CASE in test mode, causes not traced yet).
-2. **The second and third catalog batches were not fully held out.** The checker was run on
-   several rows of batch 2 and on SDC revision 2 while the exception fixes were made, before
-   they were committed, and once on row VU-208 of batch 3 before that batch was committed. Batch
-   2's first score (16 of 23 at commit 233e0c9) and its re-score after the fixes are both kept in
-   runs/vector_unit/catalog.md.
-3. **The checker ran once on the load-store unit before its catalog was committed**, on the
-   reduced synthesis of the RTL before its reset fix, as a probe of the design review. It gave
-   XING-GRAY in both modes where the read pointer, the up flag and the handshake request from
-   `clk_mem` meet at `req_ready` (review row T3). No rule was changed on the load-store unit.
-4. **Release two is built, not judged.** The load-store unit and revision C are frozen and their
-   catalogs committed, but the checker's clean-drop, clock and boundary bars have not been run on
-   them. The release run's first scores of their catalogs are in runs/lsu/catalog.md and
-   runs/vector_unit/catalog.md. Rows LSU-015, LSU-016, LSU-047 and LSU-063 name clock-tree
-   buffers, whose names a changed flow could alter.
-5. **BND-CASE with two modes** (review row T6). Where the block holds a pin alike in two modes
-   and the parent tells them apart, the finding points at the block, even when the parent's
-   edited mode is the one at fault, because two modes give no way to tell. The specification's
-   rule compares the SDC files that each side reads, not their contents.
-6. **Revision C after CTS and routing.** The hierarchical netlists that OpenROAD writes from the
-   post-CTS and routed databases of revision C leave the lane clock trees undriven, so sta finds
-   2,736 lane register clock pins unclocked in them. Revision C's only netlist drop is the
-   synthesized one, and clock agreement after CTS cannot be judged on it.
+1. **Catalog misses.** Vector unit batch 1: VU-039 and VU-051 expect BND-DERIVATION in func, where
+   `clk_div` clocks no register, and sta shows no slack or path change from the block's divide
+   ratio in that mode, so the rows' func expectation is wrong; the rows stay. Load-store unit
+   batch 1: LSU-027 (its edit leaves the read pointer at 0, and it was flagged before only
+   through the false Gray group of review case T3), LSU-060 and LSU-062 (false path and case
+   value on `cg_bypass` in test, through which neither side times a path, so the timer cannot
+   confirm them). Batch 2: LSU-118, where the wrapper gives `mem_refresh` the falling edge of
+   `clk_mem4`, the rising edge of its other phase, which the rule allows, so the expected
+   location is not supported. Causes and the sta evidence are in runs/vector_unit/catalog.md and
+   runs/lsu/catalog.md.
+2. **The vector unit's second and third batches were not fully held out.** The checker was run on
+   several rows of batch 2 and on SDC revision 2 before they were committed, and once on row
+   VU-208 of batch 3 before that batch was committed. The load-store unit's second batch was held
+   out when first scored (18 of 24), but its later figure (23 of 24) comes after fixes made on its
+   own rows. Both first scores are kept.
+3. **The checker ran once on the load-store unit before its first catalog was committed**, on the
+   reduced synthesis of the RTL before its reset fix, as a probe of the design review (review row
+   T3, now closed).
+4. **Catalog work folders are shared.** Two scoring runs at once write the same
+   `build/*-catalog/score/` folders, and one row (LSU-045) stopped without findings when that
+   happened outside the release run. Scored alone it is flagged.
+5. **BND-CASE with two modes** (review row T6). Where the block holds a pin alike in two modes and
+   the parent tells them apart, the finding points at the block, even when the parent's edited
+   mode is the one at fault.
+6. **Hierarchical netlists after CTS.** OpenROAD's hierarchical netlist writer leaves clock tree
+   nets that CTS built across module boundaries undriven (`make vu-revc-hier-case`). Revision C's
+   post-CTS and routed drops are written flat from the databases instead, so on those two netlist
+   drops `-hierarchical` patterns and module pins resolve as on any flat netlist. The database
+   read rebuilds the hierarchy, with these limits: sta on the flat netlist finds no hierarchical
+   pin, so `timer-compare` differs where an SDC names one, and the boundary checks fail with
+   TOOL-CHECK where a parent SDC names a pin inside the block (row H10); `-through` a
+   hierarchical pin takes every load of its flat net, in the netlist reads too (row H11); an
+   escaped net and a bus bit that print alike keep only one (row H6); a module net that reaches
+   no leaf pin, port or hierarchical pin is not found, and unconnected module ports are listed as
+   nets (two strict-xfail rows of `test_odb_hierarchy_patterns.py`), and the `-filter direction`
+   of a module pin follows its net's drivers; `get_pins` never returns a non-bus module port
+   whose name has brackets (163 ports that CTS added on revision C's `u_lanes`). The tests of
+   review rows H7 to H9 were written by the engineer who made the fix.
 7. **Hierarchical pins.** `set_clock_sense`, `set_clock_latency` and `set_propagated_clock` on a
    hierarchical pin are not resolved to leaf pins, and the boundary checks skip parent generated
    clocks on hierarchical block pins. Where no clock sits at a `-source` pin's leaf driver, a
-   generated clock's master is chosen by name among the nearest clocks, not by sta's backward
-   search. A loop cut can differ from sta's where a design has 100 or more loop roots. Below the
-   top level, an escaped net such as `\w[2]` and bit 2 of a bus `w` print alike.
+   generated clock's master is chosen by name among the nearest clocks. A loop cut can differ
+   from sta's where a design has 100 or more loop roots.
 8. **OpenSTA 3.1.0 hangs** on `create_generated_clock` without `-master_clock` when `-source` is a
    pin of a cell with timing checks. `timer-compare` refuses that form and fails the mode.
 9. **Front end against sta.** A bus declared with a value, a width mismatch and an unknown pin are
-   input errors, where sta only warns. Fill and tap cells are dropped. The IHP SRAMs'
-   `A_BIST_CLK` counts as a macro clock pin, which sta does not mark. A `return` at the top of an
+   input errors, where sta only warns. Fill and tap cells are dropped. A `return` at the top of an
    SDC file ends the file in the checker, where sta's `read_sdc` stops with an error. The list of
-   sta commands for abbreviations must be generated again for another sta version.
+   sta commands for abbreviations must be generated again for another sta version. Reading a
+   database needs `openroad` even when its netlist is cached.
 10. **Exception limits.** An exception partly cut by a later `-reset_path` is taken to cover
     nothing when others are ranked. Combined coverage is split by clock-edge pair and endpoint
-    only, so `-from A` and `-from B` are not seen to cover `-from {A B}`. A `-from` mixing pins and
-    clocks gets a conservative rank. A setup-only multicycle is not ranked in the hold check.
-    `all_registers -clock` ignores case values and loop cuts.
-11. **Crossing limits.** Held data is judged with one set of synchronizer-driven registers, an
-    input port is never taken as held data, and a Gray group's source registers are stepped
-    together even on different clocks of one root. Every `set_max_delay` counts as a crossing
-    waiver, with or without `-ignore_clock_latency`, and a `set_min_delay` of 0 or more on a hop
-    is accepted. Crossing paths are matched against `-through` groups without their order. A
-    gate where two synchronized bits meet is taken as a further synchronizer stage. A
-    synchronous-reset gate is accepted in a synchronizer when its other input is a port timed
-    only on the destination clock, which is a convention, since a reset and an enable cannot be
-    told apart in the netlist.
+    only. A `-from` mixing pins and clocks gets a conservative rank. A setup-only multicycle is
+    not ranked in the hold check. `all_registers -clock` ignores case values and loop cuts. A
+    logic change that removes only part of an exception's coverage is not reported.
+11. **Crossing limits.** Synchronized bits form a Gray group only where their sources carry one
+    value, judged one register level deep, so two flags loaded from different registers that
+    change together are split, a shared synchronous reset port groups unrelated flags, and two
+    independent toggles that meet in one gate are never checked together. Held data is judged
+    with one set of synchronizer-driven registers, an input port is never taken as held data, and
+    where no synchronizer related to the data holds it, any register loaded from a synchronizer
+    counts. Every `set_max_delay` counts as a crossing waiver. Crossing paths are matched against
+    `-through` groups without their order. A synchronous-reset gate is accepted in a synchronizer
+    when its other input is a port timed only on the destination clock, which is a convention. A
+    reset-domain crossing that is not a timing path (a register output that changes between edges
+    because of another domain's asynchronous reset) is not judged.
 12. **Waivers.** A waiver covers a whole finding when its pattern matches any one of its objects.
-    With `--previous`, a carried waiver covers only the logic it covered before, so logic that it
-    did not cover stays uncovered until a new waiver is written. WAIVER-UNUSED carries no mode, so
-    catalog row VU-208, which expects it in each mode, is missed.
+    With `--previous`, a carried waiver covers only the logic it covered before, so on revision C
+    synthesized the `rbus_wdata*` boundary waiver covers nothing (three WAIVER-UNUSED) because
+    the finding there also names four bits that revision A never had.
 13. **Modes and the parent.** Modes are compared exception by exception, not path by path. Of the
     exception rules, only SDC-NO-MATCH is run on the parent's SDC. A block input delay on a clock
-    that the parent lacks, or on a virtual clock, keeps the optimistic class, which confirm cannot
-    confirm.
-14. **Drop map limits.** A mode whose clock network fails gets no snapshot entry, nets are
-    followed by name only, and the hierarchy part of the map has been run on small cases only.
+    that the parent lacks, or on a virtual clock, keeps the optimistic class. MODE-UNTIMED finds a
+    case value as the cause of a clock stopped in one mode, but not a disable or a missing clock.
+14. **Drop map limits.** A mode whose clock network fails gets no snapshot entry, and nets are
+    followed by name only. Symmetric entries are paired by the indices in their names once
+    structure cannot split them, so a resynthesis that renumbers look-alike entries without a
+    structural trace is mapped by index. Deleting one register from a symmetric structure leaves
+    nine points near it unmapped on the load-store unit. Index pairs are counted as structure in
+    MAP-SUMMARY.
 15. **Boundary not compared** for inout ports, block ports that the parent leaves unconnected, the
     block's own clock latency and propagated-clock settings, and pin-level ideal latency in the
-    parent. The reduced vector unit has no parent netlist, so boundary rows run outside CI only.
-    A pessimistic margin is the checker's estimate, within the tolerance of the timer's.
+    parent. A parent constant on a pin that the block leaves free is not compared. The unit-slip
+    rule takes only an exact factor of 1000, and the divided-clock rule only ports wired straight
+    to a parent port. The reduced vector unit has no parent netlist, so boundary rows run outside
+    CI only. A pessimistic margin is the checker's estimate.
 16. **Review case L1 on the vector unit.** No data path joins the lanes and the register bus, so
     the review's exact L1 drop is clean on this block. Row VU-016 is a variant, and a unit test
     covers L1 itself.
 17. **Block figures.** The vector unit has 39,172 cells after synthesis against the estimate of
-    48,000, the load-store unit 21,268 against 24,000; neither was padded or cut. Routed, the
-    vector unit misses hold by 62 ps and the load-store unit by 45 ps after extraction, because
-    no timing closure is attempted. `check_setup -verbose` warns about 2,748 vector unit lane pins
-    with multiple clocks in every mode of the first SDC set, and in switch mode of SDC revision 2.
-18. **Load-store unit design.** A reset of either domain loses stores that left the store queue
-    but not memory, aborted loads return zero data, and `req_ready` stays high for three or four
-    core cycles after `rst_mem_n` asserts, so requests taken then are aborted (doc/lsu.rst). The
-    testbench forces a register that revision B renames, so it does not run on revision B.
+    48,000, the load-store unit 21,268 (22,264 for revision C) against 24,000; neither was padded
+    or cut. Routed, the vector unit misses hold by 62 ps and the load-store unit by 45 ps after
+    extraction, because no timing closure is attempted. `check_setup -verbose` warns about 2,748
+    vector unit lane pins with multiple clocks.
+18. **Load-store unit design.** In revisions A and B, `req_ready` stays high for three or four core
+    cycles after `rst_mem_n` asserts, so requests taken then are aborted, a listed fault of their
+    testbench runs. Revision C shuts the port at once, which is itself a reset-domain crossing:
+    `req_ready`, `take` and `grant` change between `clk_core` edges when `rst_mem_n` asserts, so
+    revision C fails the testbench's reset-domain monitor and `make lsu-reset-domains` as listed
+    faults (doc/lsu.rst). A port cannot refuse a transfer at once on another domain's
+    asynchronous reset without such a change. During a core reset the memory side still pops the
+    FIFO until its side of the crossing is reset.
 19. **Not simulated.** No synthesized or routed netlist of either block was simulated, and a change
-    of `lp_mode` or `cg_bypass` while running is not tested.
-20. **Baseline script.** The vector unit's `dump_clocks.tcl` counts a data arrival at a clock pin
-    as a clock; the load-store unit's copy counts clock tags only, as timer-compare does. The
-    vector unit's baseline was not rerun with the second method.
-21. **Reports.** Finding locations are absolute paths, so a file under `build/` prints through the
-    link's target.
+    of `lp_mode` or `cg_bypass` while running is not tested. The Murphi models were not run again
+    for revision C.
+20. **Reports.** Some reasons (MODE-UNTIMED, crossings) and `boundary.json`'s `file_path` and the
+    snapshot still name files through the build link's target. A report's first line names the
+    configuration as it was given.
+21. **Check times vary with load.** The release run's check times beside the other release jobs
+    are about twice those alone on the machine (runs/release.md).
