@@ -7,7 +7,7 @@ LSU_TB_SEEDS  ?= 1 2 3 4
 LSU_TB_SIZE   ?= reduced
 LSU_TB_COUNT  ?= 20000
 LSU_TB_FLAGS  ?=
-LSU_TB_REVS   ?= A C
+LSU_TB_REVS   ?= A B C
 
 # RTL in read order: the package first, the top last
 LSU_TB_RTL_NAMES = lsu_pkg.sv lsu_sync.sv lsu_reset_sync.sv lsu_async_fifo.sv lsu_handshake.sv \
