@@ -692,7 +692,7 @@ Testbench
 ---------
 
 ``make lsu-tb`` compiles the reduced configuration of revisions A, B and C with Icarus Verilog and
-runs each with four seeds, and ``make lsu-tb-full`` runs the full configuration of both with two.
+runs each with four seeds, and ``make lsu-tb-full`` runs the full configuration of each with two.
 One testbench serves every revision. Revisions B and C are derived from the revision A RTL in
 ``LSU_RTL_DIR`` by their scripts into the build folder, and compiled with ``LSU_REV_B`` or
 ``LSU_REV_C`` defined, which selects the names that revision B renames and the reset behaviour
