@@ -175,7 +175,11 @@ while building, with its reason.
     `-through` groups without their order. A synchronous-reset gate is accepted in a synchronizer
     when its other input is a port timed only on the destination clock, which is a convention. A
     reset-domain crossing that is not a timing path (a register output that changes between edges
-    because of another domain's asynchronous reset) is not judged.
+    because of another domain's asynchronous reset) is not judged. A reset synchronizer is
+    accepted when the foreign reset clears only its last stage, a false path on a hop between its
+    stages gives no XING-SYNC-HOP, and XING-NO-SYNC on a reset pin points at the port's input delay
+    rather than at the waiving exception (three strict-xfail rows of
+    `test_reset_sync_crossing.py`; catalog row LSU-025 expects the input delay's line).
 12. **Waivers.** A waiver covers a whole finding when its pattern matches any one of its objects.
     With `--previous`, a carried waiver covers only the logic it covered before, so on revision C
     synthesized the `rbus_wdata*` boundary waiver covers nothing (three WAIVER-UNUSED) because
