@@ -1,0 +1,2 @@
+# Faster clock on the second of two module pins that share the clock net, ns
+create_clock -name pin_clk -period 1.0 [get_pins u_core/u_twin/clk_b]
