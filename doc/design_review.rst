@@ -304,7 +304,7 @@ look at its fix.
      - high
      - Each module net is its own segment, and each hierarchical pin joins its outer and inner
        module nets, as the database lists them.
-     - ``tests/unit/test_odb_hierarchy_segments.py``, written with the fix
+     - ``tests/unit/test_odb_hierarchy_segments.py``, written with the fix, and ``tests/unit/test_odb_segments_independent.py``
 
    * - H8
      - The clock tree buffers that CTS placed inside a module under a top-level name sat outside
@@ -312,14 +312,14 @@ look at its fix.
        that OpenROAD times from it.
      - high
      - Every leaf is placed in the module that holds it in the database, and keeps its flat name.
-     - ``tests/unit/test_odb_hierarchy_segments.py``, written with the fix
+     - ``tests/unit/test_odb_hierarchy_segments.py``, written with the fix, and ``tests/unit/test_odb_segments_independent.py``
 
    * - H9
      - A module net that the flow had renamed was not found by name, a false SDC-NO-MATCH on
        ``get_nets {cmd_wdata[3]}``.
      - medium
      - Module nets are listed by their full names and found by them.
-     - ``tests/unit/test_odb_hierarchy_segments.py``, written with the fix
+     - ``tests/unit/test_odb_hierarchy_segments.py``, written with the fix, and ``tests/unit/test_odb_segments_independent.py``
 
    * - H10
      - Under a parent the block was linked flat, so a parent SDC naming a pin inside the block
@@ -328,7 +328,7 @@ look at its fix.
      - The block's hierarchy is placed on its instance in the parent. The boundary checks still
        time the parent in sta on the flat netlist, so such an SDC makes them fail with
        TOOL-CHECK, which INPUT-FLATTENED and the specification say.
-     - ``tests/unit/test_odb_hierarchy_segments.py``; the TOOL-CHECK part is *open*
+     - ``tests/unit/test_odb_hierarchy_segments.py``, ``tests/unit/test_odb_segments_independent.py``. *Open*: a parent SDC that names a pin inside the block gives a false BND-CLOCK, and no TOOL-CHECK for ``create_clock`` (two listed misses there)
 
    * - H11
      - ``-through`` a hierarchical pin takes every load of the flat net, in the netlist and the

@@ -139,15 +139,17 @@ while building, with its reason.
    post-CTS and routed drops are written flat from the databases instead, so on those two netlist
    drops `-hierarchical` patterns and module pins resolve as on any flat netlist. The database
    read rebuilds the hierarchy, with these limits: sta on the flat netlist finds no hierarchical
-   pin, so `timer-compare` differs where an SDC names one, and the boundary checks fail with
-   TOOL-CHECK where a parent SDC names a pin inside the block (row H10); `-through` a
+   pin, so `timer-compare` differs where an SDC names one, and where a parent SDC names a pin
+   inside the block, the boundary checks give a false BND-CLOCK, with TOOL-CHECK for a generated
+   clock but none for `create_clock` (row H10, two strict-xfail rows of
+   `test_odb_segments_independent.py`); `-through` a
    hierarchical pin takes every load of its flat net, in the netlist reads too (row H11); an
    escaped net and a bus bit that print alike keep only one (row H6); a module net that reaches
    no leaf pin, port or hierarchical pin is not found, and unconnected module ports are listed as
    nets (two strict-xfail rows of `test_odb_hierarchy_patterns.py`), and the `-filter direction`
    of a module pin follows its net's drivers; `get_pins` never returns a non-bus module port
-   whose name has brackets (163 ports that CTS added on revision C's `u_lanes`). The tests of
-   review rows H7 to H9 were written by the engineer who made the fix.
+   whose name has brackets (163 ports that CTS added on revision C's `u_lanes`). The first tests of
+   review rows H7 to H9 were written by the engineer who made the fix; independent ones followed.
 7. **Hierarchical pins.** `set_clock_sense`, `set_clock_latency` and `set_propagated_clock` on a
    hierarchical pin are not resolved to leaf pins, and the boundary checks skip parent generated
    clocks on hierarchical block pins. Where no clock sits at a `-source` pin's leaf driver, a
