@@ -334,8 +334,12 @@ look at its fix.
      - ``-through`` a hierarchical pin takes every load of the flat net, in the netlist and the
        database reads alike, so a false path through one branch gave no EXC-NO-PATH.
      - medium
-     - *open*. The segments now allow the exception check to use the pin's own wires.
-     - *open*
+     - A ``-through`` on a hierarchical pin takes only the wires from a leaf driver to a leaf load
+       that cross the pin, and the exception path search follows them. *Open* on the database
+       read where two top-level leaf pins share one segment, so that two module outputs look
+       alike from outside.
+     - The second review's cases and a case of a net with loads on both sides of a module input
+       and output, against sta (not yet a unit test)
 
    * - H12
      - The specification's INPUT-FLATTENED row did not describe the rebuilt hierarchy or its

@@ -575,6 +575,13 @@ wire connections of its net as OpenSTA resolves it:
 * ``set_disable_timing`` on a hierarchical pin disables each wire connection of its net from a
   driver on one side of the pin to a load on the other. A pin that no such connection passes
   disables nothing and gives DISABLE-NO-ARC.
+* A ``-through`` on a hierarchical pin matches only the paths whose wire from a leaf driver to a
+  leaf load crosses the pin, inward on an input pin and outward on an output pin. A load on the
+  driver's side of the pin is not reached through it, so a false path through a submodule's
+  input and to a register outside the submodule that shares the input's net gives EXC-NO-PATH.
+  The exception path search follows those wires. Override ranking and the crossing and
+  boundary checks take each load of such a wire as passed through the pin, which differs only
+  where the load's net has more than one driver.
 
 Reachability for the exception rules is computed per mode. A result is shared between two modes
 only where the set of enabled arcs in its cone is the same in both, whether constants,

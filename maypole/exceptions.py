@@ -9,7 +9,8 @@ import numpy as np
 
 from .findings import Finding, tool_check
 from .modes import UNKNOWN, ModeState
-from .reach import FALL, RF_MASK, RISE, bit_pins, mode_inputs, mode_view, to_bits
+from .reach import (FALL, RF_MASK, RISE, bit_pins, mode_inputs, mode_view, through_hits,
+                    to_bits)
 from .sdc import UNITS_UNREAD
 
 EXCEPTION_COMMANDS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay")
@@ -140,15 +141,30 @@ class Points:
         self.from_nodes = {pin * 2 + bit for pin, rf in self.from_start_rf.items()
                            for bit in (0, 1) if rf & (1 << bit)}
 
-        # Each -through group as a pin mask
+        # Each -through group as a pin mask and the wires through its hierarchical pins
         self.thru_masks = []
+        self.thru_pin_masks = []
+        self.thru_wires = []
         self.thru_names = []
         for group in exception.throughs:
             mask = np.zeros(view.pin_count, dtype=bool)
+            pairs = set()
             for ref in group:
+                if self._is_hier_pin(ref):
+                    pairs.update(design.wires_through(ref.name))
+                    continue
                 pins = self._thru_pins(ref)
                 if pins:
                     mask[pins] = True
+            self.thru_pin_masks.append(mask)
+            self.thru_wires.append(view.wire_edges(sorted(pairs)))
+
+            # Let the loads of those wires stand for the pins in the plain mask, which the
+            # crossing and boundary checks read. That is exact only where a load's net has
+            # one driver.
+            if pairs:
+                mask = mask.copy()
+                mask[[load for _, load in pairs]] = True
             self.thru_masks.append(mask)
             self.thru_names.append([object_name(design, ref) for ref in group])
 
@@ -171,6 +187,7 @@ class Points:
                            or (bool(exception.to_objects) and self.to_rf != RISE | FALL)
                            or self.end_rf != RISE | FALL)
         self._dual_masks = None
+        self._dual_stages = None
 
     @property
     def to_bits(self):
@@ -185,6 +202,23 @@ class Points:
             to_nodes = _node_mask(self.to_mask, self.to_rf & self.end_rf)
             self._dual_masks = (thru, to_nodes)
         return self._dual_masks
+
+    def dual_stages(self):
+        """Each -through group as the node mask of its leaf objects and the wires of its
+        hierarchical pins between nodes of the same transition."""
+        if self._dual_stages is None:
+            self._dual_stages = []
+            for mask, (sources, targets), rf in zip(self.thru_pin_masks, self.thru_wires,
+                                                    self.through_rfs):
+                bits = [bit for bit in (0, 1) if rf & (1 << bit)]
+                wires = (np.concatenate([sources * 2 + bit for bit in bits]),
+                         np.concatenate([targets * 2 + bit for bit in bits]))
+                self._dual_stages.append((_node_mask(mask, rf), wires))
+        return self._dual_stages
+
+    def stages(self):
+        """Each -through group as the pin mask of its leaf objects and its wires."""
+        return list(zip(self.thru_pin_masks, self.thru_wires))
 
     def _is_register_output(self, pin):
         return pin in self.view.launch_to_set
@@ -202,13 +236,16 @@ class Points:
     def _to_pins(self, ref):
         return self._from_pins(ref)
 
+    def _is_hier_pin(self, ref):
+        return ref.kind == "pin" and not isinstance(ref.name, (int, np.integer)) \
+            and ref.name in (getattr(self.view.design, "hier_pins", None) or {})
+
     def _thru_pins(self, ref):
         design = self.view.design
         if ref.kind in ("pin", "port"):
             if isinstance(ref.name, (int, np.integer)):
                 return [int(ref.name)]
-            net = (getattr(design, "hier_pins", None) or {}).get(ref.name)
-            return list(design.net_loads[net]) if net is not None and net >= 0 else []
+            return []
         if ref.kind == "net":
             return list(design.net_loads[design.net_of(ref.name)])
         if ref.kind == "cell":
@@ -317,7 +354,8 @@ def trace(view, points, avoid=None, dual=None):
     result.start_count = sum(len(pins) for pins in groups.values())
     if dual:
         graph = view.dual()
-        thru_masks, to_nodes = points.dual_masks()
+        stages = points.dual_stages()
+        _, to_nodes = points.dual_masks()
         end_mask = np.zeros(view.pin_count * 2, dtype=bool)
         for pin, rf in view.end_rf.items():
             end_mask[pin * 2] = bool(rf & RISE)
@@ -328,7 +366,7 @@ def trace(view, points, avoid=None, dual=None):
         forward, backward = graph.forward, graph.backward
         spread = lambda mask: _node_mask(mask, RISE | FALL)
     else:
-        thru_masks, to_nodes = points.thru_masks, points.to_mask
+        stages, to_nodes = points.stages(), points.to_mask
         end_mask = view.end_mask
         internal_mask = points.to_mask & ~view.end_mask
         forward, backward = view.forward, view.backward
@@ -351,8 +389,8 @@ def trace(view, points, avoid=None, dual=None):
             continue
         reached = forward(seeds, stop=stop)
         stage = 0
-        for mask in thru_masks:
-            hits = reached & mask
+        for mask, wires in stages:
+            hits = through_hits(reached, mask, wires)
             if avoid is not None:
                 hits &= ~avoid
             if not hits.any():

@@ -64,6 +64,15 @@ def _clock_edges(active, sense):
     return edges
 
 
+def through_hits(reached, mask, wires=None):
+    """Pins or nodes of a -through group that a reached set passes: those in its mask, and
+    the loads of its wires whose driver is reached."""
+    hits = reached & mask
+    if wires is not None and wires[0].size:
+        hits[wires[1][reached[wires[0]]]] = True
+    return hits
+
+
 def _seed_key(seeds, stop_key, direction):
     digest = hashlib.blake2b(np.asarray(seeds, dtype=np.int64).tobytes(), digest_size=16)
     digest.update(direction.encode())
@@ -476,6 +485,22 @@ class ModeView:
         reached.setflags(write=False)
         self.cache.store(self, key, reached)
         return reached
+
+    # Wires through hierarchical pins
+
+    def wire_edges(self, pairs):
+        """The enabled wire edges among (driver, load) pairs, as source and target arrays."""
+        arcs = self.arcs
+        sources = []
+        targets = []
+        for source, target in pairs:
+            row = slice(int(arcs.fanout_start[source]), int(arcs.fanout_start[source + 1]))
+            hits = (self.edge_to[row] == target) & (self.edge_arc[row] < 0) \
+                & self.edge_enabled[row]
+            if hits.any():
+                sources.append(source)
+                targets.append(target)
+        return np.asarray(sources, dtype=np.int64), np.asarray(targets, dtype=np.int64)
 
     # Rise and fall apart
 

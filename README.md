@@ -142,8 +142,9 @@ while building, with its reason.
    pin, so `timer-compare` differs where an SDC names one, and where a parent SDC names a pin
    inside the block, the boundary checks give a false BND-CLOCK, with TOOL-CHECK for a generated
    clock but none for `create_clock` (row H10, two strict-xfail rows of
-   `test_odb_segments_independent.py`); `-through` a
-   hierarchical pin takes every load of its flat net, in the netlist reads too (row H11); an
+   `test_odb_segments_independent.py`); on the database read,
+   `-through` a module output whose flat net feeds two top-level leaf pins can take the other
+   pin's loads, and no unit test covers the `-through` rule yet (row H11); an
    escaped net and a bus bit that print alike keep only one (row H6); a module net that reaches
    no leaf pin, port or hierarchical pin is not found, and unconnected module ports are listed as
    nets (two strict-xfail rows of `test_odb_hierarchy_patterns.py`), and the `-filter direction`
