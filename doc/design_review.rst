@@ -338,8 +338,7 @@ look at its fix.
        that cross the pin, and the exception path search follows them. *Open* on the database
        read where two top-level leaf pins share one segment, so that two module outputs look
        alike from outside.
-     - The second review's cases and a case of a net with loads on both sides of a module input
-       and output, against sta (not yet a unit test)
+     - ``tests/unit/test_through_hierarchical_pin.py`` (pinned in sta, the database part a listed miss)
 
    * - H12
      - The specification's INPUT-FLATTENED row did not describe the rebuilt hierarchy or its

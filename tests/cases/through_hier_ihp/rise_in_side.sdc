@@ -1,0 +1,2 @@
+# Rising false path through the stage input to the register beside it
+set_false_path -rise_through [get_pins u_s/a] -to [get_pins r_side/D]

@@ -144,7 +144,8 @@ while building, with its reason.
    clock but none for `create_clock` (row H10, two strict-xfail rows of
    `test_odb_segments_independent.py`); on the database read,
    `-through` a module output whose flat net feeds two top-level leaf pins can take the other
-   pin's loads, and no unit test covers the `-through` rule yet (row H11); an
+   pin's loads (row H11, a strict-xfail row of `test_through_hierarchical_pin.py`), and the
+   EXC-NO-PATH reason of such a case does not name the `-through` pin; an
    escaped net and a bus bit that print alike keep only one (row H6); a module net that reaches
    no leaf pin, port or hierarchical pin is not found, and unconnected module ports are listed as
    nets (two strict-xfail rows of `test_odb_hierarchy_patterns.py`), and the `-filter direction`
