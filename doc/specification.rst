@@ -217,7 +217,8 @@ through logic, say), and the objects then name the netlist objects. A file that 
 folder you run the checker from is named relative to it, so that you can open it from there, and
 any other file by its absolute path. A file reached through a link (``build/`` in the repository,
 say) is named through the link wherever the configuration or the working folder names it so, not
-through the link's target. ``report.txt`` names files the same way. ``objects`` is a list of
+through the link's target. ``report.txt``, the reasons, ``boundary.json`` and ``snapshot.json``
+name files the same way. ``objects`` is a list of
 object names, ports by their name, pins as ``instance/pin``, clocks as ``clock:NAME``. A waived
 finding keeps its severity and carries the waiver's reason in ``waiver``, and it no longer
 counts toward the exit status. Each waiver gives the ``file`` and ``line`` of its table (the

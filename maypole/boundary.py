@@ -1991,7 +1991,9 @@ def check_boundary(config, library, block_design, block_netlist, block_modes, ou
     # Name each file as findings.json does, since confirm matches the two by file and line
     for record in records:
         if record.get("file"):
-            record["file_path"] = os.path.abspath(record["file"])
+            record["file_path"] = checker.locate.absolute(record["file"])
             record["file"] = checker.locate(record["file"])
+        if record.get("reason"):
+            record["reason"] = checker.locate.text(record["reason"])
     write_records(out_dir / RECORD_FILE, config, checker, records)
     return findings

@@ -25,9 +25,10 @@ class Finding:
 
     def as_dict(self, locate=None):
         file = locate(self.file) if locate is not None else self.file
+        reason = locate.text(self.reason) if locate is not None else self.reason
         return {"severity": self.severity, "rule": self.rule, "mode": self.mode,
                 "file": file, "line": self.line, "objects": list(self.objects),
-                "reason": self.reason, "waiver": self.waiver}
+                "reason": reason, "waiver": self.waiver}
 
     def sort_key(self):
         return (self.mode or "", self.rule, SEVERITY_RANK.get(self.severity, 9),
@@ -55,6 +56,10 @@ class WaiverUse:
 
 
 # File names in reports
+
+# A run of path characters with at least one slash, as a reason spells a file before its line
+_FILE_NAME = re.compile(r"(?<![\w.+~/-])(?:\.{1,2}/|/)?[\w.+~-]+(?:/[\w.+~-]+)+")
+
 
 def _under(path, folder):
     return path == folder or path.startswith(folder.rstrip(os.sep) + os.sep)
@@ -98,6 +103,7 @@ class Locations:
                 roots.setdefault(real, logical)
         self.roots = sorted(roots.items(), key=lambda item: -len(item[0]))
         self.names = {}
+        self.words = {}
 
     def __call__(self, path):
         if path is None:
@@ -121,6 +127,27 @@ class Locations:
         if _under(real, self.real_cwd):
             return os.path.relpath(real, self.real_cwd)
         return spellings[1] if len(spellings) > 2 else absolute
+
+    def absolute(self, path):
+        """The full name of a file, through the same links as its short name."""
+        if path is None:
+            return None
+        return os.path.normpath(os.path.join(self.cwd, self(path)))
+
+    def text(self, text):
+        """A reason with every file it names spelled as a finding location."""
+        if not text or "/" not in text:
+            return text
+        return _FILE_NAME.sub(self._word, text)
+
+    def _word(self, match):
+        # Leave a sentence's closing period outside the name
+        word = match.group(0)
+        stem = word.rstrip(".")
+        if stem not in self.words:
+            is_file = os.path.isfile(os.path.join(self.cwd, stem))
+            self.words[stem] = self(stem) if is_file else stem
+        return self.words[stem] + word[len(stem):]
 
 
 def config_locations(config):
@@ -219,7 +246,7 @@ def write_report(path, config, modes, findings, waiver_uses, locate=None):
                     else finding.severity
                 lines.append(f"  [{state}] {_location(finding, locate)}  "
                              f"{' '.join(finding.objects)}")
-                lines.append(f"      {finding.reason}")
+                lines.append(f"      {locate.text(finding.reason)}")
                 if finding.waiver is not None:
                     lines.append(f"      waiver: {finding.waiver}")
         lines.append("")

@@ -9,8 +9,10 @@ from pathlib import Path
 import numpy as np
 
 from . import __version__
+from .config import load_config
 from .errors import InputError
 from .exceptions import Points, object_name, trace
+from .findings import Locations, config_locations
 from .reach import bit_pins, mode_inputs, mode_view
 
 FORMAT = "maypole-snapshot-1"
@@ -316,7 +318,8 @@ class Snapshot:
     @property
     def label(self):
         """The netlist files by their last two path parts (revA/1_synth.v)."""
-        netlist = self.data.get("netlist") or []
+        folder = self.data.get("cwd") or ""
+        netlist = [os.path.join(folder, path) for path in self.data.get("netlist") or []]
         parts = [os.path.join(os.path.basename(os.path.dirname(path)), os.path.basename(path))
                  for path in netlist]
         return ", ".join(parts) or self.data.get("top", "")
@@ -330,10 +333,35 @@ class Snapshot:
     def instances(self):
         return self.data.get("instances", [])
 
-    def write(self, path):
+    def write(self, path, locate=None):
+        """Write the snapshot with its files named as finding locations.
+
+        Names relative to the working directory are kept with that folder (cwd), because a
+        later drop can be checked from another one. Drops are compared by a file's last part.
+        """
         self.data["keys"] = self.keys.as_dict()
-        text = json.dumps(self.data, separators=(",", ":"))
+        locate = locate or _locations(self.data.get("config"))
+        data = dict(self.data, cwd=locate.cwd,
+                    netlist=[locate(name) for name in self.data.get("netlist") or []],
+                    modes={name: _named_mode(entry, locate)
+                           for name, entry in self.data["modes"].items()})
+        text = json.dumps(data, separators=(",", ":"))
         Path(path).write_text(text + "\n")
+
+
+def _locations(config):
+    """Finding locations of the run's configuration, or of the working directory alone."""
+    try:
+        return config_locations(load_config(config))
+    except (InputError, OSError, TypeError):
+        return Locations()
+
+
+def _named_mode(entry, locate):
+    named = dict(entry, patterns=[[locate(row[0])] + list(row[1:]) for row in entry["patterns"]])
+    if entry.get("coverage") is not None:
+        named["coverage"] = [dict(row, file=locate(row["file"])) for row in entry["coverage"]]
+    return named
 
 
 def snapshot_path(folder):
