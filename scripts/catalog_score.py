@@ -9,6 +9,7 @@ import os
 import shutil
 import subprocess
 import sys
+import tempfile
 import time
 import tomllib
 from concurrent.futures import ProcessPoolExecutor, as_completed
@@ -34,7 +35,9 @@ def tree_digest(folder, suffixes):
 def run_key(work, config_text, mode_args, previous_key):
     """Hash of everything a check reads: configuration, SDC, netlists, Liberty, checker code."""
     config = tomllib.loads(config_text)
-    digest = hashlib.sha256(config_text.encode())
+
+    # Key an edited netlist by its content, not by the run's own work folder
+    digest = hashlib.sha256(config_text.replace(str(work), "<drop>").encode())
     digest.update(tree_digest(work, {".sdc", ".tcl"}).encode())
     for path in config["design"]["netlist"] + config.get("parent", {}).get("netlist", []):
         digest.update(catalog.file_digest(path).encode())
@@ -69,8 +72,9 @@ def check(work, config_text, base, modes, previous=None):
     result = {"key": key, "out": str(stored / "maypole_out"), "findings": None, "cause": None}
     try:
         # Run this checkout's checker, whatever an installed copy points at, because the
-        # cache key holds this checkout's code
-        environment = dict(os.environ, PYTHONPATH=str(catalog.ROOT))
+        # cache key holds this checkout's code. PWD names the work folder through the build
+        # link, as a shell would, so that absolute names in the output keep the link.
+        environment = dict(os.environ, PYTHONPATH=str(catalog.ROOT), PWD=str(work))
         process = subprocess.run(command, cwd=work, capture_output=True, text=True,
                                  timeout=CHECK_TIMEOUT, env=environment)
         (work / "maypole.log").write_text(process.stdout + process.stderr)
@@ -96,12 +100,32 @@ def check(work, config_text, base, modes, previous=None):
 
     # Keep the output only for a finished run, so a stopped or broken run is redone
     if result["findings"] is not None:
-        if stored.exists():
-            shutil.rmtree(stored)
-        stored.mkdir(parents=True)
-        shutil.copytree(out, stored / "maypole_out")
-        (stored / "result.json").write_text(json.dumps(result))
+        store(stored, out, result)
     return result
+
+
+def store(stored, out, result):
+    """Put a finished run into the shared cache under its key, whole or not at all.
+
+    Another run can finish the same key at the same time. Its entry holds the same inputs,
+    so the first one renamed into place is kept and the other is dropped.
+    """
+    stored.parent.mkdir(parents=True, exist_ok=True)
+    staging = Path(tempfile.mkdtemp(prefix=f".{stored.name}.", dir=stored.parent))
+    try:
+        shutil.copytree(out, staging / "maypole_out")
+        (staging / "result.json").write_text(json.dumps(result))
+        if (stored / "result.json").is_file():
+            return
+        if stored.exists():
+            shutil.rmtree(stored, ignore_errors=True)
+        try:
+            os.rename(staging, stored)
+        except OSError:
+            if not (stored / "result.json").is_file():
+                raise
+    finally:
+        shutil.rmtree(staging, ignore_errors=True)
 
 
 # Matching
@@ -145,10 +169,10 @@ def judge(row, findings):
 
 # One row
 
-def score(row, configuration):
+def score(row, configuration, root):
     if configuration == "reduced":
         row = catalog.on_reduced(row)
-    work = catalog.BUILD / "score" / configuration / row["id"]
+    work = root / row["id"]
     outcome = {"id": row["id"], "batch": row["batch"], "priority": row["priority"],
                "reduced": row["reduced"], "flagged": False, "cause": ""}
     try:
@@ -223,12 +247,13 @@ def main():
         print(f"error: no qualified rows in {table}", file=sys.stderr)
         return 2
 
-    print(f"scoring {len(rows)} qualified rows ({args.configuration}) with {args.jobs} workers; "
-          f"{len(skipped)} rows not qualified are left out")
+    root = catalog.run_folder(catalog.BUILD / "score" / args.configuration)
+    print(f"scoring {len(rows)} qualified rows ({args.configuration}) with {args.jobs} workers "
+          f"in {root}; {len(skipped)} rows not qualified are left out")
     outcomes = []
     with ProcessPoolExecutor(max_workers=args.jobs, initializer=catalog.use_catalog,
                              initargs=(args.catalog,)) as pool:
-        futures = {pool.submit(score, row, args.configuration): row for row in rows}
+        futures = {pool.submit(score, row, args.configuration, root): row for row in rows}
         for future in as_completed(futures):
             row = futures[future]
             try:
@@ -249,8 +274,7 @@ def main():
     for o in sorted(outcomes, key=lambda o: o["id"]):
         lines.append(f"{o['id']}\t{o['batch']}\t{o['priority']}\t{str(o['reduced']).lower()}\t"
                      f"{'flagged' if o['flagged'] else 'miss'}\t{' '.join(o['cause'].split()) or '-'}")
-    out.parent.mkdir(parents=True, exist_ok=True)
-    out.write_text("\n".join(lines) + "\n")
+    catalog.write_atomic(out, "\n".join(lines) + "\n")
 
     # Figures per batch, then the reduced rows on their own. The bar is the first batch's,
     # and later batches are scored and reported on their own.
