@@ -128,13 +128,10 @@ while building, with its reason.
 3. **The checker ran once on the load-store unit before its first catalog was committed**, on the
    reduced synthesis of the RTL before its reset fix, as a probe of the design review (review row
    T3, now closed).
-4. **Catalog work folders are shared.** Two scoring runs at once write the same
-   `build/*-catalog/score/` folders, and one row (LSU-045) stopped without findings when that
-   happened outside the release run. Scored alone it is flagged.
-5. **BND-CASE with two modes** (review row T6). Where the block holds a pin alike in two modes and
+4. **BND-CASE with two modes** (review row T6). Where the block holds a pin alike in two modes and
    the parent tells them apart, the finding points at the block, even when the parent's edited
    mode is the one at fault.
-6. **Hierarchical netlists after CTS.** OpenROAD's hierarchical netlist writer leaves clock tree
+5. **Hierarchical netlists after CTS.** OpenROAD's hierarchical netlist writer leaves clock tree
    nets that CTS built across module boundaries undriven (`make vu-revc-hier-case`). Revision C's
    post-CTS and routed drops are written flat from the databases instead, so on those two netlist
    drops `-hierarchical` patterns and module pins resolve as on any flat netlist. The database
@@ -152,24 +149,24 @@ while building, with its reason.
    of a module pin follows its net's drivers; `get_pins` never returns a non-bus module port
    whose name has brackets (163 ports that CTS added on revision C's `u_lanes`). The first tests of
    review rows H7 to H9 were written by the engineer who made the fix; independent ones followed.
-7. **Hierarchical pins.** `set_clock_sense`, `set_clock_latency` and `set_propagated_clock` on a
+6. **Hierarchical pins.** `set_clock_sense`, `set_clock_latency` and `set_propagated_clock` on a
    hierarchical pin are not resolved to leaf pins, and the boundary checks skip parent generated
    clocks on hierarchical block pins. Where no clock sits at a `-source` pin's leaf driver, a
    generated clock's master is chosen by name among the nearest clocks. A loop cut can differ
    from sta's where a design has 100 or more loop roots.
-8. **OpenSTA 3.1.0 hangs** on `create_generated_clock` without `-master_clock` when `-source` is a
+7. **OpenSTA 3.1.0 hangs** on `create_generated_clock` without `-master_clock` when `-source` is a
    pin of a cell with timing checks. `timer-compare` refuses that form and fails the mode.
-9. **Front end against sta.** A bus declared with a value, a width mismatch and an unknown pin are
+8. **Front end against sta.** A bus declared with a value, a width mismatch and an unknown pin are
    input errors, where sta only warns. Fill and tap cells are dropped. A `return` at the top of an
    SDC file ends the file in the checker, where sta's `read_sdc` stops with an error. The list of
    sta commands for abbreviations must be generated again for another sta version. Reading a
    database needs `openroad` even when its netlist is cached.
-10. **Exception limits.** An exception partly cut by a later `-reset_path` is taken to cover
+9. **Exception limits.** An exception partly cut by a later `-reset_path` is taken to cover
     nothing when others are ranked. Combined coverage is split by clock-edge pair and endpoint
     only. A `-from` mixing pins and clocks gets a conservative rank. A setup-only multicycle is
     not ranked in the hold check. `all_registers -clock` ignores case values and loop cuts. A
     logic change that removes only part of an exception's coverage is not reported.
-11. **Crossing limits.** Synchronized bits form a Gray group only where their sources carry one
+10. **Crossing limits.** Synchronized bits form a Gray group only where their sources carry one
     value, judged one register level deep, so two flags loaded from different registers that
     change together are split, a shared synchronous reset port groups unrelated flags, and two
     independent toggles that meet in one gate are never checked together. Held data is judged
@@ -184,35 +181,35 @@ while building, with its reason.
     stages gives no XING-SYNC-HOP, and XING-NO-SYNC on a reset pin points at the port's input delay
     rather than at the waiving exception (three strict-xfail rows of
     `test_reset_sync_crossing.py`; catalog row LSU-025 expects the input delay's line).
-12. **Waivers.** A waiver covers a whole finding when its pattern matches any one of its objects.
+11. **Waivers.** A waiver covers a whole finding when its pattern matches any one of its objects.
     With `--previous`, a carried waiver covers only the logic it covered before, so on revision C
     synthesized the `rbus_wdata*` boundary waiver covers nothing (three WAIVER-UNUSED) because
     the finding there also names four bits that revision A never had.
-13. **Modes and the parent.** Modes are compared exception by exception, not path by path. Of the
+12. **Modes and the parent.** Modes are compared exception by exception, not path by path. Of the
     exception rules, only SDC-NO-MATCH is run on the parent's SDC. A block input delay on a clock
     that the parent lacks, or on a virtual clock, keeps the optimistic class. MODE-UNTIMED finds a
     case value as the cause of a clock stopped in one mode, but not a disable or a missing clock.
-14. **Drop map limits.** A mode whose clock network fails gets no snapshot entry, and nets are
+13. **Drop map limits.** A mode whose clock network fails gets no snapshot entry, and nets are
     followed by name only. Symmetric entries are paired by the indices in their names once
     structure cannot split them, so a resynthesis that renumbers look-alike entries without a
     structural trace is mapped by index. Deleting one register from a symmetric structure leaves
     nine points near it unmapped on the load-store unit. Index pairs are counted as structure in
     MAP-SUMMARY.
-15. **Boundary not compared** for inout ports, block ports that the parent leaves unconnected, the
+14. **Boundary not compared** for inout ports, block ports that the parent leaves unconnected, the
     block's own clock latency and propagated-clock settings, and pin-level ideal latency in the
     parent. A parent constant on a pin that the block leaves free is not compared. The unit-slip
     rule takes only an exact factor of 1000, and the divided-clock rule only ports wired straight
     to a parent port. The reduced vector unit has no parent netlist, so boundary rows run outside
     CI only. A pessimistic margin is the checker's estimate.
-16. **Review case L1 on the vector unit.** No data path joins the lanes and the register bus, so
+15. **Review case L1 on the vector unit.** No data path joins the lanes and the register bus, so
     the review's exact L1 drop is clean on this block. Row VU-016 is a variant, and a unit test
     covers L1 itself.
-17. **Block figures.** The vector unit has 39,172 cells after synthesis against the estimate of
+16. **Block figures.** The vector unit has 39,172 cells after synthesis against the estimate of
     48,000, the load-store unit 21,268 (22,264 for revision C) against 24,000; neither was padded
     or cut. Routed, the vector unit misses hold by 62 ps and the load-store unit by 45 ps after
     extraction, because no timing closure is attempted. `check_setup -verbose` warns about 2,748
     vector unit lane pins with multiple clocks.
-18. **Load-store unit design.** In revisions A and B, `req_ready` stays high for three or four core
+17. **Load-store unit design.** In revisions A and B, `req_ready` stays high for three or four core
     cycles after `rst_mem_n` asserts, so requests taken then are aborted, a listed fault of their
     testbench runs. Revision C shuts the port at once, which is itself a reset-domain crossing:
     `req_ready`, `take` and `grant` change between `clk_core` edges when `rst_mem_n` asserts, so
@@ -220,11 +217,10 @@ while building, with its reason.
     faults (doc/lsu.rst). A port cannot refuse a transfer at once on another domain's
     asynchronous reset without such a change. During a core reset the memory side still pops the
     FIFO until its side of the crossing is reset.
-19. **Not simulated.** No synthesized or routed netlist of either block was simulated, and a change
+18. **Not simulated.** No synthesized or routed netlist of either block was simulated, and a change
     of `lp_mode` or `cg_bypass` while running is not tested. The Murphi models were not run again
     for revision C.
-20. **Reports.** Some reasons (MODE-UNTIMED, crossings) and `boundary.json`'s `file_path` and the
-    snapshot still name files through the build link's target. A report's first line names the
-    configuration as it was given.
-21. **Check times vary with load.** The release run's check times beside the other release jobs
+19. **Reports.** A report's first line and the snapshot name the configuration as it was given,
+    and a file name with spaces inside a reason is not renamed to the working directory's form.
+20. **Check times vary with load.** The release run's check times beside the other release jobs
     are about twice those alone on the machine (runs/release.md).

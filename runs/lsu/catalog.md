@@ -64,7 +64,8 @@ kept too.
 | 44815e8, release run | 59 of 62 (95%) | 23 of 24 (96%) | 45 of 46 |
 
 At 23220ea, LSU-045 stopped without findings because another scoring run used the same work
-folder at the same time (the catalog's work folders under `build/lsu-catalog/score/` are shared).
+folder at the same time (the catalog's work folders under `build/lsu-catalog/score/` were shared
+then; each run has its own since 150a904).
 Scored alone at a0f4565 it was flagged, and it is flagged in the release run.
 
 | row | batch | cause | outcome |
