@@ -68,10 +68,10 @@ Release 2.0 meets the same bars on the load-store unit (IHP SG13G2, two RM_IHPSG
 `clk_core` and the asynchronous `clk_mem` with a two-level divided chain, falling-edge capture
 registers, a clock gate with a bypass mux, two modes) and on revision C of the vector unit, whose
 hierarchy is renamed and kept through synthesis, CTS and routing. Its figures come from one
-release run, `make release` from a fresh clone, in four invocations between 02:00:47 and 04:28:55
-UTC on 2026-12-21. The checks, comparisons, confirmations and catalogs ran at commit 44815e8 and
-the last invocation finished at commit 59af4c8, which changed only the release driver
-(runs/release.md). The clean drops are the vector unit's revisions A, B and C (synthesized,
+release run, `make release` from a fresh clone, in five invocations between 02:00:47 and 05:05:59
+UTC on 2026-12-21 (runs/release.md). The figures below are those of the last invocation, which
+ran every check, comparison, confirmation and catalog batch at commit cbff45b. The same jobs at
+commit 44815e8, before three later checker changes, gave the same counts. The clean drops are the vector unit's revisions A, B and C (synthesized,
 post-CTS, routed netlist and routed database) and SDC revision 2, and the load-store unit's
 revision A (synthesized, post-CTS, routed netlist and database), revision B, revision C, the SDC
 edit drop and the reduced configuration, twenty drop configurations in all.
@@ -82,9 +82,9 @@ edit drop and the reduced configuration, twenty drop configurations in all.
 | clock agreement with the timer, synthesized, post-CTS and routed | met: 0 differences on every register clock pin (3,790, 3,834 on revision C synthesized, 3,802 after CTS), against OpenROAD on each database as well | met: 0 differences on 3,202 pins (3,205 on revision C, 269 reduced), sense included, against OpenROAD on the database as well | runs/release.md |
 | defect catalog, at least 90% of the first batch | met: 50 of 52 (96%) | met: 59 of 62 (95%) | runs/vector_unit/catalog.md, runs/lsu/catalog.md |
 | every boundary finding confirmed by the timer | met: 18 of 18 on each of 12 configurations | met: 8 of 8 (18 of 18 on the SDC edit drop) on 7 configurations; the reduced drop has no wrapper | runs/release.md |
-| full check of the routed block within 10 minutes, every mode, in one process | met: 37.1 s beside the other release jobs, 19.8 s alone | met: 15.2 s and 8.2 s | runs/release.md |
+| full check of the routed block within 10 minutes, every mode, in one process | met: 43.7 s beside the other release jobs, 20.5 s alone | met: 17.2 s and 8.8 s | runs/release.md |
 | drops as a chain with `--previous` | revision A routed to revision C: every revision A key point mapped, the traded flag synchronizers reported as role changes, the held-data waivers moved, no EXC-COVERAGE-CHANGED | revision A to B to C: every key point mapped, 13 role changes for the renamed stages, all three design waivers moved, no EXC-COVERAGE-CHANGED | runs/vector_unit/chain.md, runs/lsu/chain.md |
-| release run from a clean checkout within 6 hours | met: 2 hours 28 minutes from first start to last end | | runs/release.md |
+| release run from a clean checkout within 6 hours | met: 3 hours 5 minutes from first start to last end, every bar met at the end of each of the last two invocations | | runs/release.md |
 
 Later catalog batches are scored on their own, and every first score is kept beside the later
 ones:
@@ -103,7 +103,7 @@ checker's new reading of a routed database with a module hierarchy are in
 doc/design_review.rst (rows H1 to H12).
 
 The figures in this README come from the runs at the commits named above and in the run
-records. The later commits change only tests, documents and records.
+records. The commits after cbff45b change only tests, documents and records.
 
 ## Known issues
 

@@ -18,12 +18,14 @@ inputs had changed.
 | 2 | ab22135 | 04:08:03 | 04:09:55 | 2 min | the flows again (make no-ops, 0.3 to 1.3 s each), the new load-store unit revision C synthesis (22.0 s), the revision C flat netlists written from the kept databases (10.1 s), and the four timer baselines |
 | 3 | 44815e8 | 04:13:00 | 04:25:58 | 13 min | every check, timer comparison, confirmation and catalog batch. The reduced load-store unit's confirm stopped because that configuration has no wrapper, so the idle-machine jobs, which wait for every other job, were not run |
 | 4 | 59af4c8 | 04:28:20 | 04:28:55 | 35 s | the driver fix (no confirm without a wrapper); every finished job was skipped by its stamp, the catalogs were called and answered from their caches in 0.5 to 1.2 s, and the two idle-machine checks ran |
+| 5 | cbff45b | 04:55:17 | 05:05:59 | 11 min | every check, timer comparison, confirmation, catalog batch and idle-machine check again, because the checker had changed (`-through` a hierarchical pin, file names in reasons and records, catalog work folders); flows and baselines were make no-ops |
 
-From the first start to the last end the release took 2 hours 28 minutes, within the 6 hours that
-the budget allows. The flows are most of it: the vector unit's revision A took 3,623 s, revision C
+From the first start to the last end the release took 3 hours 5 minutes, within the 6 hours that
+the budget allows. Invocations 1 to 4 alone, which met every bar at 59af4c8, took 2 hours 28
+minutes. The flows are most of it: the vector unit's revision A took 3,623 s, revision C
 2,828 s after it, and the load-store unit's revision A 804 s after that, one after another
 because the core budget of invocation 1 did not let two large flows run together. The checker's
-part of the run, invocation 3, took 13 minutes.
+part of the run took 13 minutes in invocation 3 and 11 minutes in invocation 5.
 
 ## Stage times
 
@@ -36,52 +38,57 @@ part of the run, invocation 3, took 13 minutes.
 | load-store unit revision C synthesis | 22.0 s |
 | revision C flat netlists from the kept databases | 10.1 s |
 | timer baselines (vector unit A and B, SDC revision 2, revision C; load-store unit) | 61, 66, 49, 21 s |
-| `check`, 20 drop configurations | 1.1 to 43.7 s each |
-| `timer-compare`, 20 drop configurations | 1.1 to 38.0 s each |
-| `confirm`, 19 drop configurations | 21 to 101 s each |
-| vector unit catalog, qualification and score (three batches) | 165 s and 311 s |
-| load-store unit catalog, qualification and score (two batches) | 31 s and 107 s |
+| `check`, 20 drop configurations | 0.9 to 59.2 s each |
+| `timer-compare`, 20 drop configurations | 1.4 to 36.7 s each |
+| `confirm`, 19 drop configurations | 21 to 104 s each |
+| vector unit catalog, qualification and score (three batches) | 26 s and 319 s |
+| load-store unit catalog, qualification and score (two batches) | 3 s and 108 s |
 
-Invocation 3 ran 10 workers within a budget of 16 cores, so every check ran beside up to nine
-other release jobs at a time: the first ones beside the timer comparisons and the baselines'
-tail, the later ones beside confirmations, which re-time the wrapper in sta. No other work ran on
-the machine during invocations 3 and 4. The check times in the table below are the checker's own
+The checker's times are those of invocation 5. Qualification ran from its sta cache there (165 s
+and 31 s in invocation 3).
+
+Invocations 3 and 5 ran 10 workers within a budget of 16 cores, so every check ran beside up to
+nine other release jobs at a time: the first ones beside the timer comparisons, the later ones
+beside confirmations, which re-time the wrapper in sta. No other work ran on the machine during
+invocations 3 to 5. The check times in the table below are the checker's own
 profile totals under that load. The routed check of each block was then run once more after
 every other job, with every core reserved for it, so that nothing else ran beside it:
 
 | routed check, with its wrapper, every mode | beside the other release jobs | alone on the machine |
 | --- | --- | --- |
-| vector unit revision A, three modes | 37.1 s | 19.8 s |
-| load-store unit revision A, two modes | 15.2 s | 8.2 s |
+| vector unit revision A, three modes | 43.7 s | 20.5 s |
+| load-store unit revision A, two modes | 17.2 s | 8.8 s |
 
-## Results at commit 59af4c8
+Invocations 3 and 4 gave 37.1 s and 19.8 s, 15.2 s and 8.2 s.
 
-The checks, comparisons and confirmations come from invocation 3 (commit 44815e8). Invocation 4
-changed only the release driver and skipped them by their stamps, which hash the checker's code,
-the configurations and every file they read.
+## Results at commit cbff45b
+
+The checks, comparisons, confirmations and catalogs below come from invocation 5 (commit
+cbff45b). Invocation 3 (commit 44815e8) gave the same counts in every column; only the check
+times differ.
 
 | drop | errors | warnings | waived, with their reason | timer differences | boundary findings confirmed | check time (s) |
 | --- | --- | --- | --- | --- | --- | --- |
-| vector unit revision A synthesized | 0 | 24 | 24 | 0 | 18 of 18 | 23.8 |
-| revision A post-CTS | 0 | 24 | 24 | 0 | 18 of 18 | 31.3 |
-| revision A routed | 0 | 24 | 24 | 0 | 18 of 18 | 37.1 |
-| revision A routed (`.odb`) | 0 | 24 | 24 | 0, sta and OpenROAD | 18 of 18 | 37.7 |
-| revision B synthesized | 0 | 37 | 24 | 0 | 18 of 18 | 35.9 |
-| SDC revision 2, synthesized | 0 | 24 | 24 | 0 | 18 of 18 | 26.5 |
-| SDC revision 2, post-CTS | 0 | 24 | 24 | 0 | 18 of 18 | 35.1 |
-| SDC revision 2, routed | 0 | 24 | 24 | 0 | 18 of 18 | 41.1 |
-| revision C synthesized | 0 | 29 | 18 | 0 | 18 of 18 | 36.6 |
-| revision C post-CTS | 0 | 24 | 24 | 0 | 18 of 18 | 38.8 |
-| revision C routed | 0 | 24 | 24 | 0 | 18 of 18 | 35.3 |
-| revision C routed (`.odb`) | 0 | 24 | 24 | 0, sta and OpenROAD | 18 of 18 | 42.7 |
-| load-store unit revision A synthesized | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 15.0 |
-| revision A post-CTS | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 12.8 |
-| revision A routed | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 15.2 |
-| revision A routed (`.odb`) | 0 | 1,036 | 1,036 | 0, sta and OpenROAD | 8 of 8 | 16.3 |
-| revision B synthesized | 0 | 1,049 | 1,036 | 0 | 8 of 8 | 21.2 |
-| revision C synthesized | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 17.5 |
-| SDC edit drop | 0 | 1,046 | 1,036 | 0 | 18 of 18 | 13.4 |
-| reduced | 0 | 36 | 36 | 0 | no wrapper | 0.6 |
+| vector unit revision A synthesized | 0 | 24 | 24 | 0 | 18 of 18 | 35.0 |
+| revision A post-CTS | 0 | 24 | 24 | 0 | 18 of 18 | 36.3 |
+| revision A routed | 0 | 24 | 24 | 0 | 18 of 18 | 43.7 |
+| revision A routed (`.odb`) | 0 | 24 | 24 | 0, sta and OpenROAD | 18 of 18 | 37.9 |
+| revision B synthesized | 0 | 37 | 24 | 0 | 18 of 18 | 26.1 |
+| SDC revision 2, synthesized | 0 | 24 | 24 | 0 | 18 of 18 | 31.5 |
+| SDC revision 2, post-CTS | 0 | 24 | 24 | 0 | 18 of 18 | 36.3 |
+| SDC revision 2, routed | 0 | 24 | 24 | 0 | 18 of 18 | 38.8 |
+| revision C synthesized | 0 | 29 | 18 | 0 | 18 of 18 | 26.0 |
+| revision C post-CTS | 0 | 24 | 24 | 0 | 18 of 18 | 33.7 |
+| revision C routed | 0 | 24 | 24 | 0 | 18 of 18 | 58.0 |
+| revision C routed (`.odb`) | 0 | 24 | 24 | 0, sta and OpenROAD | 18 of 18 | 55.8 |
+| load-store unit revision A synthesized | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 12.8 |
+| revision A post-CTS | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 13.5 |
+| revision A routed | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 17.2 |
+| revision A routed (`.odb`) | 0 | 1,036 | 1,036 | 0, sta and OpenROAD | 8 of 8 | 15.0 |
+| revision B synthesized | 0 | 1,049 | 1,036 | 0 | 8 of 8 | 21.1 |
+| revision C synthesized | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 14.8 |
+| SDC edit drop | 0 | 1,046 | 1,036 | 0 | 18 of 18 | 13.1 |
+| reduced | 0 | 36 | 36 | 0 | no wrapper | 0.5 |
 
 Every warning carries its reason. The timer comparisons covered 3,790 register clock pins per
 mode on the vector unit's revisions A and B, 3,834 on revision C synthesized and 3,802 on its
@@ -115,4 +122,5 @@ The stop and restart of release 1.0 was not repeated. The flows ran alone in inv
 earlier commit, while the checker was being changed, and their results were taken up by make
 without a rebuild in the later invocations, because none of their inputs changed. Invocation 3
 failed one job, the reduced load-store unit's confirm, which the driver should not have run; the
-fix is the only change of invocation 4. No netlist was simulated.
+fix is the only change of invocation 4. Invocation 5 ran every check again after three checker
+changes, with the same counts in every column. No netlist was simulated.
