@@ -51,7 +51,34 @@ Invocations 3 and 5 ran 10 workers within a budget of 16 cores, so every check r
 nine other release jobs at a time: the first ones beside the timer comparisons, the later ones
 beside confirmations, which re-time the wrapper in sta. No other work ran on the machine during
 invocations 3 to 5. The check times in the table below are the checker's own
-profile totals under that load. The routed check of each block was then run once more after
+profile totals under that load. The table gives, for each check of invocation 5, its job wall time, the most release jobs that ran beside
+it at one moment, and every job that overlapped it, by kind (a catalog job runs its own pool of
+workers):
+
+| check | wall (s) | most jobs beside it at once | jobs that overlapped it |
+| --- | --- | --- | --- |
+| vu.reva_synth | 36.1 | 9 | 19 timer-compare, 4 check, 2 baseline, 1 flow |
+| vu.reva_cts | 37.9 | 9 | 8 confirm, 7 check, 2 timer-compare |
+| vu.reva_route | 44.9 | 9 | 10 confirm, 4 check |
+| vu.reva_route_odb | 39.0 | 9 | 11 confirm, 5 check |
+| vu.revb_synth | 27.2 | 8 | 8 confirm, 2 check, 1 catalog |
+| vu.reva_synth_r2 | 32.4 | 9 | 17 timer-compare, 2 check, 1 baseline |
+| vu.reva_cts_r2 | 37.3 | 9 | 7 confirm, 6 check, 4 timer-compare |
+| vu.reva_route_r2 | 39.8 | 9 | 9 confirm, 5 check |
+| vu.revc_synth | 27.0 | 8 | 7 confirm, 2 check |
+| vu.revc_cts | 34.7 | 6 | 5 confirm, 2 catalog |
+| vu.revc_route | 59.2 | 6 | 5 confirm, 1 check, 1 catalog |
+| vu.revc_route_odb | 56.9 | 6 | 4 confirm, 1 check, 1 catalog |
+| lsu.reva_synth | 13.7 | 9 | 11 timer-compare, 2 check |
+| lsu.reva_cts | 14.4 | 9 | 7 timer-compare, 4 confirm, 3 check |
+| lsu.reva_route | 18.6 | 9 | 6 confirm, 3 check, 1 timer-compare |
+| lsu.reva_route_odb | 16.0 | 9 | 5 confirm, 3 check, 1 timer-compare |
+| lsu.revb_synth | 21.9 | 9 | 8 confirm, 4 check |
+| lsu.revc_synth | 15.7 | 9 | 6 confirm, 3 check |
+| lsu.reva_synth_edit | 13.8 | 9 | 9 timer-compare, 5 check, 3 confirm |
+| lsu.reduced_synth | 0.9 | 9 | 7 timer-compare, 2 check |
+
+The routed check of each block was then run once more after
 every other job, with every core reserved for it, so that nothing else ran beside it:
 
 | routed check, with its wrapper, every mode | beside the other release jobs | alone on the machine |
