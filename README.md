@@ -222,5 +222,9 @@ while building, with its reason.
     for revision C.
 19. **Reports.** A report's first line and the snapshot name the configuration as it was given,
     and a file name with spaces inside a reason is not renamed to the working directory's form.
+    Run from a folder that the shell names through the `build/` link, with a relative
+    configuration under a link inside it, locations and reasons print through the link's target
+    (a strict-xfail row of `test_reason_paths.py`). A previous snapshot's row without a
+    counterpart is skipped without a finding.
 20. **Check times vary with load.** The release run's check times beside the other release jobs
     are about twice those alone on the machine (runs/release.md).
