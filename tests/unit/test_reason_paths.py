@@ -253,6 +253,12 @@ def test_boundary_reasons_avoid_the_link_target(boundary):
                           "absolute path through the outer link's target")
 def test_working_folder_through_the_build_link():
     root, store, work = layout("shell_folder", CASE)
+
+    # Name the working folder through an outer link of its own, as build/ is in a checkout,
+    # so that the case does not depend on whether the test folder itself lies behind one
+    outer = root / "outer"
+    outer.symlink_to(root, target_is_directory=True)
+    work = outer / "work"
     result = run_in_shell_folder(work, "check", "inputs/config.toml", "--mode", "func",
                                  "--mode", "parked", "--out", "out")
     assert result.returncode == 1, result.stderr
