@@ -18,6 +18,12 @@ MODULES = {
     "vu_core": "vec_ctrl",
 }
 
+# Modules that share a file with another, renamed with them
+SHARED_MODULES = {
+    "vu_cross_reset": "vec_cross_reset",
+}
+MODULE_NAMES = {**MODULES, **SHARED_MODULES}
+
 # Instances and generate blocks, renamed in every file. The two flag
 # synchronizers swap names, since revision C names a synchronizer after the
 # domain it enters.
@@ -132,7 +138,7 @@ def derive_rtl(rtl, out):
         text = (rtl / f"{old}.sv").read_text()
         if not re.search(rf"^module {old}\b", text, re.M):
             sys.exit(f"derive_revc: {old}.sv does not define {old}")
-        texts[f"{new}.sv"] = rename(rename(text, MODULES), INSTANCES)
+        texts[f"{new}.sv"] = rename(rename(text, MODULE_NAMES), INSTANCES)
     texts["vu_pkg.sv"] = (rtl / "vu_pkg.sv").read_text()
 
     # Cut revision A's top level into statements, each to be placed exactly once
@@ -146,7 +152,7 @@ def derive_rtl(rtl, out):
     # Fill the templates
     for template, name in TEMPLATES.items():
         text = fill((HERE / template).read_text(), header, statements)
-        texts[name] = rename(rename(text, MODULES), INSTANCES)
+        texts[name] = rename(rename(text, MODULE_NAMES), INSTANCES)
     for statement in statements:
         if statement["used"] != 1:
             keys = " ".join(sorted(statement["keys"]))

@@ -30,16 +30,38 @@ module vector_unit
   output logic [DATA_W-1:0] vout_data
 );
 
-  // Resets: each domain alone, and both for the crossing
-  logic rst_both_n;
-  logic core_rst_n, rbus_rst_n, core_xrst_n, rbus_xrst_n;
+  // Resets of each domain alone
+  logic core_rst_n, rbus_rst_n;
 
-  assign rst_both_n = rst_core_n & rst_rbus_n;
+  vu_reset_sync u_core_rst (.clk(clk_core), .arst_n(rst_core_n), .rst_n(core_rst_n));
+  vu_reset_sync u_rbus_rst (.clk(clk_rbus), .arst_n(rst_rbus_n), .rst_n(rbus_rst_n));
 
-  vu_reset_sync u_core_rst  (.clk(clk_core), .arst_n(rst_core_n), .rst_n(core_rst_n));
-  vu_reset_sync u_rbus_rst  (.clk(clk_rbus), .arst_n(rst_rbus_n), .rst_n(rbus_rst_n));
-  vu_reset_sync u_core_xrst (.clk(clk_core), .arst_n(rst_both_n), .rst_n(core_xrst_n));
-  vu_reset_sync u_rbus_xrst (.clk(clk_rbus), .arst_n(rst_both_n), .rst_n(rbus_xrst_n));
+  // Crossing resets: a domain's own reset asserts its side at once and reaches the other side
+  // as a request, which that side takes on its own clock edges
+  logic core_xreq_n, rbus_xreq_n, core_xdown, rbus_xdown;
+  logic core_xrst_n, rbus_xrst_n, core_launch_rst_n, rbus_launch_rst_n;
+
+  vu_cross_reset u_core_xrst (
+    .clk          (clk_core),
+    .rst_n        (core_rst_n),
+    .peer_req_n   (rbus_xreq_n),
+    .peer_down    (rbus_xdown),
+    .req_n        (core_xreq_n),
+    .down         (core_xdown),
+    .xrst_n       (core_xrst_n),
+    .launch_rst_n (core_launch_rst_n)
+  );
+
+  vu_cross_reset u_rbus_xrst (
+    .clk          (clk_rbus),
+    .rst_n        (rbus_rst_n),
+    .peer_req_n   (core_xreq_n),
+    .peer_down    (core_xdown),
+    .req_n        (rbus_xreq_n),
+    .down         (rbus_xdown),
+    .xrst_n       (rbus_xrst_n),
+    .launch_rst_n (rbus_launch_rst_n)
+  );
 
   // Divide the core clock by two
   logic clk_div_qn, clk_div;
@@ -80,7 +102,7 @@ module vector_unit
   logic                    cmd_empty, cmd_pop, cmd_full, cmd_push;
   logic [CMD_W-1:0]        cmd_rdata, cmd_wdata;
   logic [31:0]             core_status, rbus_status;
-  logic                    halt, halt_core, rbus_up_core, core_up_rbus;
+  logic                    halt, halt_core, rbus_up_core, core_up_rbus, status_held;
   logic                    core_up_q, rbus_up_q;
 
   vu_core #(
@@ -141,7 +163,7 @@ module vector_unit
   vu_rbus #(.CONFIG_WORD(CONFIG_WORD)) u_rbus (
     .clk         (clk_rbus),
     .rst_n       (rbus_rst_n),
-    .confirmed   (rbus_up_q && core_up_rbus),
+    .confirmed   (rbus_up_q && core_up_rbus && status_held),
     .rbus_valid  (rbus_valid),
     .rbus_write  (rbus_write),
     .rbus_addr   (rbus_addr),
@@ -169,16 +191,18 @@ module vector_unit
 
   // Commands from the register bus into the core
   vu_async_fifo #(.WIDTH(CMD_W), .DEPTH(FIFO_DEPTH)) u_cmd_fifo (
-    .wclk   (clk_rbus),
-    .wrst_n (rbus_xrst_n),
-    .push   (cmd_push),
-    .wdata  (cmd_wdata),
-    .full   (cmd_full),
-    .rclk   (clk_core),
-    .rrst_n (core_xrst_n),
-    .pop    (cmd_pop),
-    .rdata  (cmd_rdata),
-    .empty  (cmd_empty)
+    .wclk        (clk_rbus),
+    .wrst_n      (rbus_xrst_n),
+    .wgray_rst_n (rbus_launch_rst_n),
+    .push        (cmd_push),
+    .wdata       (cmd_wdata),
+    .full        (cmd_full),
+    .rclk        (clk_core),
+    .rrst_n      (core_xrst_n),
+    .rgray_rst_n (core_launch_rst_n),
+    .pop         (cmd_pop),
+    .rdata       (cmd_rdata),
+    .empty       (cmd_empty)
   );
 
   // Control bits into the core
@@ -197,13 +221,16 @@ module vector_unit
     .sync2_q (core_up_rbus)
   );
 
-  // Status back to the register bus
+  // Status back to the register bus, which takes no request until the first word is held
   vu_handshake #(.WIDTH(32)) u_status_hs (
     .src_clk   (clk_core),
-    .src_rst_n (core_xrst_n),
+    .req_rst_n (core_launch_rst_n),
+    .src_en    (core_up_q),
     .src_data  (core_status),
     .dst_clk   (clk_rbus),
     .dst_rst_n (rbus_xrst_n),
+    .ack_rst_n (rbus_launch_rst_n),
+    .dst_held  (status_held),
     .dst_data  (rbus_status)
   );
 

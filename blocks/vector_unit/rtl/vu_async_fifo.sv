@@ -5,12 +5,14 @@ module vu_async_fifo #(
 ) (
   input  logic             wclk,
   input  logic             wrst_n,
+  input  logic             wgray_rst_n,
   input  logic             push,
   input  logic [WIDTH-1:0] wdata,
   output logic             full,
 
   input  logic             rclk,
   input  logic             rrst_n,
+  input  logic             rgray_rst_n,
   input  logic             pop,
   output logic [WIDTH-1:0] rdata,
   output logic             empty
@@ -36,14 +38,15 @@ module vu_async_fifo #(
   assign wbin_next  = wbin + {{AW{1'b0}}, push & ~full_q};
   assign wgray_next = (wbin_next >> 1) ^ wbin_next;
 
+  // Each pointer has its own reset, because the other side samples it
+  always_ff @(posedge wclk or negedge wgray_rst_n) begin
+    if (!wgray_rst_n) wgray_q <= '0;
+    else              wgray_q <= wgray_next;
+  end
+
   always_ff @(posedge wclk or negedge wrst_n) begin
-    if (!wrst_n) begin
-      wgray_q <= '0;
-      full_q  <= 1'b0;
-    end else begin
-      wgray_q <= wgray_next;
-      full_q  <= wgray_next == {~rgray_wclk[AW:AW-1], rgray_wclk[AW-2:0]};
-    end
+    if (!wrst_n) full_q <= 1'b0;
+    else         full_q <= wgray_next == {~rgray_wclk[AW:AW-1], rgray_wclk[AW-2:0]};
   end
 
   always_ff @(posedge wclk) begin
@@ -65,14 +68,14 @@ module vu_async_fifo #(
   assign rbin_next  = rbin + {{AW{1'b0}}, pop & ~empty_q};
   assign rgray_next = (rbin_next >> 1) ^ rbin_next;
 
+  always_ff @(posedge rclk or negedge rgray_rst_n) begin
+    if (!rgray_rst_n) rgray_q <= '0;
+    else              rgray_q <= rgray_next;
+  end
+
   always_ff @(posedge rclk or negedge rrst_n) begin
-    if (!rrst_n) begin
-      rgray_q <= '0;
-      empty_q <= 1'b1;
-    end else begin
-      rgray_q <= rgray_next;
-      empty_q <= rgray_next == wgray_rclk;
-    end
+    if (!rrst_n) empty_q <= 1'b1;
+    else         empty_q <= rgray_next == wgray_rclk;
   end
 
   assign rdata = mem_q[rbin[AW-1:0]];
