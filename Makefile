@@ -5,6 +5,7 @@ PYTHON ?= python3
 
 include blocks/vector_unit/vector_unit.mk
 include blocks/vector_unit/tb/tb.mk
+include blocks/vector_unit/tb/reset_domains.mk
 include blocks/lsu/lsu.mk
 include blocks/lsu/tb/tb.mk
 include blocks/lsu/model/model.mk
@@ -47,7 +48,7 @@ planted:
 CI_JOBS ?= 6
 
 ci:
-	bash scripts/ci_phases.sh catalog-lock-check unit vu-tb vu-formal lsu-tb vu-reduced-check \
+	bash scripts/ci_phases.sh catalog-lock-check unit vu-tb vu-reset-domains vu-formal lsu-tb vu-reduced-check \
 	    catalog-reduced planted
 
 # Checker on every full-size drop, outside CI

@@ -92,11 +92,11 @@ set_multicycle_path $config_cycles -setup -from $result_shift -to $result_queue
 set_multicycle_path [expr {$config_cycles - 1}] -hold -from $result_shift -to $result_queue
 
 # Crossing reset requests and states, each into the other controller's synchronizer
-set core_xrst_out [get_cells {u_core_xrst.req_n_q* u_core_xrst.down_q*}]
+set core_xrst_out [get_cells {u_core_xrst.req_n* u_core_xrst.down$*}]
 set rbus_xrst_in  [get_cells {u_rbus_xrst.rst_meta_q* u_rbus_xrst.down_meta_q*}]
 set_max_delay $crossing_max -ignore_clock_latency -from $core_xrst_out -to $rbus_xrst_in
 set_false_path -hold -from $core_xrst_out -to $rbus_xrst_in
-set rbus_xrst_out [get_cells {u_rbus_xrst.req_n_q* u_rbus_xrst.down_q*}]
+set rbus_xrst_out [get_cells {u_rbus_xrst.req_n* u_rbus_xrst.down$*}]
 set core_xrst_in  [get_cells {u_core_xrst.rst_meta_q* u_core_xrst.down_meta_q*}]
 set_max_delay $crossing_max -ignore_clock_latency -from $rbus_xrst_out -to $core_xrst_in
 set_false_path -hold -from $rbus_xrst_out -to $core_xrst_in
