@@ -90,7 +90,9 @@ keeping memory busy at one request per ``clk_mem`` cycle needs ``4 + 4 T_core / 
 entries, 8 at equal clock rates and fewer when the core clock is the faster one. The full size
 has 16, so a burst of eight more requests can wait behind a stalled memory without stopping the
 core. The reduced size has 4 and cannot keep memory busy at equal rates. It is sized to contain
-every structure, not for throughput.
+every structure, not for throughput. This derivation holds for revision A only. From revision B
+on, the memory side pops the FIFO only while its request register is empty (see Drops), so memory
+gets at most one request every second ``clk_mem`` cycle, whatever the depth.
 
 The store queue holds stores only while the FIFO has no room, because a drain is started
 whenever it has. Its 32 entries let the core keep taking stores and forwarding loads through a
@@ -320,7 +322,8 @@ miss and goes to memory. A drain reads the oldest entry, frees it at once and pu
 the FIFO in stage 1.
 
 In stage 1 a drained store or a missing load is pushed to the FIFO, and a missing load's tag
-joins the load queue. A forward is answered on ``rsp`` in the next cycle.
+joins the load queue. ``rsp_valid`` of a forward rises on the first ``clk_core`` edge after the
+edge that takes the load.
 
 ``req_ready`` is high when the crossing is up, stage 1 is not stalled, the store queue has a
 free entry, the load queue has room for one more load (counting a miss in stage 1) and the drain
@@ -441,7 +444,9 @@ falling flag changes nothing on the core side. A reset of one domain runs as fol
    clock.
 
 A request lasts until it is answered, so a reset shorter than the other clock's period still
-resets both sides of the crossing. Both clocks must run for a crossing reset to end.
+resets both sides of the crossing. Both clocks must run for a crossing reset to end. Either clock
+can be held low while the unit is idle, also during a reset of the other domain, and the unit
+resumes once it runs again.
 
 After a crossing reset, the memory side raises its up flag once the request output register is
 empty and memory owes no read. The core side raises its own flag once the synchronized memory
@@ -486,7 +491,7 @@ only what a memory reset does to the request port and the drain, and is describe
      - cleared by memory's own reset
    * - dividers, refresh timer
      - kept
-     - reset
+     - reset, and ``mem_refresh`` is low
    * - ``req_ready``
      - low at once, and until both sides are up
      - low from the third ``clk_core`` edge after the assertion (at the latest the fourth) until
