@@ -191,6 +191,12 @@ def render_config(base, sdc_base=None):
     if sdc_base and sdc_base != base:
         for old, new in zip(sdc_folders(base), sdc_folders(sdc_base)):
             template = template.replace(f'"{old}/', f'"{new}/')
+
+        # Give each mode every file that the same mode reads on the SDC base
+        other = tomllib.loads((CATALOG / "configs" / f"{sdc_base}.toml").read_text())
+        for mode in other.get("mode", []) + other.get("parent", {}).get("mode", []):
+            files = ", ".join(f'"{path}"' for path in mode["sdc"])
+            template = template.replace(f'sdc = ["{mode["sdc"][0]}"]', f"sdc = [{files}]")
     return template.replace("@REPO@", str(ROOT))
 
 

@@ -40,9 +40,13 @@ vu-stage-revb:
 	python3 $(VU_DIR)/revb/derive_revb.py $(VU_DIR)/rtl $(VU_BUILD)/revb-rtl
 	$(call vu_stage,revB,$(VU_BUILD)/revb-rtl)
 
-# Revision A through routing, full size
+# Revision A through routing, full size. Hold repair after CTS stops with ODB-1200 on this
+# netlist (an OpenROAD fault in InsertBufferBeforeLoads), so it is skipped there; the repair
+# after global routing still runs.
+VU_REVA_SETTINGS := SKIP_CTS_REPAIR_TIMING=1
+
 vu-reva: vu-stage-reva
-	$(call VU_ORFS_MAKE,revA) $(VU_ORFS)/logs/asap7/vector_unit/revA/6_report.log
+	$(call VU_ORFS_MAKE,revA) $(VU_REVA_SETTINGS) $(VU_ORFS)/logs/asap7/vector_unit/revA/6_report.log
 	$(MAKE) -f $(VU_DIR)/vector_unit.mk vu-reva-netlists
 
 vu-reva-synth: vu-stage-reva

@@ -48,4 +48,29 @@ module reset_sync_check (
   // Show that a release is reachable
   always @(*) cover (rst_n);
 
+  // Crossing reset controller on the same clock and reset, with the other domain's request and
+  // state changing at any time
+  (* anyseq *) logic peer_req_n, peer_down;
+  logic req_n, down, xrst_n, launch_rst_n;
+
+  vu_cross_reset cross (
+    .clk          (clk),
+    .rst_n        (arst_n),
+    .peer_req_n   (peer_req_n),
+    .peer_down    (peer_down),
+    .req_n        (req_n),
+    .down         (down),
+    .xrst_n       (xrst_n),
+    .launch_rst_n (launch_rst_n)
+  );
+
+  // The request, state, crossing reset and launch reset keep their reset values at the edge
+  // nearest a release, so a release that misses recovery changes none of them. It can only
+  // start the two synchronizers one cycle later, as a missed sample would.
+  always @(*) begin
+    if (rising && low_seen) assert (!req_n && !xrst_n && down && launch_rst_n);
+  end
+
+  always @(*) cover (xrst_n && launch_rst_n);
+
 endmodule

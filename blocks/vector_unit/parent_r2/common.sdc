@@ -40,8 +40,8 @@ set_output_delay -clock clk_rbus -min 0 $rbus_outputs
 
 # Block's reset synchronizers tolerate a release that misses recovery, so their asynchronous
 # inputs are not timed
-set reset_sync_pins [get_pins {u_vu/u_core_rst.*/RESETN
-                               u_vu/u_rbus_rst.*/RESETN}]
+set reset_sync_pins [get_pins {u_vu/u_core_rst.*/RESETN u_vu/u_rbus_rst.*/RESETN
+                               u_vu/u_core_xrst.*/RESETN u_vu/u_rbus_xrst.*/RESETN}]
 set_false_path -to $reset_sync_pins
 
 # Block crossings between clk_rbus and clk_core, bounded as in the block's own constraints
@@ -96,13 +96,3 @@ set result_shift [get_cells u_vu/u_core.shift_q*]
 set result_queue [get_cells u_vu/u_core.out_mem_q*]
 set_multicycle_path $config_cycles -setup -from $result_shift -to $result_queue
 set_multicycle_path [expr {$config_cycles - 1}] -hold -from $result_shift -to $result_queue
-
-# Crossing reset requests and states, each into the other controller's synchronizer
-set core_xrst_out [get_cells {u_vu/u_core_xrst.req_n* u_vu/u_core_xrst.down$*}]
-set rbus_xrst_in  [get_cells {u_vu/u_rbus_xrst.rst_meta_q* u_vu/u_rbus_xrst.down_meta_q*}]
-set_max_delay $crossing_max -ignore_clock_latency -from $core_xrst_out -to $rbus_xrst_in
-set_false_path -hold -from $core_xrst_out -to $rbus_xrst_in
-set rbus_xrst_out [get_cells {u_vu/u_rbus_xrst.req_n* u_vu/u_rbus_xrst.down$*}]
-set core_xrst_in  [get_cells {u_vu/u_core_xrst.rst_meta_q* u_vu/u_core_xrst.down_meta_q*}]
-set_max_delay $crossing_max -ignore_clock_latency -from $rbus_xrst_out -to $core_xrst_in
-set_false_path -hold -from $rbus_xrst_out -to $core_xrst_in

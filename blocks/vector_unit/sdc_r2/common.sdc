@@ -35,8 +35,8 @@ set_output_delay -clock clk_rbus -min 0 $rbus_outputs
 
 # Reset synchronizers tolerate a release that misses recovery (formal/reset_sync.sby proves
 # it), so their asynchronous inputs are not timed
-set reset_sync_pins [get_pins {u_core_rst.*/RESETN
-                               u_rbus_rst.*/RESETN}]
+set reset_sync_pins [get_pins {u_core_rst.*/RESETN u_rbus_rst.*/RESETN
+                               u_core_xrst.*/RESETN u_rbus_xrst.*/RESETN}]
 set_false_path -to $reset_sync_pins
 
 # Crossings between clk_rbus and clk_core are bounded to the shorter period and ignore clock
@@ -90,13 +90,3 @@ set result_shift [get_cells u_core.shift_q*]
 set result_queue [get_cells u_core.out_mem_q*]
 set_multicycle_path $config_cycles -setup -from $result_shift -to $result_queue
 set_multicycle_path [expr {$config_cycles - 1}] -hold -from $result_shift -to $result_queue
-
-# Crossing reset requests and states, each into the other controller's synchronizer
-set core_xrst_out [get_cells {u_core_xrst.req_n* u_core_xrst.down$*}]
-set rbus_xrst_in  [get_cells {u_rbus_xrst.rst_meta_q* u_rbus_xrst.down_meta_q*}]
-set_max_delay $crossing_max -ignore_clock_latency -from $core_xrst_out -to $rbus_xrst_in
-set_false_path -hold -from $core_xrst_out -to $rbus_xrst_in
-set rbus_xrst_out [get_cells {u_rbus_xrst.req_n* u_rbus_xrst.down$*}]
-set core_xrst_in  [get_cells {u_core_xrst.rst_meta_q* u_core_xrst.down_meta_q*}]
-set_max_delay $crossing_max -ignore_clock_latency -from $rbus_xrst_out -to $core_xrst_in
-set_false_path -hold -from $rbus_xrst_out -to $core_xrst_in
