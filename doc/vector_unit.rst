@@ -123,7 +123,8 @@ Each mode is one SDC file that sources a shared file with the clocks and I/O del
 
 The generated lane clocks are listed in the asynchronous group by name because OpenSTA's clock
 groups do not include generated clocks. Every data port has an input or output delay of 30% of
-its domain's period (maximum) and 0 (minimum). Paths from the core to the lanes share the clock
+its domain's period (maximum) and 0 (minimum), except that ``vin_ready``, ``vout_valid`` and
+``vout_data`` have a minimum output delay of -20 ps. Paths from the core to the lanes share the clock
 root and are timed as ordinary synchronous paths. The constraints contain no false path and no
 multicycle path inside a clock domain.
 
@@ -138,7 +139,9 @@ The second SDC set (``blocks/vector_unit/sdc_r2``, with the wrapper's in
 keeps the clocks, case values and I/O delays of the first set and replaces the blanket
 asynchronous clock group by one exception for each crossing, so that every path between
 ``clk_rbus`` and ``clk_core`` is either bounded or waived by name. The wrapper's set repeats the
-block's exceptions under ``u_vu/`` and keeps its own clocks and I/O delays.
+block's exceptions under ``u_vu/`` and keeps its own clocks and I/O delays. Every mode reads
+``resets.sdc`` after its mode file, which bounds the two crossings of the crossing reset
+controllers.
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +162,13 @@ block's exceptions under ``u_vu/`` and keeps its own clocks and I/O delays.
    * - ``u_status_hs.hold_q`` to ``u_status_hs.dst_data``
      - the same pair
      - status word, held from request to acknowledge
-   * - ``RESETN`` of the four reset synchronizers
+   * - ``req_n`` and ``down`` of ``u_core_xrst`` and ``u_rbus_xrst`` to the first stages of the
+       other controller's synchronizers (``resets.sdc``)
+     - the same pair
+     - crossing reset request and state, single bits
+   * - ``RESETN`` of the two reset synchronizers and of the two crossing reset controllers
      - ``set_false_path -to``
-     - asynchronous assertion, release on the synchronizer's own clock
+     - asynchronous assertion, release on the domain's own clock
    * - ``u_core.lane_en`` to ``u_core.gen_capture[*].lres_q``, ``u_core.shift_q`` to
        ``u_core.out_mem_q``
      - ``set_multicycle_path 2 -setup`` and ``1 -hold``
@@ -181,7 +188,10 @@ before a capture that it feeds (``tb/vu_config_check.sv``, with the multiplier r
 ``sdc_r2/common.sdc``). A formal proof of ``vu_reset_sync`` (``make vu-formal``) shows that its
 output asserts at once, keeps its reset value at the first clock edge after a release, and rises
 only on a clock edge after a whole cycle out of reset. A release that misses recovery therefore
-only delays the first stage, whose input is a constant, by one cycle.
+only delays the first stage, whose input is a constant, by one cycle. The same proof shows that
+the request, state, crossing reset and launch reset of ``vu_cross_reset`` keep their reset values
+at the first clock edge after a release, so a missed recovery can only start its two
+synchronizers one cycle later, as a missed sample would.
 
 In ``func`` and ``lowpower`` mode ``check_setup -verbose`` prints nothing. In ``switch`` mode it
 still warns about the lane registers with two clocks, because ``lane_core`` and ``lane_div``
@@ -229,7 +239,7 @@ Ports
      - in
      - 1
      - ``clk_rbus``
-     - request
+     - request, held with its fields until taken
    * - ``rbus_write``
      - in
      - 1
@@ -264,7 +274,7 @@ Ports
      - in
      - 1
      - ``clk_core``
-     - beat offered
+     - beat offered, held with ``vin_data`` until taken
    * - ``vin_ready``
      - out
      - 1
@@ -295,8 +305,10 @@ Register map
 ------------
 
 ``rbus_addr`` is a register index, not a byte address. Reads of an unmapped address return 0 and
-writes to one are ignored. The bus takes no request at all (``rbus_ready`` low) while the command
-FIFO is full and while either domain is in reset, as described under Resets.
+writes to one are ignored. Reads of 0x10 to 0x13 return 0, and writes to ``CONFIG`` and
+``STATUS`` are ignored. The bus takes no request at all (``rbus_ready`` low) while the command
+FIFO is full and, as described under Resets, during and after a reset of either domain until
+both sides of the crossing are up and the first status word is held.
 
 .. list-table::
    :header-rows: 1
@@ -312,13 +324,16 @@ FIFO is full and while either domain is in reset, as described under Resets.
    * - 0x01
      - ``CTRL``
      - read, write
-     - ``[0]`` halt. While it is set the core takes no beat. Kept in the register bus domain
+     - ``[0]`` halt. The core takes no beat from the fourth ``clk_core`` edge after the write
+       is taken until the bit is cleared. Bits ``[31:1]`` read 0. Kept in the register bus
+       domain
    * - 0x02
      - ``STATUS``
      - read
-     - ``[15:0]`` results delivered since the last reset or ``COUNT_CLEAR``,
-       ``[16+LANES-1:16]`` lane enables. Sampled in the core and carried by the handshake, so a
-       read can lag the core by a few cycles of each clock
+     - ``[15:0]`` results delivered since the last core reset or ``COUNT_CLEAR``,
+       ``[16+LANES-1:16]`` lane enables. The count wraps at 16 bits. Other bits read 0. Sampled
+       in the core and carried by the handshake, so a read returns a word that the core held no
+       more than 6 ``clk_core`` and 8 ``clk_rbus`` periods before the read is taken
    * - 0x10
      - ``LANE_EN``
      - write, command
@@ -336,12 +351,12 @@ FIFO is full and while either domain is in reset, as described under Resets.
      - write, command
      - carried to the core and ignored
 
-A write to 0x10 to 0x13 is a command: the FIFO carries ``{rbus_addr[1:0], rbus_wdata[15:0]}``
-into the core, which executes commands in the order they were written. ``LANE_EN`` and ``SHIFT``
-wait at the head of the FIFO until no beat is in flight, and the core takes no new beat while one
-waits, so every beat sees either the old or the new setting throughout. ``COUNT_CLEAR`` takes
-effect at once. If it meets a delivered result in the same cycle, the clear wins and that result
-is not counted.
+A write to 0x10 to 0x13 is a command: the FIFO carries ``{rbus_addr[1:0], rbus_wdata[15:0]}`` into
+the core, which executes commands in the order they were written. ``LANE_EN`` and ``SHIFT`` wait at
+the head of the FIFO until no beat is in the lanes or the adder, and the core takes no new beat
+while one waits, so every beat sees either the old or the new setting throughout. ``COUNT_CLEAR``
+takes effect at once. If it meets a delivered result in the same cycle, the clear wins and that
+result is not counted.
 
 Lanes
 -----
@@ -421,6 +436,11 @@ Clock-domain crossings
      - ``STATUS``, 32 bits
      - toggle request and acknowledge, each through a two-stage synchronizer (``u_req_sync``,
        ``u_ack_sync``). The source holds the word from request to acknowledge
+   * - ``u_core_xrst``, ``u_rbus_xrst``
+     - both ways
+     - crossing reset request and state of each domain
+     - two-stage synchronizers inside the other domain's controller (``rst_meta_q`` and
+       ``rst_out_q``, ``down_meta_q`` and ``peer_down_q``)
 
 The synchronizer registers keep their RTL names after synthesis, flattened into escaped
 identifiers such as ``\u_rbus_sync.sync2_q[0]$_DFF_PN0_`` and
@@ -430,18 +450,61 @@ clock groups. A waived crossing that ends anywhere else is a defect the checker 
 Resets
 ------
 
-Each domain has its own reset input with its own synchronizer, which asserts at once and
-releases on the second edge of its clock. The crossing logic (both sides of the FIFO, both sides
-of the handshake and the synchronizers between them) is reset by a third signal, the AND of the
-two reset inputs, synchronized into each domain. A reset of either domain therefore clears both
-sides of the FIFO and of the handshake, and no command written before the reset can reach the
-core after it.
+Each domain has its own reset input with its own synchronizer (``u_core_rst``, ``u_rbus_rst``),
+which asserts at once and releases on the second edge of its clock. It clears the domain's own
+logic.
 
-Each side of the crossing raises a ready flag one cycle after its crossing reset is released, and
-passes it to the other side through a synchronizer. A port takes a transfer only when its own
-side's flag and the other side's synchronized flag are both high. Until then ``rbus_ready`` and
-``vin_ready`` are low, so a request in the first cycle after a reset ends is always refused and
-is taken later.
+The crossing logic of each domain is reset by that domain's crossing reset controller
+(``u_core_xrst`` on ``clk_core``, ``u_rbus_xrst`` on ``clk_rbus``), never by the other domain's
+reset input. Each controller resets two groups of registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - core side
+     - register bus side
+   * - receiving side
+     - ``u_wptr_sync``, ``empty_q``, ``u_rbus_sync``, ``core_up_q``
+     - ``u_rptr_sync``, ``full_q``, ``u_core_sync``, ``u_req_sync``, the status word and its
+       held flag, ``rbus_up_q``
+   * - launch registers, which the other domain samples
+     - ``rgray_q``, the handshake's request, pending flag and held word, ``u_ack_sync``
+     - ``wgray_q``, the handshake's acknowledge
+
+The ready flags are sampled by the other domain too, but they belong to the receiving side,
+because a falling flag changes nothing on the other side. The acknowledge synchronizer
+``u_ack_sync`` is reset with the launch registers, so that a word that has been offered is never
+sampled again while the register bus may still be taking it. A reset of one domain runs as
+follows.
+
+1. The local reset resets the domain's receiving side at once and raises a request to the other
+   domain.
+2. The other domain passes the request through a two-stage synchronizer and resets its receiving
+   side and its launch registers together, on the third rising edge of its clock after the reset
+   is asserted, or on the fourth if the first synchronizer stage misses the request. No register
+   of the running domain therefore changes between its clock edges.
+3. Once its local reset is released, the requesting domain waits until it sees, through a second
+   synchronizer, that the other side's receiving side is in reset. Only then does it reset its own
+   launch registers and end the request.
+4. Each side leaves its crossing reset once neither domain requests. Its ready flag rises on the
+   next edge of its clock.
+
+Both reset inputs asserted together are a full reset. You can release them in either order. Both
+clocks must run for a crossing reset to end.
+
+``vin_ready`` needs the core side's flag and the synchronized register bus flag. ``rbus_ready``
+needs the register bus side's flag, the synchronized core flag and a status word held since the
+register bus side's crossing reset ended. A domain's local reset lowers its flag at once, and the
+other domain sees it fall through a two-stage synchronizer, so that port closes on the second
+edge of its own clock after the reset is asserted (the third if the first stage misses), one
+edge before its side takes the crossing reset. The handshake samples the core's status only while
+the core side's flag is high, so the first ``STATUS`` read after a reset of either domain returns
+a word that the core held after that reset.
+
+A request in the first cycle after a reset of its own domain ends is always refused and is taken
+later. After a reset of the other domain, a port takes requests until it closes as described,
+also where that reset has already ended (a command write taken then is lost).
 
 .. list-table::
    :header-rows: 1
@@ -458,31 +521,51 @@ is taken later.
    * - SRAM words
      - kept, except that a load in flight may or may not be written
      - kept
-   * - command FIFO, both sides
-     - cleared: commands not yet executed are lost
-     - cleared: commands not yet executed are lost
-   * - status handshake, both sides
-     - cleared
-     - cleared
+   * - core side of the crossing
+     - receiving side reset at once, launch registers once the register bus side is seen in
+       reset
+     - reset on the third ``clk_core`` edge after ``rst_rbus_n`` is asserted, at the latest on
+       the fourth
+   * - register bus side of the crossing
+     - reset on the third ``clk_rbus`` edge after ``rst_core_n`` is asserted, at the latest on
+       the fourth
+     - receiving side reset at once, launch registers once the core side is seen in reset
+   * - commands
+     - lost unless executed before the reset, including a command write that the bus takes
+       before it closes
+     - lost unless the core executes them before its side is reset
    * - ``CTRL``
      - kept
      - cleared
    * - ``vin_ready``
-     - low during the reset and until both sides are ready
-     - low during the reset and until both sides are ready
+     - low from the reset until both sides are up
+     - low from the second ``clk_core`` edge after the assertion (at the latest the third) until
+       both sides are up
    * - ``vout_valid``
      - low during the reset
      - unchanged
    * - ``rbus_ready``
-     - low during the reset and until both sides are ready
-     - low during the reset and until both sides are ready
+     - low from the second ``clk_rbus`` edge after the assertion (at the latest the third) until
+       both sides are up and a status word is held
+     - low from the reset until both sides are up and a status word is held
    * - a read already taken
-     - completes
+     - completes. A ``STATUS`` read returns the last word held
      - its ``rbus_rvalid`` is lost
 
 Note that ``vin`` also stalls during a register bus reset, because the core waits for the
-register bus side to be ready again. Hold both resets asserted together for a full reset, and
-release them in either order.
+register bus side to be up again. The bus cannot refuse a command sooner after ``rst_core_n`` is
+asserted, because only the synchronized flag tells it of the reset. A command taken in those
+cycles is lost with the FIFO, like every command that the core has not executed.
+
+``make vu-reset-domains`` checks the reset structure of the RTL at both sizes. It elaborates the
+RTL with yosys, with the clock cells and ``fakeram7_256x32`` read from Liberty as black boxes, and
+fails unless every asynchronous reset or set pin is driven, through buffers and inverters only,
+from the reset input of its register's own clock domain or from a register on that domain's
+clock, so that each reset input reaches the other domain only through ``u_core_xrst`` and
+``u_rbus_xrst``. The divided and gated lane clocks count as ``clk_core``, and a register or SRAM
+clocked from both domains, or a library cell that the check does not know, is also an error. Set
+``VU_RESET_DOMAINS_RTL`` to check another copy of the RTL (revision C's derived RTL in
+``build/vu/revc-rtl``, for example).
 
 Testbench
 ---------
@@ -515,37 +598,111 @@ sequence below in ``func`` (``lp_mode`` 0) and then in ``lowpower`` (``lp_mode``
    * - halt
      - no beat taken while ``CTRL[0]`` is set
    * - each reset alone
-     - asserted in mid-traffic with a beat and a command write held across it, a request at the
-       first edge after it ends, ports closed during it
+     - asserted at a random point of the core cycle in mid-traffic, with a beat and a command
+       write held across it and a request at the first edge after it ends
+   * - ``STATUS`` after each reset alone
+     - each reset alone once with nothing running and once in mid-traffic. A ``STATUS`` read is
+       offered from the release and held, and five more follow back to back. With nothing
+       running every read must return the reference word, which is a count of 0 with all lanes
+       enabled after ``rst_core_n`` and the word from before the reset after ``rst_rbus_n``
    * - FIFO at 5
      - eight commands fill every slot, a full reset clears the pointers, five more bring both
        pointers to 5, then each reset alone. No slot may be executed again
    * - reset storm
      - twelve resets of a random domain at random points, with reconfiguration between them
 
-Throughout the run the testbench checks that every command the core executes is the oldest one
-written and not yet executed (it observes the FIFO's pop), that both sides of the FIFO and the
-handshake hold their reset state while either reset is asserted, that the ports stay closed
-until both FIFO sides are out of reset, that no control output is unknown, and that
-``rbus_rvalid`` follows every read by exactly one cycle. It also checks the multicycles of SDC
-revision 2: at every capture of ``lres_q`` (``capture``) and ``out_mem_q`` (``sum_valid_q``) the
-source register, ``lane_en_q`` or ``shift_q``, must have kept its value for ``config_cycles``
-cycles, and the run fails if either capture never happens. The log gives the shortest launch to
-capture distance seen over both modes (6 and 8 cycles). The reference model is transaction
-level: it keeps each lane's words, accumulator and the core settings, forgets the words that a
-lost load may have written, and applies each written command when the core executes it.
+After both passes the testbench runs the directed steps below once, in ``func``, each from a
+point where nothing runs and every result is taken at once. Steps A and B assert ``rst_rbus_n``
+at -20, -8, -2, 2, 8 and 20 ps from a ``clk_core`` edge, and step C asserts ``rst_core_n`` at
+-21, -7, -1, 1, 7 and 21 ps from a ``clk_rbus`` edge, so that a reset edge never falls on a clock
+edge. A directed step fails if the condition it aims for does not occur.
 
-The run ends with ``vu_tb: PASS`` or ``vu_tb: FAIL`` and exits non-zero on any error. Each seed's
-log is written to ``build/vu-tb/vu_tb_seedN.log``. You can set ``VU_TB_SEEDS``, ``VU_TB_SCALE``
-(a multiplier on the traffic) and ``VU_TB_RTL`` (another RTL folder) on the make command line.
-``VU_TB_FLAGS=-DVU_TB_FULL`` builds the full configuration instead, which takes about six
-seconds a seed against two for the reduced one.
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - checks
+   * - ``STATUS``, directed
+     - ``clk_rbus`` held at 2200 ps. After a full reset, 16 ``ADD`` beats to lanes 12 to 14,
+       which name no lane, and every result taken. Then ``rst_rbus_n`` alone for 11 ns and six
+       ``STATUS`` reads from the release as above, each of which must return the reference word
+       (0x0fff0010 at full size), and the same for ``rst_core_n`` (0x0fff0000 at full size)
+   * - A, beat
+     - broadcast loads offered on every core edge. A beat must be taken on each of the first two
+       ``clk_core`` edges after ``rst_rbus_n`` falls, and on none after them
+   * - B, command at the FIFO head
+     - a ``LANE_EN`` or ``SHIFT`` whose pop falls on the edge nearest the reset. It must be popped
+       on that edge and executed, which the next ``STATUS`` read and the following results show
+   * - C, register bus request
+     - a ``STATUS`` read, ``CONFIG`` read, ``CTRL`` write or ``LANE_EN`` write held across the
+       reset. It must be taken on each of the first two ``clk_rbus`` edges after ``rst_core_n``
+       falls, and on none after them. Each read is
+       answered a cycle later, ``CTRL`` keeps the value written, and the ``LANE_EN`` writes are
+       lost
+
+Throughout the run the testbench checks that every command the core executes is the oldest one
+written and not yet executed or lost (it observes the FIFO's pop), that no control output is
+unknown, and that ``rbus_rvalid`` follows every read by exactly one cycle. ``vin_ready`` and
+``vout_valid`` must be low just after ``rst_core_n`` is asserted, ``rbus_ready`` and
+``rbus_rvalid`` just after ``rst_rbus_n`` is asserted, and no port may take a transfer while its
+own domain's reset input is asserted.
+
+The testbench follows each reset of one domain alone as the other domain sees it. The other side
+must take the reset on the third edge of its own clock after the assertion. At half the resets,
+chosen at random, the testbench holds the first synchronizer stage of that side's crossing reset
+controller (``u_core_xrst`` or ``u_rbus_xrst``) at its old value for one edge, and the side must
+then take the reset on the fourth edge. After ``rst_rbus_n`` the commands that the core pops up to
+that edge are executed and the rest are lost. After ``rst_core_n`` a command write that the bus
+takes up to that edge is lost with the FIFO, a read is answered a cycle later and a ``CTRL``
+write is kept. From right after that edge until both sides of the command FIFO are out of reset,
+``vin_ready`` (after ``rst_rbus_n``) or ``rbus_ready`` (after ``rst_core_n``) must be low. The
+directed steps A and C also check that the port closes one edge earlier, on the second edge.
+
+Every ``STATUS`` read must return a word that the reference held no more than 6 ``clk_core`` and
+8 ``clk_rbus`` periods before the read was taken, and not before the last assertion of
+``rst_core_n``. A read that the bus takes before its side has taken a core reset must return a
+word held before that reset, within the same bound counted from the assertion. The ``clk_rbus``
+period in the bound is the longest of the last 32, so the drift can only widen the bound.
+
+The testbench also watches for reset-domain crossings. While a domain is out of reset (its reset
+input and its synchronized reset both high), the inputs of its registers that only its own reset
+clears may change only on its own clock edge. On the core side the testbench watches
+``vin_ready``, ``confirmed``, ``halt``, ``cmd_valid`` and ``cmd_pop`` of ``u_core`` and the command
+word at a pop. On the register bus side it watches ``rbus_ready``, which gates every write
+enable and read response of ``u_rbus``, and the status word that a ``STATUS`` read takes. The
+testbench's own inputs are not watched, because it drives them between clock edges. A change
+between edges is an error. A change within 50 ps before the edge also makes the registers that
+sample it unknown (``outstanding_q``, ``flight_q``, ``iss_valid_q``, ``lane_en_q``, ``shift_q`` and
+``ops_done_q`` in ``u_core``, ``ctrl_q``, ``rvalid_q`` and ``rdata_q`` in ``u_rbus``), since in
+silicon each flip-flop would resolve the setup violation on its own. A zero-delay simulation needs
+this monitor, because there an asynchronous clear settles before the next edge and every
+flip-flop takes the same new value. With ``+rdc_observe`` a change between edges is still an
+error, but no register is made unknown, so that the other checks of a failing run still count.
+
+The testbench also checks the multicycles of SDC revision 2: at every capture of ``lres_q``
+(``capture``) and ``out_mem_q`` (``sum_valid_q``) the source register, ``lane_en_q`` or
+``shift_q``, must have kept its value for ``config_cycles`` cycles, and the run fails if either
+capture never happens. The log gives the shortest launch to capture distance seen over the run (6
+and 8 cycles). The reference model is transaction level. It keeps each lane's words, accumulator
+and the core settings, forgets the words that a lost load may have written, applies each written
+command when the core executes it, and keeps the ``STATUS`` words with the time from which the
+core held each.
+
+The run ends with ``vu_tb: PASS`` or ``vu_tb: FAIL`` and exits non-zero on any error. It stops
+after 20 errors. Each seed's log is written to ``build/vu-tb/vu_tb_seedN.log``, and the log ends
+with the number of crossing resets that each side took, on the third and on the fourth edge, and
+the number of register input changes between clock edges. You can set ``VU_TB_SEEDS``,
+``VU_TB_SCALE`` (a multiplier on the traffic), ``VU_TB_RTL`` (another RTL folder) and
+``VU_TB_PLUSARGS`` on the make command line. ``VU_TB_PLUSARGS`` takes ``+rdc_observe`` and
+``+max_errors=N``. ``VU_TB_FLAGS=-DVU_TB_FULL`` builds the full configuration instead, which takes
+about 14 seconds a seed against 5 for the reduced one.
 
 The testbench does not simulate the synthesized or routed netlists, or a change of ``lp_mode``
-while the core runs (the ``switch`` mode exists for timing only). It observes a few internal
-signals by name (the FIFO's pop, pointers and resets, the handshake registers and the lane
-clock), so a change of those names in the RTL stops it from compiling rather than letting it
-pass.
+while the core runs (the ``switch`` mode exists for timing only). It observes internal signals by
+name (the FIFO's pop and command word, pointers and side resets, the registers and local resets of
+``u_core`` and ``u_rbus``, the handshake's status word, the first synchronizer stage of
+``u_core_xrst`` and ``u_rbus_xrst``, and the lane clocks), so a change of those names in the RTL
+stops it from compiling rather than letting it pass.
 
 Revision C
 ----------
@@ -567,9 +724,12 @@ renamed, and ``make vu-tb-revc`` runs it on the reduced configuration.
    * - ``u_clkdiv``, ``u_clkdiv_buf``, ``u_clkmux``, ``u_clkmux_sel_n``
      - the same names under ``u_clocking``
      - ``vec_clocking``
-   * - ``u_core_rst``, ``u_rbus_rst``, ``u_core_xrst``, ``u_rbus_xrst``
+   * - ``u_core_rst``, ``u_rbus_rst``
      - the same names under ``u_clocking``
      - ``vec_reset_sync``
+   * - ``u_core_xrst``, ``u_rbus_xrst``
+     - the same names under ``u_clocking``
+     - ``vec_cross_reset``
    * - ``u_core``, with ``gen_capture``
      - ``u_ctrl``, with ``g_capture``
      - ``vec_ctrl``

@@ -61,6 +61,9 @@ PROBES = {
     "u_cmd_fifo": "u_cdc.u_cmdq",
     "u_core": "u_ctrl",
     "u_status_hs": "u_cdc.u_status_xfer",
+    "u_rbus": "u_bus.u_regs",
+    "u_core_xrst": "u_clocking.u_core_xrst",
+    "u_rbus_xrst": "u_clocking.u_rbus_xrst",
 }
 
 

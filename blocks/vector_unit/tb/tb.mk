@@ -6,6 +6,7 @@ VU_TB_RTL   ?= blocks/vector_unit/rtl
 VU_TB_SEEDS ?= 1 2 3
 VU_TB_SCALE ?= 2
 VU_TB_FLAGS ?=
+VU_TB_PLUSARGS ?=
 VU_TB_CELLS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # Multiplier of the configuration register multicycles, as the SDC gives it
@@ -46,8 +47,9 @@ vu-tb: vu-tb-build
 	@set -o pipefail; for seed in $(VU_TB_SEEDS); do \
 	  echo "vu-tb: seed $$seed"; \
 	  log=$(VU_TB_BUILD)/vu_tb_seed$$seed.log; \
-	  (cd $(VU_TB_BUILD) && vvp -n vu_tb.vvp +seed=$$seed +scale=$(VU_TB_SCALE)) | tee $$log \
-	    | grep -e 'ERROR' -e 'PASS' -e 'FAIL' -e ' ---- ' -e 'STATUS' -e 'beats in' -e 'first cycle after reset:' -e 'multicycle'; \
+	  (cd $(VU_TB_BUILD) && vvp -n vu_tb.vvp +seed=$$seed +scale=$(VU_TB_SCALE) $(VU_TB_PLUSARGS)) | tee $$log \
+	    | grep -e 'ERROR' -e 'PASS' -e 'FAIL' -e ' ---- ' -e 'STATUS' -e 'beats in' -e 'first cycle after reset:' \
+	           -e 'multicycle' -e 'case [ABC]' -e 'crossing resets taken' -e 'between clock edges'; \
 	  status=$$?; \
 	  if [ $$status -ne 0 ] || ! grep -q '^vu_tb: PASS$$' $$log || grep -q 'ERROR' $$log; then \
 	    echo "vu-tb: seed $$seed failed, see $$log"; exit 1; \

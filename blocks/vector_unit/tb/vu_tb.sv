@@ -29,8 +29,24 @@ module vu_tb;
   localparam logic [31:0] CONFIG_WORD = {8'(LANES), 8'(DATA_W), 8'(FIFO_DEPTH), 8'(OUT_DEPTH)};
 
   // Clock periods from the SDC (ps)
-  localparam int CORE_HALF = 900;
-  localparam int RBUS_HALF = 1000;
+  localparam int CORE_HALF   = 900;
+  localparam int CORE_PERIOD = 2 * CORE_HALF;
+  localparam int RBUS_HALF   = 1000;
+
+  // A reset of one domain alone reaches the other domain on the third edge of that domain's
+  // clock, or on the fourth when the first synchronizer stage misses
+  localparam int CROSS_EDGES = 3;
+
+  // The other side's ready flag reaches a port through a two-stage synchronizer, so the port
+  // closes after the second edge of its clock, one before that side takes the crossing reset
+  localparam int FLAG_EDGES = 2;
+
+  // A STATUS read returns a word the core held within this many periods of each clock
+  localparam int STATUS_CORE_PERIODS = 6;
+  localparam int STATUS_RBUS_PERIODS = 8;
+
+  // A register input that changes this close before its clock edge is taken as unknown (ps)
+  localparam int SETUP_WINDOW = 50;
 
   // Word pool the stream works on
   localparam int POOL = 16;
@@ -80,9 +96,10 @@ module vu_tb;
   // Bookkeeping
   bit          checks_on = 0;
   int unsigned errors = 0;
+  int unsigned max_errors = 20;
   int unsigned beats_in = 0, beats_out = 0;
-  int unsigned cmds_written = 0, cmds_popped = 0;
-  int unsigned reads_checked = 0;
+  int unsigned cmds_written = 0, cmds_popped = 0, cmds_lost = 0;
+  int unsigned reads_checked = 0, status_reads = 0;
   int unsigned first_cycle_refused = 0, first_cycle_accepted = 0;
   int unsigned seed = 1;
   int unsigned scale = 1;
@@ -90,7 +107,7 @@ module vu_tb;
   task automatic fail(input string what);
     errors++;
     $display("%0t vu_tb: ERROR %s", $time, what);
-    if (errors >= 20) begin
+    if (errors >= max_errors) begin
       $display("vu_tb: FAIL (%0d errors, stopped early)", errors);
       $fatal(1);
     end
@@ -99,17 +116,17 @@ module vu_tb;
   // Core clock, edges on even picoseconds
   always #CORE_HALF clk_core = ~clk_core;
 
-  // Register bus clock with a drifting half period. Its edges fall on odd
-  // picoseconds and every reset edge on an even one, so a reset never lands
-  // on a clock edge of either domain.
+  // Register bus clock with a drifting half period. Its edges fall on odd picoseconds and every
+  // reset edge on an even one, so a reset never lands on a register bus clock edge.
   int rbus_half = RBUS_HALF;
   int drift_step = 14;
+  bit drift_on = 1;
 
   initial begin
     #1;
     forever begin
       #rbus_half clk_rbus = ~clk_rbus;
-      if (clk_rbus) begin
+      if (clk_rbus && drift_on) begin
         rbus_half += drift_step;
         if (rbus_half > 1700 || rbus_half < 300) begin
           drift_step = -drift_step;
@@ -118,6 +135,44 @@ module vu_tb;
       end
     end
   end
+
+  // Hold the register bus period, which takes effect from the next low phase
+  task automatic hold_rbus_half(input int half);
+    drift_on = 0;
+    rbus_half = half;
+    repeat (2) @(posedge clk_rbus);
+  endtask
+
+  // Edge times, and the last 32 register bus periods, initially the longest of the range
+  time core_rise = 0, rbus_rise = 0;
+  int  rbus_period [32];
+  int  rbus_period_at = 0;
+
+  initial foreach (rbus_period[i]) rbus_period[i] = 3400;
+
+  always @(posedge clk_core) core_rise = $time;
+
+  always @(posedge clk_rbus) begin
+    if (rbus_rise != 0) begin
+      rbus_period[rbus_period_at] = int'($time - rbus_rise);
+      rbus_period_at = (rbus_period_at + 1) % 32;
+    end
+    rbus_rise = $time;
+  end
+
+  function automatic time status_age_limit();
+    int longest;
+    longest = 0;
+    foreach (rbus_period[i]) if (rbus_period[i] > longest) longest = rbus_period[i];
+    return STATUS_CORE_PERIODS * CORE_PERIOD + STATUS_RBUS_PERIODS * longest;
+  endfunction
+
+  // Distance from a time to the nearest core clock edge
+  function automatic int core_edge_distance(input time t);
+    int phase;
+    phase = int'((t + CORE_HALF) % CORE_PERIOD);
+    return phase < CORE_PERIOD - phase ? phase : CORE_PERIOD - phase;
+  endfunction
 
   // Randomness
   integer rng = 1;
@@ -158,8 +213,9 @@ module vu_tb;
     return beat;
   endfunction
 
-  // Broadcast loads of the word pool go ahead of the random beats
-  logic [7:0] load_queue [$];
+  // Directed beats go first, then broadcast loads of the word pool, then random beats
+  logic [VIN_W-1:0] beat_queue [$];
+  logic [7:0]       load_queue [$];
 
   function automatic logic [VIN_W-1:0] load_beat(input logic [7:0] addr);
     return {4'hf, OP_LOAD, addr, DATA_W'(rand32())};
@@ -173,7 +229,10 @@ module vu_tb;
       taken = vin_valid && vin_ready;
       #1;
       if (taken) vin_valid = 0;
-      if (!vin_valid && load_queue.size() > 0) begin
+      if (!vin_valid && beat_queue.size() > 0) begin
+        vin_data  = beat_queue.pop_front();
+        vin_valid = 1;
+      end else if (!vin_valid && load_queue.size() > 0) begin
         vin_data  = load_beat(load_queue.pop_front());
         vin_valid = 1;
       end else if (!vin_valid && stream_on && urand(100) >= vin_stall_pct) begin
@@ -193,12 +252,63 @@ module vu_tb;
     end
   end
 
+  // Reference STATUS words, each with the time from which the core holds it
+  time         status_since [$];
+  logic [31:0] status_value [$];
+
+  function automatic logic [31:0] status_word();
+    logic [31:0] word;
+    word = '0;
+    word[15:0]        = ref_model.ops_done;
+    word[16 +: LANES] = ref_model.lane_en;
+    return word;
+  endfunction
+
+  task automatic note_status();
+    logic [31:0] word;
+    word = status_word();
+    if (status_value.size() == 0 || status_value[status_value.size() - 1] !== word) begin
+      status_since.push_back($time);
+      status_value.push_back(word);
+    end
+    while (status_since.size() > 1 && status_since[1] + 200000 < $time) begin
+      void'(status_since.pop_front());
+      void'(status_value.pop_front());
+    end
+  endtask
+
+  // Check that the core held a word at some time from lo to hi
+  function automatic bit status_held(input logic [31:0] word, input time lo, input time hi);
+    for (int i = 0; i < status_value.size(); i++) begin
+      if (status_since[i] > hi) break;
+      if (status_value[i] === word && (i == status_value.size() - 1 || status_since[i + 1] > lo))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] status_at(input time t);
+    status_at = 'x;
+    for (int i = 0; i < status_value.size() && status_since[i] <= t; i++) status_at = status_value[i];
+  endfunction
+
+  // Crossing resets as the running domain sees them: edges of its clock since the other domain's
+  // reset fell, the edge on which it must take it, and whether its port must stay shut
+  int  rbus_reset_edge = -1, rbus_reset_take = CROSS_EDGES;
+  int  core_reset_edge = -1, core_reset_take = CROSS_EDGES;
+  bit  core_shut = 0, rbus_shut = 0;
+  int  miss_next = -1;
+  int unsigned window_beats = 0, window_pops = 0, window_requests = 0, window_cmds_lost = 0;
+  int unsigned took_beats = 0, took_requests = 0;
+  int unsigned core_takes = 0, rbus_takes = 0, late_core_takes = 0, late_rbus_takes = 0;
+  time         core_fall = 0, status_floor = 0, window_floor = 0;
+  time         last_pop_time = 0;
+
   // Core-side monitor: beats, results, commands and the status count
   logic [17:0] pending_cmd [$];
   logic [DATA_W-1:0] last_vout_data;
   bit last_vout_stalled = 0;
   bit last_vin_fire = 0;
-  int unsigned vout_since_core_reset = 0;
 
   // Sample the divided clock away from the core edge, where it settles
   logic clk_div_before;
@@ -215,11 +325,19 @@ module vu_tb;
     if (checks_on && ^{vin_ready, vout_valid} === 1'bx)
       fail($sformatf("unknown vin_ready/vout_valid (%b %b)", vin_ready, vout_valid));
 
-    // Reset rule on the core ports
+    if (rbus_reset_edge >= 0) rbus_reset_edge++;
+
+    // Core reset closes the core ports
     if (!rst_core_n && vin_ready) fail("vin_ready high during core reset");
     if (!rst_core_n && vout_valid) fail("vout_valid high during core reset");
-    if (vin_ready && !(dut.u_cmd_fifo.rrst_n && dut.u_core.rst_n))
-      fail("vin_ready high before the core side is out of reset");
+
+    // Once the core side has taken a register bus reset, vin_ready stays low until both sides
+    // are up. Until it takes it, the core side keeps its own side of the FIFO.
+    if (core_shut && rst_rbus_n && dut.u_cmd_fifo.rrst_n && dut.u_cmd_fifo.wrst_n) core_shut = 0;
+    if (core_shut && vin_ready)
+      fail("vin_ready high after the core side took the register bus reset, before both sides are up");
+    if (vin_ready && !(dut.u_cmd_fifo.rrst_n && (dut.u_cmd_fifo.wrst_n || rbus_reset_edge >= 0)))
+      fail("vin_ready high before both sides of the command FIFO are out of reset");
 
     // Low-power mode takes a beat every second core cycle at most, in the
     // slot that ends on a rising edge of the divided clock
@@ -235,6 +353,7 @@ module vu_tb;
       expected_beat.push_back(vin_data);
       expected_word.push_back(exp_word);
       beats_in++;
+      if (rbus_reset_edge > 0) window_beats++;
     end
 
     // Result delivered
@@ -251,7 +370,6 @@ module vu_tb;
                          exp_beat[DATA_W +: 8], exp_beat[DATA_W-1:0]));
       end
       beats_out++;
-      vout_since_core_reset++;
     end
 
     // Held result must not change before it is taken
@@ -260,9 +378,9 @@ module vu_tb;
     last_vout_stalled = rst_core_n && vout_valid && !vout_ready;
     last_vout_data    = vout_data;
 
-    // Command popped: it must be the oldest one written and not yet popped
-    if (dut.cmd_pop) begin
-      cmd = dut.cmd_rdata;
+    // Command popped: it must be the oldest one written and not yet popped or lost
+    if (dut.u_core.cmd_pop) begin
+      cmd = dut.u_core.cmd_data;
       want = 'x;
       if (pending_cmd.size() == 0) begin
         fail($sformatf("command %h popped with none outstanding (stale FIFO entry)", cmd));
@@ -271,6 +389,8 @@ module vu_tb;
         if (cmd !== want) fail($sformatf("command %h popped, expected %h", cmd, want));
       end
       cmds_popped++;
+      last_pop_time = $time;
+      if (rbus_reset_edge > 0) window_pops++;
 
       // Apply what the bus wrote, so a replayed entry also shows in the results
       if (want !== 'x) begin
@@ -286,23 +406,49 @@ module vu_tb;
     // Done count, cleared in preference to counting
     if (clear) ref_model.ops_done = '0;
     else if (vout_valid && vout_ready) ref_model.ops_done++;
+    note_status();
+
+    // The core side takes the register bus reset on this edge: what it popped up to here is
+    // executed, and the rest of the FIFO is lost
+    if (rbus_reset_edge == rbus_reset_take) begin
+      if (rst_core_n) begin
+        $display("%0t vu_tb: core side took the register bus reset on edge %0d: %0d beats and %0d commands taken since, %0d commands lost",
+                 $time, rbus_reset_take, window_beats, window_pops, pending_cmd.size());
+        core_takes++;
+        late_core_takes += rbus_reset_take > CROSS_EDGES;
+      end
+      cmds_lost += pending_cmd.size();
+      pending_cmd.delete();
+      took_beats = window_beats;
+      core_shut = 1;
+      rbus_reset_edge = -1;
+    end
   end
 
   // Register bus monitor
   logic       ctrl_model = 0;
   logic [7:0] read_addr [$];
+  time        read_lo [$], read_hi [$];
   bit         read_last = 0;
 
   always @(posedge clk_rbus) begin
-    logic [7:0] addr;
+    time lo, hi, base;
 
     if (checks_on && ^{rbus_ready, rbus_rvalid} === 1'bx)
       fail($sformatf("unknown rbus_ready/rbus_rvalid (%b %b)", rbus_ready, rbus_rvalid));
 
-    // Reset rule on the register bus
-    if ((!rst_rbus_n || !rst_core_n) && rbus_ready) fail("rbus_ready high during a reset");
+    if (core_reset_edge >= 0) core_reset_edge++;
+
+    // Register bus reset closes the bus
+    if (!rst_rbus_n && rbus_ready) fail("rbus_ready high during register bus reset");
     if (!rst_rbus_n && rbus_rvalid) fail("rbus_rvalid high during register bus reset");
-    if (rbus_ready && !(dut.u_cmd_fifo.wrst_n && dut.u_cmd_fifo.rrst_n))
+
+    // Once the register bus side has taken a core reset, rbus_ready stays low until both sides
+    // are up
+    if (rbus_shut && rst_core_n && dut.u_cmd_fifo.rrst_n && dut.u_cmd_fifo.wrst_n) rbus_shut = 0;
+    if (rbus_shut && rbus_ready)
+      fail("rbus_ready high after the register bus side took the core reset, before both sides are up");
+    if (rbus_ready && !(dut.u_cmd_fifo.wrst_n && (dut.u_cmd_fifo.rrst_n || core_reset_edge >= 0)))
       fail("rbus_ready high before both sides of the command FIFO are out of reset");
 
     // Read data, exactly one cycle after the request
@@ -310,30 +456,59 @@ module vu_tb;
     read_last = rst_rbus_n && rbus_valid && rbus_ready && !rbus_write;
     if (rbus_rvalid) begin
       if (read_addr.size() == 0) fail("rbus_rvalid with no read outstanding");
-      else begin
-        addr = read_addr.pop_front();
-        check_read(addr, rbus_rdata);
-      end
+      else check_read(read_addr.pop_front(), rbus_rdata, read_lo.pop_front(), read_hi.pop_front());
     end
 
-    // Request accepted
+    // Request accepted. A command written before this side takes a core reset is lost with the
+    // FIFO, and a read then returns the last word from before the reset.
     if (rbus_valid && rbus_ready) begin
+      if (core_reset_edge > 0) window_requests++;
       if (rbus_write) begin
         if (rbus_addr[7:2] == 6'b000100) begin
-          pending_cmd.push_back({rbus_addr[1:0], rbus_wdata[15:0]});
-          cmds_written++;
+          if (core_reset_edge > 0) begin
+            window_cmds_lost++;
+            cmds_lost++;
+          end else begin
+            pending_cmd.push_back({rbus_addr[1:0], rbus_wdata[15:0]});
+            cmds_written++;
+          end
         end
         if (rbus_addr == ADDR_CTRL) ctrl_model <= rbus_wdata[0];
       end else begin
+        // Bound the STATUS word: within the age limit and after the last core reset, or before
+        // the core reset that this side has yet to take
+        if (core_reset_edge > 0) begin
+          base = core_fall;
+          hi   = core_fall - 1;
+          lo   = window_floor;
+        end else begin
+          base = $time;
+          hi   = $time;
+          lo   = status_floor;
+        end
+        if (base > status_age_limit() && base - status_age_limit() > lo) lo = base - status_age_limit();
         read_addr.push_back(rbus_addr);
+        read_lo.push_back(lo);
+        read_hi.push_back(hi);
       end
+    end
+
+    // The register bus side takes the core reset on this edge
+    if (core_reset_edge == core_reset_take) begin
+      if (rst_rbus_n) begin
+        $display("%0t vu_tb: register bus side took the core reset on edge %0d: %0d requests taken since, %0d commands lost",
+                 $time, core_reset_take, window_requests, window_cmds_lost);
+        rbus_takes++;
+        late_rbus_takes += core_reset_take > CROSS_EDGES;
+      end
+      took_requests = window_requests;
+      rbus_shut = 1;
+      core_reset_edge = -1;
     end
   end
 
-  // The first status read after a core reset must not show a count from before it
-  bit status_after_reset = 0;
-
-  task automatic check_read(input logic [7:0] addr, input logic [31:0] data);
+  task automatic check_read(input logic [7:0] addr, input logic [31:0] data, input time lo,
+                            input time hi);
     reads_checked++;
     case (addr)
       ADDR_CONFIG:
@@ -341,11 +516,12 @@ module vu_tb;
       ADDR_CTRL:
         if (data !== {31'd0, ctrl_model}) fail($sformatf("CTRL read %h, expected %h", data, ctrl_model));
       ADDR_STATUS: begin
-        if (^data === 1'bx) fail($sformatf("STATUS read %h has unknown bits", data));
-        if (status_after_reset && data[15:0] > vout_since_core_reset)
-          fail($sformatf("STATUS count %0d after core reset, only %0d results since",
-                         data[15:0], vout_since_core_reset));
-        status_after_reset = 0;
+        status_reads++;
+        if (^data === 1'bx)
+          fail($sformatf("STATUS read %h has unknown bits", data));
+        else if (!status_held(data, lo, hi))
+          fail($sformatf("STATUS read %h, but the core held no such word from %0t to %0t (%h at the end)",
+                         data, lo, hi, status_at(hi)));
       end
       default:
         if (data !== '0) fail($sformatf("read of unmapped %h returned %h", addr, data));
@@ -430,10 +606,37 @@ module vu_tb;
 
   // Resets
 
-  // Core reset alone: drop what the core held and what the FIFO held
+  // Hold the first synchronizer stage of the other domain's crossing reset at its old value
+  // for one edge, as a metastable stage may resolve. That side then takes the reset on its
+  // fourth edge. Directed steps choose with miss_next, otherwise it is random.
+  function automatic bit pick_miss();
+    bit miss;
+    miss = miss_next >= 0 ? miss_next != 0 : urand(2) != 0;
+    miss_next = -1;
+    return miss;
+  endfunction
+
+  task automatic hold_first_stage(input bit core_side);
+    if (core_side) begin
+      force dut.u_core_xrst.rst_meta_q = 1'b1;
+      @(posedge clk_core);
+      #1 release dut.u_core_xrst.rst_meta_q;
+    end else begin
+      force dut.u_rbus_xrst.rst_meta_q = 1'b1;
+      @(posedge clk_rbus);
+      #1 release dut.u_rbus_xrst.rst_meta_q;
+    end
+  endtask
+
+  // Offer a load across a core reset, since the held beat may read a forgotten word
+  bit offer_across_reset = 1;
+
+  // Core reset: the core drops what it held and the FIFO's commands. The register bus keeps
+  // working until its side takes the reset.
   always @(negedge rst_core_n) begin
     logic [VIN_W-1:0] beat;
     int lost;
+    bit miss;
     lost = 0;
     while (expected_beat.size() > 0) begin
       beat = expected_beat.pop_front();
@@ -442,61 +645,185 @@ module vu_tb;
       lost++;
     end
     ref_model.core_reset();
+    note_status();
 
-    // Offer a load across the reset, since the held beat may read a forgotten word
-    vin_data  = load_beat(8'(urand(POOL) * 13));
-    vin_valid = 1;
+    if (offer_across_reset) begin
+      vin_data  = load_beat(8'(urand(POOL) * 13));
+      vin_valid = 1;
+    end
 
     if (pending_cmd.size() > 0)
       $display("%0t vu_tb: core reset drops %0d beats and %0d commands", $time, lost, pending_cmd.size());
     else
       $display("%0t vu_tb: core reset drops %0d beats", $time, lost);
+    cmds_lost += pending_cmd.size();
     pending_cmd.delete();
     last_vout_stalled = 0;
-    vout_since_core_reset = 0;
-    status_after_reset = 1;
+
+    // STATUS from here on must show a word from after the reset
+    core_fall    = $time;
+    window_floor = status_floor;
+    status_floor = $time;
+
+    // Count the register bus edges until its side takes the reset
+    miss = pick_miss();
+    if (miss && rst_rbus_n === 1'b1 && dut.u_rbus_xrst.rst_meta_q === 1'b1) begin
+      fork
+        hold_first_stage(1'b0);
+      join_none
+    end else begin
+      miss = 0;
+    end
+    core_reset_edge  = 0;
+    core_reset_take  = CROSS_EDGES + miss;
+    window_requests  = 0;
+    window_cmds_lost = 0;
+
+    #1;
+    if (vin_ready !== 1'b0 || vout_valid !== 1'b0)
+      fail($sformatf("vin_ready %b, vout_valid %b just after rst_core_n fell", vin_ready, vout_valid));
   end
 
-  // Register bus reset alone: the FIFO and the control register
+  // Register bus reset: reads not yet answered and the control register. The core keeps
+  // popping commands until its side takes the reset.
   always @(negedge rst_rbus_n) begin
-    $display("%0t vu_tb: register bus reset drops %0d commands, %0d reads",
+    bit miss;
+    $display("%0t vu_tb: register bus reset with %0d commands waiting, drops %0d reads",
              $time, pending_cmd.size(), read_addr.size());
-    pending_cmd.delete();
     read_addr.delete();
+    read_lo.delete();
+    read_hi.delete();
     read_last = 0;
     ctrl_model <= 0;
+
+    // Count the core edges until its side takes the reset
+    miss = pick_miss();
+    if (miss && rst_core_n === 1'b1 && dut.u_core_xrst.rst_meta_q === 1'b1) begin
+      fork
+        hold_first_stage(1'b1);
+      join_none
+    end else begin
+      miss = 0;
+    end
+    rbus_reset_edge = 0;
+    rbus_reset_take = CROSS_EDGES + miss;
+    window_beats    = 0;
+    window_pops     = 0;
+
+    #1;
+    if (rbus_ready !== 1'b0 || rbus_rvalid !== 1'b0)
+      fail($sformatf("rbus_ready %b, rbus_rvalid %b just after rst_rbus_n fell", rbus_ready, rbus_rvalid));
   end
 
-  // Either reset clears both sides of the FIFO and of the handshake. Report
-  // once for each reset to leave room for what follows it.
-  bit reset_state_reported = 0;
+  // Reset-domain crossings. While a domain is out of reset, the inputs of its registers that
+  // only its own reset clears change on its own clock edges. A change between edges can only
+  // come from the other domain's reset, and in silicon each flip-flop would resolve it on its
+  // own, so one within the setup window makes those registers unknown here. The testbench's
+  // own inputs are not watched, since it drives them between edges.
+  wire             watch_vin_ready = dut.u_core.vin_ready;
+  wire             watch_confirmed = dut.u_core.confirmed;
+  wire             watch_halt      = dut.u_core.halt;
+  wire             watch_cmd_valid = dut.u_core.cmd_valid;
+  wire             watch_cmd_pop   = dut.u_core.cmd_pop;
+  wire [CMD_W-1:0] watch_cmd_word  = dut.u_core.cmd_pop ? dut.u_core.cmd_data : '0;
+  wire [31:0]      watch_status    = dut.u_status_hs.dst_data;
 
-  always @(posedge clk_core or posedge clk_rbus) begin
-    string what;
-    what = "";
-    if (checks_on && (!rst_core_n || !rst_rbus_n)) begin
-      if (dut.u_cmd_fifo.wrst_n !== 1'b0 || dut.u_cmd_fifo.rrst_n !== 1'b0)
-        what = $sformatf("command FIFO side out of reset during a reset (write %b, read %b)",
-                         dut.u_cmd_fifo.wrst_n, dut.u_cmd_fifo.rrst_n);
-      else if (dut.u_cmd_fifo.wgray_q !== '0 || dut.u_cmd_fifo.rgray_q !== '0)
-        what = "command FIFO pointers not cleared during a reset";
-      else if (dut.u_status_hs.src_rst_n !== 1'b0 || dut.u_status_hs.dst_rst_n !== 1'b0)
-        what = $sformatf("status handshake side out of reset during a reset (source %b, destination %b)",
-                         dut.u_status_hs.src_rst_n, dut.u_status_hs.dst_rst_n);
-      else if ({dut.u_status_hs.req_q, dut.u_status_hs.ack_q} !== 2'b00 || dut.u_status_hs.data_q !== '0)
-        what = "status handshake not cleared during a reset";
-      if (what != "" && !reset_state_reported) begin
-        fail(what);
-        reset_state_reported = 1;
+  // With +rdc_observe a change is still an error, but leaves the registers known, so that the
+  // other checks of a failing run stay meaningful
+  bit          rdc_observe = 0;
+  time         core_async_at = 0, rbus_async_at = 0;
+  bit [7:0]    core_async = '0, rbus_async = '0;
+  string       watch_name [8] = '{"vin_ready", "confirmed", "halt", "cmd_valid", "cmd_pop",
+                                  "cmd_data at a pop", "rbus_ready", "STATUS read data"};
+  int unsigned rdc_changes = 0, rdc_unknown = 0;
+
+  task automatic async_change(input int index);
+    if (!checks_on) return;
+    if (index < 6 && rst_core_n === 1'b1 && dut.u_core.rst_n === 1'b1 && $time != core_rise) begin
+      core_async[index] = 1'b1;
+      core_async_at = $time;
+    end
+    if (index >= 6 && rst_rbus_n === 1'b1 && dut.u_rbus.rst_n === 1'b1 && $time != rbus_rise) begin
+      rbus_async[index] = 1'b1;
+      rbus_async_at = $time;
+    end
+  endtask
+
+  function automatic string changed_names(input bit [7:0] mask);
+    changed_names = "";
+    for (int i = 0; i < 8; i++) begin
+      if (mask[i] && changed_names == "") changed_names = watch_name[i];
+      else if (mask[i])                   changed_names = {changed_names, ", ", watch_name[i]};
+    end
+  endfunction
+
+  always @(watch_vin_ready) async_change(0);
+  always @(watch_confirmed) async_change(1);
+  always @(watch_halt)      async_change(2);
+  always @(watch_cmd_valid) async_change(3);
+  always @(watch_cmd_pop)   async_change(4);
+  always @(watch_cmd_word)  async_change(5);
+  always @(rbus_ready)      async_change(6);
+  always @(watch_status)    async_change(7);
+
+  always @(posedge clk_core) begin
+    if (core_async != '0 && rst_core_n === 1'b1 && dut.u_core.rst_n === 1'b1) begin
+      fail($sformatf("%s changed %0d ps before a clk_core edge with the core domain out of reset",
+                     changed_names(core_async), $time - core_async_at));
+      core_async = '0;
+      rdc_changes++;
+      if ($time - core_async_at < SETUP_WINDOW) begin
+        rdc_unknown++;
+        if (!rdc_observe) begin
+          #1;
+          force dut.u_core.outstanding_q = 'x;
+          force dut.u_core.flight_q      = 'x;
+          force dut.u_core.iss_valid_q   = 'x;
+          force dut.u_core.lane_en_q     = 'x;
+          force dut.u_core.shift_q       = 'x;
+          force dut.u_core.ops_done_q    = 'x;
+          #1;
+          release dut.u_core.outstanding_q;
+          release dut.u_core.flight_q;
+          release dut.u_core.iss_valid_q;
+          release dut.u_core.lane_en_q;
+          release dut.u_core.shift_q;
+          release dut.u_core.ops_done_q;
+        end
       end
     end else begin
-      reset_state_reported = 0;
+      core_async = '0;
     end
   end
 
-  // Reset edges land on even picoseconds, away from both clocks
-  task automatic align_even();
+  always @(posedge clk_rbus) begin
+    if (rbus_async != '0 && rst_rbus_n === 1'b1 && dut.u_rbus.rst_n === 1'b1) begin
+      fail($sformatf("%s changed %0d ps before a clk_rbus edge with the register bus domain out of reset",
+                     changed_names(rbus_async), $time - rbus_async_at));
+      rbus_async = '0;
+      rdc_changes++;
+      if ($time - rbus_async_at < SETUP_WINDOW) begin
+        rdc_unknown++;
+        if (!rdc_observe) begin
+          #1;
+          force dut.u_rbus.ctrl_q   = 1'bx;
+          force dut.u_rbus.rvalid_q = 1'bx;
+          force dut.u_rbus.rdata_q  = 'x;
+          #1;
+          release dut.u_rbus.ctrl_q;
+          release dut.u_rbus.rvalid_q;
+          release dut.u_rbus.rdata_q;
+        end
+      end
+    end else begin
+      rbus_async = '0;
+    end
+  end
+
+  // Move a reset edge to an even picosecond at least 20 ps from any core clock edge
+  task automatic clear_of_edges();
     if ($time % 2) #1;
+    while (core_edge_distance($time) < 20) #2;
   endtask
 
   // Wait a number of core cycles and move off the edge
@@ -505,16 +832,16 @@ module vu_tb;
     #250;
   endtask
 
-  // Hold a reset for a random time in mid-traffic
+  // Hold a reset for a random time, asserted anywhere in the core cycle
   task automatic pulse_reset(input bit core, input int cycles);
-    core_cycles(0);
-    align_even();
+    #(2 * urand(CORE_HALF));
+    clear_of_edges();
     if (core) rst_core_n = 0;
     else      rst_rbus_n = 0;
     if (core) repeat (cycles) @(posedge clk_core);
     else      repeat (cycles) @(posedge clk_rbus);
     #(2 + 2 * urand(150));
-    align_even();
+    clear_of_edges();
     if (core) rst_core_n = 1;
     else      rst_rbus_n = 1;
   endtask
@@ -558,7 +885,8 @@ module vu_tb;
     rbus_bg_on = 0;
     wait (!rbus_bg_busy);
     timeout = 0;
-    while ((vin_valid || expected_word.size() > 0 || pending_cmd.size() > 0) && timeout < 4000) begin
+    while ((vin_valid || beat_queue.size() > 0 || expected_word.size() > 0 || pending_cmd.size() > 0)
+           && timeout < 4000) begin
       @(posedge clk_core);
       timeout++;
     end
@@ -572,16 +900,60 @@ module vu_tb;
   task automatic check_status(input string where);
     logic [31:0] data, want;
     int tries;
-    want = '0;
     tries = 0;
     do begin
       rbus_read_reg(ADDR_STATUS, data);
-      want[15:0]        = ref_model.ops_done;
-      want[16 +: LANES] = ref_model.lane_en;
+      want = status_word();
       tries++;
     end while (data !== want && tries < 40);
     if (data !== want) fail($sformatf("%s: STATUS %h, expected %h", where, data, want));
     else $display("%0t vu_tb: %s: STATUS %h as expected", $time, where, data);
+  endtask
+
+  // STATUS reads offered from the release of a reset and held: the first is taken as soon as
+  // rbus_ready is high, the rest back to back. Each is checked against the reference by the
+  // monitor, and against want as well where nothing runs.
+  logic [31:0] got [$];
+
+  task automatic status_burst(input string where, input int count, input bit exact,
+                              input logic [31:0] want);
+    int  refused, taken, edges;
+    bit  last_taken;
+    refused = 0;
+    taken = 0;
+    edges = 0;
+    last_taken = 0;
+    got.delete();
+    rbus_valid = 1;
+    rbus_write = 0;
+    rbus_addr  = ADDR_STATUS;
+    rbus_wdata = '0;
+    while (got.size() < count && edges < 2000) begin
+      @(posedge clk_rbus);
+      edges++;
+      if (last_taken && rbus_rvalid) got.push_back(rbus_rdata);
+      last_taken = rbus_valid && rbus_ready;
+      if (last_taken) begin
+        taken++;
+        if (taken == count) #1 rbus_valid = 0;
+      end else if (rbus_valid && taken == 0) begin
+        refused++;
+      end else if (rbus_valid) begin
+        fail($sformatf("%s: STATUS read %0d refused after %0d back to back", where, taken + 1, taken));
+      end
+    end
+    rbus_valid = 0;
+    if (refused > 0) first_cycle_refused++;
+    else             first_cycle_accepted++;
+    if (got.size() < count) begin
+      fail($sformatf("%s: %0d of %0d STATUS reads answered", where, got.size(), count));
+    end else if (exact) begin
+      for (int i = 0; i < count; i++)
+        if (got[i] !== want) fail($sformatf("%s: STATUS read %0d returned %h, expected %h", where, i + 1, got[i], want));
+    end
+    if (got.size() > 0)
+      $display("%0t vu_tb: %s: STATUS after %0d refused cycles: %h, last %h", $time, where, refused,
+               got[0], got[got.size() - 1]);
   endtask
 
   // Count lane clock edges against core clock edges
@@ -621,21 +993,21 @@ module vu_tb;
 
   task automatic full_reset(input bit lp);
     core_cycles(0);
-    align_even();
+    clear_of_edges();
     rst_core_n = 0;
     rst_rbus_n = 0;
     lp_mode = lp;
     core_cycles(5);
-    align_even();
+    clear_of_edges();
     if (urand(2)) begin
       rst_rbus_n = 1;
       core_cycles(1 + urand(4));
-      align_even();
+      clear_of_edges();
       rst_core_n = 1;
     end else begin
       rst_core_n = 1;
       core_cycles(1 + urand(4));
-      align_even();
+      clear_of_edges();
       rst_rbus_n = 1;
     end
     core_cycles(2);
@@ -718,6 +1090,22 @@ module vu_tb;
     run_traffic({where, " after"}, 60);
   endtask
 
+  // One reset alone, quiet or in mid-traffic, then STATUS read from the release on
+  task automatic status_after_reset(input bit core, input bit in_traffic, input string where);
+    if (in_traffic) begin
+      run_traffic({where, " before"}, 20);
+    end else begin
+      drain({where, " before"});
+      offer_across_reset = 0;
+    end
+    rbus_take();
+    pulse_reset(core, 3 + urand(6));
+    status_burst(where, 6, !in_traffic, status_word());
+    rbus_main_wants = 0;
+    offer_across_reset = 1;
+    if (in_traffic) run_traffic({where, " after"}, 20);
+  endtask
+
   // Resets of either domain at random points, with reconfiguration between
   task automatic reset_storm(input string where, input int count);
     bit core;
@@ -762,6 +1150,207 @@ module vu_tb;
     run_traffic({where, " released"}, 20);
   endtask
 
+  // Directed steps, each from a quiet point with every result taken at once
+
+  task automatic quiet(input string where);
+    drain(where);
+    vout_stall_pct = 0;
+    offer_across_reset = 0;
+  endtask
+
+  // Release a reset a few register bus cycles on
+  task automatic release_later(input bit core);
+    repeat (4) @(posedge clk_rbus);
+    #2;
+    clear_of_edges();
+    if (core) rst_core_n = 1;
+    else      rst_rbus_n = 1;
+  endtask
+
+  // STATUS after each reset alone: 16 beats to lanes that do not exist, every result taken, then
+  // rst_rbus_n for about 11 ns and a STATUS read from the release on, then the same for
+  // rst_core_n. The register bus runs at about 2200 ps.
+  task automatic status_directed();
+    logic [31:0] want;
+    quiet("STATUS directed");
+    hold_rbus_half(1100);
+    full_reset(0);
+    for (int i = 0; i < 16; i++)
+      beat_queue.push_back({4'(12 + i % 3), OP_ADD, 8'(i * 13), DATA_W'(rand32())});
+    drain("STATUS directed, 16 beats");
+    want = status_word();
+    if (want[15:0] != 16'd16) fail($sformatf("STATUS directed: reference count %0d, expected 16", want[15:0]));
+
+    rbus_take();
+    clear_of_edges();
+    rst_rbus_n = 0;
+    #11000;
+    clear_of_edges();
+    rst_rbus_n = 1;
+    status_burst("STATUS directed, after rst_rbus_n", 6, 1, want);
+    rbus_main_wants = 0;
+    core_cycles(10);
+
+    rbus_take();
+    clear_of_edges();
+    rst_core_n = 0;
+    #11000;
+    clear_of_edges();
+    rst_core_n = 1;
+    want = status_word();
+    status_burst("STATUS directed, after rst_core_n", 6, 1, want);
+    rbus_main_wants = 0;
+    drift_on = 1;
+  endtask
+
+  // Case A: rst_rbus_n falls just before or after a core edge while beats stream in. The core
+  // takes a beat on each of the first two edges after it, and on none after them.
+  task automatic case_a(input int offset, input bit miss);
+    string where;
+    int    waited;
+    where = $sformatf("case A, rst_rbus_n %0d ps from a beat", offset);
+    quiet(where);
+    for (int a = 0; a < 8; a++) beat_queue.push_back(load_beat(8'(a * 13)));
+
+    // Wait for the first beat, then drop the reset near the next edge
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+    end while (!(vin_valid && vin_ready) && waited < 100);
+    if (waited >= 100) fail({where, ": no beat taken"});
+    miss_next = miss;
+    #(CORE_PERIOD + offset) rst_rbus_n = 0;
+    #1 wait (rbus_reset_edge < 0);
+    if (took_beats != FLAG_EDGES)
+      fail($sformatf("%s: beats taken on %0d of the %0d clk_core edges up to the one on which the core side took the reset, expected on the first %0d",
+                     where, took_beats, rbus_reset_take, FLAG_EDGES));
+    else
+      $display("%0t vu_tb: %s: %0d beats taken on the edges after it, as expected", $time, where, took_beats);
+    release_later(0);
+    drain(where);
+    check_status(where);
+  endtask
+
+  // Case B: rst_rbus_n falls just before or after the core edge that pops a LANE_EN or SHIFT,
+  // which must be executed either way
+  task automatic case_b(input int offset, input bit shift_cmd, input bit miss);
+    string       where, name;
+    logic [31:0] value;
+    time         pop_edge;
+    int          waited;
+    if (shift_cmd) name = "SHIFT";
+    else           name = "LANE_EN";
+    where = $sformatf("case B, rst_rbus_n %0d ps from a %s pop", offset, name);
+    quiet(where);
+    if (shift_cmd) value = 32'((ref_model.shift + 1 + urand(DATA_W - 1)) % DATA_W);
+    else           value = 32'((ref_model.lane_en + 1 + urand((1 << LANES) - 1)) % (1 << LANES));
+    fork
+      rbus_write_reg(shift_cmd ? ADDR_SHIFT : ADDR_LANE_EN, value);
+    join_none
+
+    // Find the cycle that ends in the pop
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+    end while (dut.u_core.cmd_pop !== 1'b1 && waited < 200);
+    if (waited >= 200) fail({where, ": command never reached the FIFO head"});
+    pop_edge = $time + CORE_HALF;
+    miss_next = miss;
+    #(CORE_HALF + offset) rst_rbus_n = 0;
+    #1 wait (rbus_reset_edge < 0);
+    if (last_pop_time != pop_edge)
+      fail($sformatf("%s: not popped on the clk_core edge at %0t", where, pop_edge));
+    release_later(0);
+    drain(where);
+    check_status(where);
+    if (shift_cmd) begin
+      vout_stall_pct = 30;
+      run_traffic(where, 10);
+      drain(where);
+    end
+  endtask
+
+  // Case C: rst_core_n falls just before or after a register bus edge with a request offered
+  // and held. The bus takes it on each of the first two edges after it and on none after them.
+  // A read returns its data, a CTRL write is kept and a command write is lost.
+  task automatic case_c(input int offset, input int kind, input bit miss);
+    string       where, name;
+    logic [7:0]  addr;
+    logic        write;
+    logic [31:0] data;
+    bit          found;
+    case (kind)
+      0: begin name = "STATUS read"; write = 0; addr = ADDR_STATUS; data = '0; end
+      1: begin name = "CTRL write"; write = 1; addr = ADDR_CTRL; data = 32'd1; end
+      2: begin name = "CONFIG read"; write = 0; addr = ADDR_CONFIG; data = '0; end
+      default: begin name = "LANE_EN write"; write = 1; addr = ADDR_LANE_EN; data = 32'd1; end
+    endcase
+    where = $sformatf("case C, rst_core_n %0d ps from a %s", offset, name);
+    quiet(where);
+    rbus_take();
+
+    // Find a register bus edge whose reset time is clear of core edges, and offer the request
+    found = 0;
+    for (int tries = 0; tries < 100 && !found; tries++) begin
+      @(negedge clk_rbus);
+      found = core_edge_distance($time + rbus_half + offset) >= 30;
+    end
+    if (!found) fail({where, ": no register bus edge clear of the core clock"});
+    rbus_valid = 1;
+    rbus_write = write;
+    rbus_addr  = addr;
+    rbus_wdata = data;
+    miss_next = miss;
+    #(rbus_half + offset) rst_core_n = 0;
+    #1 wait (core_reset_edge < 0);
+    @(posedge clk_rbus);
+    #1 rbus_valid = 0;
+    rbus_main_wants = 0;
+    if (took_requests != FLAG_EDGES)
+      fail($sformatf("%s: taken on %0d of the %0d clk_rbus edges up to the one on which the register bus side took the reset, expected on the first %0d",
+                     where, took_requests, core_reset_take, FLAG_EDGES));
+    else
+      $display("%0t vu_tb: %s: %0d requests taken on the edges after it, as expected", $time, where,
+               took_requests);
+    release_later(1);
+    check_status(where);
+
+    // CTRL keeps what was written before the register bus side took the reset
+    if (kind == 1) begin
+      rbus_read_reg(ADDR_CTRL, data);
+      if (took_requests > 0 && data !== 32'd1)
+        fail($sformatf("%s: CTRL %h after the core reset, expected 1", where, data));
+      rbus_write_reg(ADDR_CTRL, 32'd0);
+    end
+  endtask
+
+  // Reset offsets from a running clock's edge: even for clk_core, odd for clk_rbus, so that a
+  // reset edge stays on an even picosecond
+  int core_offsets [6] = '{-20, -8, -2, 2, 8, 20};
+  int rbus_offsets [6] = '{-21, -7, -1, 1, 7, 21};
+
+  task automatic directed_pass();
+    $display("%0t vu_tb: ---- directed (func) ----", $time);
+    drain("directed start");
+    full_reset(0);
+    load_pool();
+    status_directed();
+    load_pool();
+    foreach (core_offsets[i]) case_a(core_offsets[i], i % 2);
+    foreach (core_offsets[i]) case_b(core_offsets[i], i % 2, i % 3 == 0);
+    foreach (rbus_offsets[i]) begin
+      case_c(rbus_offsets[i], i % 4, i % 2);
+      case_c(rbus_offsets[i], (i + 2) % 4, (i + 1) % 2);
+    end
+    vout_stall_pct = 30;
+    offer_across_reset = 1;
+    rbus_write_reg(ADDR_LANE_EN, '1);
+    drain("directed end");
+    check_status("directed end");
+  endtask
+
   task automatic mode_pass(input bit lp);
     string m;
     m = lp ? "lowpower" : "func";
@@ -781,6 +1370,11 @@ module vu_tb;
     reset_alone(1, {m, " core reset again"});
     load_pool();
     run_traffic({m, " traffic"}, 100);
+    status_after_reset(1, 0, {m, " quiet core reset"});
+    status_after_reset(0, 0, {m, " quiet rbus reset"});
+    status_after_reset(1, 1, {m, " core reset in traffic"});
+    load_pool();
+    status_after_reset(0, 1, {m, " rbus reset in traffic"});
     fifo_at_five(0, {m, " fifo at 5, rbus reset"});
     fifo_at_five(1, {m, " fifo at 5, core reset"});
     reset_storm({m, " reset storm"}, 12);
@@ -793,17 +1387,22 @@ module vu_tb;
     rst_core_n = 0;
     rst_rbus_n = 0;
     #1 checks_on = 1;
+    note_status();
   end
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     rng = seed;
     if (!$value$plusargs("scale=%d", scale)) scale = 1;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 20;
+    rdc_observe = $test$plusargs("rdc_observe");
     $display("vu_tb: LANES %0d DATA_W %0d FIFO_DEPTH %0d, seed %0d, scale %0d", LANES, DATA_W,
              FIFO_DEPTH, seed, scale);
+    if (rdc_observe) $display("vu_tb: reset-domain crossings are reported without making registers unknown");
 
     mode_pass(0);
     mode_pass(1);
+    directed_pass();
 
     rbus_bg_on = 0;
     stream_on = 0;
@@ -818,10 +1417,16 @@ module vu_tb;
       fail("a configuration register changed inside its multicycle window");
     if (lane_en_check.captures == 0 || shift_check.captures == 0)
       fail("a configuration register multicycle was never exercised");
-    $display("vu_tb: %0d beats in, %0d out, %0d commands written, %0d popped, %0d reads checked",
-             beats_in, beats_out, cmds_written, cmds_popped, reads_checked);
+    $display("vu_tb: %0d beats in, %0d out, %0d commands written, %0d popped, %0d lost, %0d reads checked, %0d of STATUS",
+             beats_in, beats_out, cmds_written, cmds_popped, cmds_lost, reads_checked, status_reads);
     $display("vu_tb: first cycle after reset: %0d refused, %0d accepted", first_cycle_refused,
              first_cycle_accepted);
+    $display("vu_tb: crossing resets taken: %0d register bus resets by the core side, %0d core resets by the register bus side, %0d and %0d on the fourth edge",
+             core_takes, rbus_takes, late_core_takes, late_rbus_takes);
+    if (late_core_takes == 0 || late_rbus_takes == 0)
+      fail("no crossing reset was taken on the fourth edge");
+    $display("vu_tb: register inputs changed between clock edges %0d times, %0d within the setup window",
+             rdc_changes, rdc_unknown);
     if (errors == 0) begin
       $display("vu_tb: PASS");
       $finish;
