@@ -10,7 +10,10 @@ Rows O1 to B4 come from the first review, rows R1 to R6 from a second one, and r
 from a third, which read the load-store unit's design and the rules changed for release 1.0.
 Rows H1 to H6 come from a review of the front end's reading of a routed database with a module
 hierarchy, made when release two began to read such databases, and rows H7 onward from a second
-look at its fix.
+look at its fix. Rows V1 to V5 come from a review of the vector unit's crossing reset controllers,
+made when each domain's reset was changed to reach the other domain only through them. That
+review worked its cases in scratch simulations and in a formal model of the crossing logic with
+free clocks and resets, neither of which is in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -346,3 +349,59 @@ look at its fix.
      - low
      - The row gives what the read does and where sta and the checker can differ.
      - doc/specification.rst, Rules
+
+   * - V1
+     - ``rst_core_n`` held for less than about two ``clk_rbus`` periods. The register bus side
+       has not yet seen the reset when it ends, so a ``LANE_EN`` write offered after the reset
+       is taken and then lost when that side takes the reset, and a ``STATUS`` read taken then
+       returns the count from before the reset.
+     - high
+     - The document requires each reset input to be held for at least three periods of the other
+       domain's clock and says what a shorter reset does. The design fix, a command FIFO whose
+       pointers only a register bus reset clears, so that a command taken during or just after a
+       core reset is executed after it, is not built.
+     - doc/vector_unit.rst, Resets. The testbench's shorter resets show the case and count it.
+       *Open*: the design fix
+
+   * - V2
+     - ``rst_rbus_n`` falls in the setup window of the ``clk_rbus`` edge that takes a command
+       write. ``wgray_q`` can advance by its one Gray bit while the FIFO slot keeps some old
+       bits, and if the core's first synchronizer stage misses the request, the core pops that
+       slot on the edge on which it takes the reset and executes a command that was never
+       written.
+     - medium
+     - Publish the write pointer one edge after the slot is written, from a registered push
+       that the local reset clears, counted in the full flag.
+     - *Open*
+
+   * - V3
+     - A reset that starts while the other side is leaving an earlier crossing reset is answered
+       by that side's stale down flag. The requesting side resets its launch registers while the
+       other side's receiving side is up, and the other side, which takes the request late,
+       resets ``wgray_q`` and ``ack_q`` while the requester is already up. With a missed first
+       stage, ``data_q`` can load while ``hold_q`` is being reset. ``lsu_cross_reset`` is the
+       same design.
+     - medium
+     - Carry a phase bit that survives the local reset with each request, have the other
+       controller echo the phase it has taken, reset the launch registers only on a matching
+       echo, and release the other side only once that reset is done.
+     - *Open*, in both blocks
+
+   * - V4
+     - The register map said that the bus takes no request during a reset of either domain, and
+       Resets said that a port closes one edge before its side takes the other domain's reset,
+       which is false when only the ready flag's first stage misses.
+     - low
+     - Both sentences state the closing edges as the RTL has them.
+     - doc/vector_unit.rst, Register map and Resets
+
+   * - V5
+     - The comment over the launch reset in ``vu_cross_reset`` says that every launch register's
+       enable is held off by logic that the local reset clears. That is false for ``ack_q``:
+       the local reset clears ``req_dst``, so ``ack_q`` can toggle once while ``rst_rbus_n`` is
+       asserted. No harm was found, because the core side takes the toggle only through its
+       synchronizer and the proofs of the review model still pass.
+     - low
+     - Correct the comment, or hold ``ack_q`` while the destination's reset is asserted, with
+       the next change of the RTL.
+     - *Open*

@@ -307,8 +307,8 @@ Register map
 ``rbus_addr`` is a register index, not a byte address. Reads of an unmapped address return 0 and
 writes to one are ignored. Reads of 0x10 to 0x13 return 0, and writes to ``CONFIG`` and
 ``STATUS`` are ignored. The bus takes no request at all (``rbus_ready`` low) while the command
-FIFO is full and, as described under Resets, during and after a reset of either domain until
-both sides of the crossing are up and the first status word is held.
+FIFO is full, and after a reset of either domain from the edges given under Resets until both
+sides of the crossing are up and the first status word is held.
 
 .. list-table::
    :header-rows: 1
@@ -497,14 +497,20 @@ clocks must run for a crossing reset to end.
 needs the register bus side's flag, the synchronized core flag and a status word held since the
 register bus side's crossing reset ended. A domain's local reset lowers its flag at once, and the
 other domain sees it fall through a two-stage synchronizer, so that port closes on the second
-edge of its own clock after the reset is asserted (the third if the first stage misses), one
-edge before its side takes the crossing reset. The handshake samples the core's status only while
-the core side's flag is high, so the first ``STATUS`` read after a reset of either domain returns
-a word that the core held after that reset.
+edge of its own clock after the reset is asserted (the third if the first stage misses). That
+is one edge before its side takes the crossing reset, or the same edge when only the flag's
+first stage misses. The handshake samples the core's status only while the core side's flag is
+high, so the first ``STATUS`` read after a reset of either domain returns a word that the core
+held after that reset.
+
+Hold each reset input asserted for at least three periods of the other domain's clock, so that
+the other domain takes the reset while it is still asserted. After a shorter ``rst_core_n``, the
+register bus can still take requests once the reset has ended, until it closes as described. A
+command written then is lost, and a ``STATUS`` read taken then returns the count from before the
+reset.
 
 A request in the first cycle after a reset of its own domain ends is always refused and is taken
-later. After a reset of the other domain, a port takes requests until it closes as described,
-also where that reset has already ended (a command write taken then is lost).
+later.
 
 .. list-table::
    :header-rows: 1
