@@ -151,3 +151,63 @@ without a rebuild in the later invocations, because none of their inputs changed
 failed one job, the reduced load-store unit's confirm, which the driver should not have run; the
 fix is the only change of invocation 4. Invocation 5 ran every check again after three checker
 changes, with the same counts in every column. No netlist was simulated.
+
+## Run after the vector unit's reset mend
+
+The vector unit's resets were mended (runs/vector_unit/resets.md), so every drop that carries
+them was built again and every bar was run again on both blocks. The drops were built first, by
+the blocks' own make targets in the working checkout, at the content of commit 0a91cca
+(revision A, revision B, revision C, the reduced configuration and both wrappers of the vector
+unit; the load-store unit's drops, unchanged, were built beside them). `make release` then ran
+from a fresh clone of commit 892be93 whose `build/` was a link to that build folder, so its flow
+jobs were make no-ops (0.2 to 1.5 s each), and it ran every baseline, check, timer comparison,
+confirmation, drop chain and catalog batch of both blocks, and the routed checks alone on the
+machine. Nothing else ran on the machine during the run.
+
+| invocation | commit | start (UTC) | end (UTC) | wall | what ran |
+| --- | --- | --- | --- | --- | --- |
+| 1 | 892be93 | 13:49:29 | 14:06:00 | 16 min 31 s | every job. The confirmation of revision B stopped with TOOL-CHECK in func: while it read `build/vu/drops/revB/1_synth.v`, the vector unit's drop files and stage stamps were written again at 13:53:05 to 13:53:14 (the same content), and sta read a half-written netlist (`syntax error` at line 46477), so 17 of 18 findings were confirmed. No release job started at that time, and the process that wrote them was not identified |
+| 2 | 892be93 | 14:06:45 | 14:07:49 | 64 s | that confirmation again, its stamp removed by hand: 18 of 18. Every other job was skipped by its stamp or answered from its cache |
+
+| drop | errors | warnings | waived, with their reason | timer differences | boundary findings confirmed | check time (s) |
+| --- | --- | --- | --- | --- | --- | --- |
+| vector unit revision A synthesized | 0 | 24 | 24 | 0 | 18 of 18 | 34.2 |
+| revision A post-CTS | 0 | 24 | 24 | 0 | 18 of 18 | 33.8 |
+| revision A routed | 0 | 24 | 24 | 0 | 18 of 18 | 42.2 |
+| revision A routed (`.odb`) | 0 | 24 | 24 | 0, sta and OpenROAD | 18 of 18 | 43.6 |
+| revision B synthesized | 0 | 37 | 24 | 0 | 18 of 18 | 37.4 |
+| SDC revision 2, synthesized | 0 | 24 | 24 | 0 | 18 of 18 | 37.5 |
+| SDC revision 2, post-CTS | 0 | 24 | 24 | 0 | 18 of 18 | 43.4 |
+| SDC revision 2, routed | 0 | 24 | 24 | 0 | 18 of 18 | 47.1 |
+| revision C synthesized | 0 | 29 | 18 | 0 | 18 of 18 | 40.3 |
+| revision C post-CTS | 0 | 24 | 24 | 0 | 18 of 18 | 59.4 |
+| revision C routed | 0 | 24 | 24 | 0 | 18 of 18 | 46.9 |
+| revision C routed (`.odb`) | 0 | 24 | 24 | 0, sta and OpenROAD | 18 of 18 | 52.4 |
+| load-store unit revision A synthesized | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 13.5 |
+| revision A post-CTS | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 20.3 |
+| revision A routed | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 20.9 |
+| revision A routed (`.odb`) | 0 | 1,036 | 1,036 | 0, sta and OpenROAD | 8 of 8 | 18.1 |
+| revision B synthesized | 0 | 1,049 | 1,036 | 0 | 8 of 8 | 23.2 |
+| revision C synthesized | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 19.2 |
+| SDC edit drop | 0 | 1,046 | 1,036 | 0 | 18 of 18 | 17.5 |
+| reduced | 0 | 36 | 36 | 0 | no wrapper | 0.7 |
+
+Every warning carries its reason, and every count of errors, warnings and waived findings is
+the one of release 2.0 on the same drop. The timer comparisons covered 3,804 register clock pins
+of the vector unit per mode (3,848 on revision C synthesized, 3,816 after CTS and routing), 14
+more than before the mend, and the load-store unit's 3,202 (3,205 on revision C, 269 reduced).
+The routed checks alone on the machine took 22.8 s for the vector unit's three modes with the
+wrapper and 11.0 s for the load-store unit's two.
+
+| catalog | rows | this run | release 2.0 |
+| --- | --- | --- | --- |
+| vector unit, batch 1 | 52 | 50 of 52 | 50 of 52 |
+| vector unit, batch 2 | 23 | 21 of 23 | 23 of 23 |
+| vector unit, batch 3 | 16 | 16 of 16 | 16 of 16 |
+| vector unit, rows on the reduced drop | 48 | 46 of 48 | 48 of 48 |
+| load-store unit, batch 1 | 62 | 59 of 62 | 59 of 62 |
+| load-store unit, batch 2 | 24 | 23 of 24 | 23 of 24 |
+
+The two new misses, VU-103 and VU-114, rest on the reset structure before the mend
+(runs/vector_unit/catalog.md). The load-store unit's figures are those of release 2.0, as its
+design did not change.

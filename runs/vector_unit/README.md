@@ -2,6 +2,10 @@
 
 ## Revision A, full size, through routing
 
+The figures in this section are those of revision A before its resets were mended. The drops
+are now built from the mended RTL, whose flow figures and placement picture are in
+runs/vector_unit/resets.md.
+
 `make vu-reva` took the frozen revision A RTL (12 lanes, 32-bit data, 12 `fakeram7_256x32`) through the stock ORFS flow on 12 threads, with the slow corner (`CORNER = WC`), the func mode SDC, `CORE_UTILIZATION = 30`, `MACRO_PLACE_HALO = 8 8` and `SKIP_REPORT_METRICS = 1`. The flow's own repair steps were left on and nothing was added for timing. The third attempt routed with no DRC violation in 1,941 s. Clocks are 1,800 ps for `clk_core` (3,600 ps for `clk_div`) and 2,000 ps for `clk_rbus`.
 
 Cells per stage were counted from each stage's database by `scripts/stage_cells.tcl`, and slack was read by `scripts/stage_timing.tcl` at the slow corner (`make vu-record`). Totals leave out tap and fill cells.
@@ -26,9 +30,8 @@ u_core.gen_capture[11].lres_q[14]$_SDFFCE_PN0P_/D (DFFHQx4_ASAP7_75t_R)  692.62 
 
 The hold misses are on the core registers that capture the lane results. In the worst path the lane register is clocked at 494 ps and the capturing core register at 670 ps, so the tree clocks the core 176 ps after the lanes. The flow repaired hold after CTS against placement estimates, and the extracted wires show the miss. Total hold slack is -3,840 ps. No timing closure is attempted here.
 
-![Placement of revision A](reva_placement.png)
-
-The picture shows the SRAMs in blue, cell density in grey and the clock cells in red.
+The picture of this placement was replaced by that of the mended revision A (runs/vector_unit/resets.md),
+which shows the SRAMs in blue, cell density in grey and the clock cells in red.
 
 ### Failed attempts
 

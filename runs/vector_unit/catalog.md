@@ -126,6 +126,30 @@ hold lines of all 5,393 endpoints and the pulse-width checks are identical with 
 by 4, while lowpower differs on 8,112 setup lines. A finding in func could therefore never be
 confirmed, so the rows' func expectation is wrong, and the rows stay as they are.
 
+## After the reset mend
+
+The vector unit's crossing reset synchronizers were replaced by crossing reset controllers
+(runs/vector_unit/resets.md), and every batch was qualified and scored again on the new drops
+in the release run of runs/release.md, at commit 892be93. No row changed, and every row
+qualified as before. The catalog's revision 2 configurations read the new `resets.sdc` after each
+mode file, and a row run on the reduced drop now reads every SDC file of its base's mode.
+
+| batch | before the mend | after |
+| --- | --- | --- |
+| 1 | 50 of 52 | 50 of 52 (VU-039, VU-051) |
+| 2 | 23 of 23 | 21 of 23 (VU-103, VU-114) |
+| 3 | 16 of 16 | 16 of 16 |
+| rows on the reduced drop | 48 of 48 | 46 of 48 (VU-103, VU-114) |
+
+Both new misses rest on the old reset structure, in which `u_core_xrst` and `u_rbus_xrst` were
+reset from both reset ports. VU-103 writes the reset synchronizers' false path `-fall_to`. The
+checker still gives EXC-NO-PATH at its line in every mode, but the false path now covers 20
+`RESETN` pins instead of 8, and the finding names its first 8, which no longer include the row's
+`u_core_xrst.rst_meta_q`. VU-114 puts a `-reset_path` bound on the controllers' `RESETN` pins in
+func, which removed the false path on the removal checks from the other domain's reset port.
+Those pins are now reset by their own domain's synchronized reset, so no path from the other
+domain reaches them, and no XING-TIMED is due. The row is no longer a crossing defect.
+
 ## Not run
 
 No row covers a binary pointer register synthesized from RTL, because synthesis of the block

@@ -136,6 +136,20 @@ records only whether each row's expected finding was given.
 | revision C routed | revision C post-CTS | 0 | 0 | 35.3 |
 | revision C routed (`.odb`) | revision C post-CTS | 0 | 0 | 42.7 |
 
+## After the reset mend
+
+The release run of runs/release.md ran both chains again on the drops built from the mended
+resets, at commit 892be93. Revision A synthesized, post-CTS and routed map 3,792 registers, 900
+macro pins and 164 ports by exact name, with no finding of the map. From revision A routed,
+revision B maps every key point (1,869 registers by exact name, 384 by normalized name, 1,539 by
+structure) and gives 13 MAP-ROLE, one for each synchronizer stage name that changed owner.
+Revision C synthesized maps 3,784 of its 3,836 registers by normalized name and 8 by structure,
+every macro pin and port, and 26 of 30 hierarchical instances. Its 44 registers without
+counterpart are the 32 command FIFO bits and 12 status bits described above, its two MAP-ROLE
+are the traded flag synchronizers, and the `rbus_wdata*` boundary waiver is unused as before. No
+chain gave EXC-COVERAGE-CHANGED. Every waiver followed its logic, and none other than the
+`rbus_wdata*` one on revision C went unused.
+
 ## Not run
 
 `maypole timer-compare` and `--profile` were not run in this chain, nor the configuration that reads `6_final.odb`, the drops of revision C or the load-store unit. `maypole confirm` was not run on the SDC revision 2 chain.

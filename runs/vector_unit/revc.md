@@ -11,6 +11,9 @@ paths. Detailed routing ended with no DRC violation.
 
 ## Stages
 
+The figures below are those of revision C before the vector unit's resets were mended. The
+mended revision C was built again, and its stage table is in runs/vector_unit/resets.md.
+
 Cells were counted from each stage's database by `scripts/stage_cells.tcl`, slack was read at the
 slow corner by `scripts/stage_timing.tcl`, and the hierarchy by `scripts/stage_hierarchy.tcl`, all
 three by `make vu-record-revc`. Totals leave out tap and fill cells. Times are the wall time of the
