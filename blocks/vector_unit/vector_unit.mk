@@ -40,10 +40,10 @@ vu-stage-revb:
 	python3 $(VU_DIR)/revb/derive_revb.py $(VU_DIR)/rtl $(VU_BUILD)/revb-rtl
 	$(call vu_stage,revB,$(VU_BUILD)/revb-rtl)
 
-# Revision A through routing, full size. Hold repair after CTS stops with ODB-1200 on this
-# netlist (an OpenROAD fault in InsertBufferBeforeLoads), so it is skipped there; the repair
-# after global routing still runs.
-VU_REVA_SETTINGS := SKIP_CTS_REPAIR_TIMING=1
+# Revision A through routing, full size. Hold repair after CTS and after global routing stops
+# with ODB-1200 on this netlist (an OpenROAD fault in InsertBufferBeforeLoads), so a hold margin
+# below the worst hold slack turns hold repair off; setup repair still runs.
+VU_REVA_SETTINGS := HOLD_SLACK_MARGIN=-1000
 
 vu-reva: vu-stage-reva
 	$(call VU_ORFS_MAKE,revA) $(VU_REVA_SETTINGS) $(VU_ORFS)/logs/asap7/vector_unit/revA/6_report.log
