@@ -132,7 +132,8 @@ same make targets, in about an hour, so this run does not measure the release's 
 review of the mended design found three more design faults, which stay open (known issue 18).
 
 The figures in this README come from the runs at the commits named above and in the run
-records. The commits after 892be93 change only documents and records.
+records. The commits after 892be93 change only documents, records and, in 59a2e2a, revision A's
+flow setting to the one its drops were built with.
 
 ## Known issues
 

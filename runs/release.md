@@ -156,9 +156,12 @@ changes, with the same counts in every column. No netlist was simulated.
 
 The vector unit's resets were mended (runs/vector_unit/resets.md), so every drop that carries
 them was built again and every bar was run again on both blocks. The drops were built first, by
-the blocks' own make targets in the working checkout, at the content of commit 0a91cca
-(revision A, revision B, revision C, the reduced configuration and both wrappers of the vector
-unit; the load-store unit's drops, unchanged, were built beside them). `make release` then ran
+the blocks' own make targets in the working checkout, from the RTL of commit dfd476e, unchanged
+since, with revision A's hold margin of commit 59a2e2a (revision A, revision B, revision C, the
+reduced configuration and both wrappers of the vector unit; the load-store unit's drops,
+unchanged, were built beside them). At 892be93 the make file still named the first of the two
+settings that revision A's flow tried (runs/vector_unit/resets.md), which a flow from an empty
+build folder would have stopped with. `make release` then ran
 from a fresh clone of commit 892be93 whose `build/` was a link to that build folder, so its flow
 jobs were make no-ops (0.2 to 1.5 s each), and it ran every baseline, check, timer comparison,
 confirmation, drop chain and catalog batch of both blocks, and the routed checks alone on the
