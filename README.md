@@ -31,7 +31,8 @@ prints the wall and CPU time of each phase (about 12 minutes in a clean clone).
 | --- | --- |
 | `make unit` | unit and reference tests, most of them pinned against `sta` |
 | `make vu-tb`, `make lsu-tb` | the testbenches of both blocks on their reduced configurations, against reference models; the load-store unit's on revisions A, B and C, each with its listed fault |
-| `make vu-formal` | the proof behind the vector unit's reset synchronizer false paths |
+| `make vu-reset-domains` | the vector unit's reset structure at both sizes: every asynchronous reset pin driven from its own domain |
+| `make vu-formal` | the proof behind the vector unit's false paths on its reset synchronizers and crossing reset controllers |
 | `make ci` | all of the above, the checker on the reduced vector unit, the catalog rows that apply to it, both catalog locks and the planted bugs |
 | `make model` | the load-store unit's Murphi models (outside CI, needs `rumur`) |
 | `make vu-drops`, `make lsu-drops` | the full-size drops of each block (an hour or more each, outside CI) |
