@@ -456,7 +456,8 @@ logic.
 
 The crossing logic of each domain is reset by that domain's crossing reset controller
 (``u_core_xrst`` on ``clk_core``, ``u_rbus_xrst`` on ``clk_rbus``), never by the other domain's
-reset input. Each controller resets two groups of registers.
+reset input. Each controller resets two groups of registers, and the command FIFO has a reset of
+its own.
 
 .. list-table::
    :header-rows: 1
@@ -465,12 +466,16 @@ reset input. Each controller resets two groups of registers.
      - core side
      - register bus side
    * - receiving side
-     - ``u_wptr_sync``, ``empty_q``, ``u_rbus_sync``, ``core_up_q``
-     - ``u_rptr_sync``, ``full_q``, ``u_core_sync``, ``u_req_sync``, the status word and its
-       held flag, ``rbus_up_q``
+     - ``u_rbus_sync``, ``core_up_q``
+     - ``u_core_sync``, ``u_req_sync``, the status word and its held flag, ``rbus_up_q``
    * - launch registers, which the other domain samples
-     - ``rgray_q``, the handshake's request, pending flag and held word, ``u_ack_sync``
-     - ``wgray_q``, the handshake's acknowledge
+     - the handshake's request, pending flag and held word, ``u_ack_sync``
+     - the handshake's acknowledge
+   * - command FIFO
+     - read side (``rgray_q``, ``u_wptr_sync``, ``empty_q``), reset only when this side takes a
+       register bus reset
+     - write side (``push_q``, ``full_q``, ``u_rptr_sync``), reset from ``rst_rbus_n`` until the
+       core side has taken it, and ``wgray_q``, reset once the core side is seen in reset
 
 The ready flags are sampled by the other domain too, but they belong to the receiving side,
 because a falling flag changes nothing on the other side. The acknowledge synchronizer
@@ -490,6 +495,23 @@ follows.
 4. Each side leaves its crossing reset once neither domain requests. Its ready flag rises on the
    next edge of its clock.
 
+The command FIFO keeps its commands through a core reset. A core reset leaves both pointers and
+the storage alone, and the core pops no command while its side is down, so every command in the
+FIFO, including one that the bus takes after the reset is asserted, is executed after the reset
+in the order written. A register bus reset clears the FIFO. The core side resets the read side
+together with its receiving side in step 2, and reports itself in reset only once it has done
+so. The register bus side holds its write side in reset until then and resets ``wgray_q`` in step
+3. A core reset does not stop the core side from taking a register bus request, but it delays
+it: the core side takes the request on the third edge of ``clk_core`` after its own reset ends
+(the fourth on a missed stage), so a register bus reset that meets a core reset ends after it.
+
+A command write becomes visible to the core one ``clk_rbus`` edge after the bus takes it. The
+slot is written on the edge that takes the write, and ``wgray_q`` moves on the next edge from
+``push_q``, which the local reset clears. A register bus reset that asserts near the edge that
+takes a write can therefore leave a slot with bits of two words, but then ``wgray_q`` never shows
+that slot, and the write is lost. Once ``wgray_q`` shows a slot, the slot holds the whole word,
+so each command is executed as written or not at all.
+
 Both reset inputs asserted together are a full reset. You can release them in either order. Both
 clocks must run for a crossing reset to end.
 
@@ -500,14 +522,14 @@ other domain sees it fall through a two-stage synchronizer, so that port closes 
 edge of its own clock after the reset is asserted (the third if the first stage misses). That
 is one edge before its side takes the crossing reset, or the same edge when only the flag's
 first stage misses. The handshake samples the core's status only while the core side's flag is
-high, so the first ``STATUS`` read after a reset of either domain returns a word that the core
-held after that reset.
+high, so the first ``STATUS`` read after the register bus has reopened returns a word that the
+core held after the reset.
 
-Hold each reset input asserted for at least three periods of the other domain's clock, so that
-the other domain takes the reset while it is still asserted. After a shorter ``rst_core_n``, the
-register bus can still take requests once the reset has ended, until it closes as described. A
-command written then is lost, and a ``STATUS`` read taken then returns the count from before the
-reset.
+A reset input can be asserted for any length of time. A reset that ends before the other domain
+has taken it still runs the whole sequence above. After a short ``rst_core_n``, the register bus
+can take requests until it closes as described, and closes even though the reset has ended. A
+command written then is executed after the reset. A ``STATUS`` read taken then can return a word
+from before the reset, within the bound given in the register map.
 
 A request in the first cycle after a reset of its own domain ends is always refused and is taken
 later.
@@ -529,17 +551,19 @@ later.
      - kept
    * - core side of the crossing
      - receiving side reset at once, launch registers once the register bus side is seen in
-       reset
+       reset. The FIFO's read side is kept
      - reset on the third ``clk_core`` edge after ``rst_rbus_n`` is asserted, at the latest on
-       the fourth
+       the fourth, FIFO read side included
    * - register bus side of the crossing
      - reset on the third ``clk_rbus`` edge after ``rst_core_n`` is asserted, at the latest on
-       the fourth
-     - receiving side reset at once, launch registers once the core side is seen in reset
+       the fourth. The FIFO's write side is kept
+     - receiving side and FIFO write side reset at once, launch registers and ``wgray_q`` once
+       the core side is seen in reset
    * - commands
-     - lost unless executed before the reset, including a command write that the bus takes
-       before it closes
-     - lost unless the core executes them before its side is reset
+     - kept, and executed after the reset in the order written, including every command write
+       that the bus takes before it closes
+     - lost unless the core executes them before its side is reset. A write that the reset
+       meets at the edge that takes it is executed as written or lost
    * - ``CTRL``
      - kept
      - cleared
@@ -558,10 +582,11 @@ later.
      - completes. A ``STATUS`` read returns the last word held
      - its ``rbus_rvalid`` is lost
 
-Note that ``vin`` also stalls during a register bus reset, because the core waits for the
-register bus side to be up again. The bus cannot refuse a command sooner after ``rst_core_n`` is
-asserted, because only the synchronized flag tells it of the reset. A command taken in those
-cycles is lost with the FIFO, like every command that the core has not executed.
+A command that the core executes before ``rst_core_n`` is asserted is undone by the reset, which
+sets ``lane_en``, ``SHIFT`` and the count back. When the reset asserts near the edge that pops a
+command, the command is either executed then and undone, or left in the FIFO and executed after
+the reset. Note that ``vin`` also stalls during a register bus reset, because the core waits for
+the register bus side to be up again.
 
 ``make vu-reset-domains`` checks the reset structure of the RTL at both sizes. It elaborates the
 RTL with yosys, with the clock cells and ``fakeram7_256x32`` read from Liberty as black boxes, and
@@ -605,12 +630,15 @@ sequence below in ``func`` (``lp_mode`` 0) and then in ``lowpower`` (``lp_mode``
      - no beat taken while ``CTRL[0]`` is set
    * - each reset alone
      - asserted at a random point of the core cycle in mid-traffic, with a beat and a command
-       write held across it and a request at the first edge after it ends
+       write held across it and a request at the first edge after it ends. The command write is
+       executed after ``rst_core_n``, and after ``rst_rbus_n`` only if the core pops it before
+       its side takes the reset
    * - ``STATUS`` after each reset alone
-     - each reset alone once with nothing running and once in mid-traffic. A ``STATUS`` read is
-       offered from the release and held, and five more follow back to back. With nothing
-       running every read must return the reference word, which is a count of 0 with all lanes
-       enabled after ``rst_core_n`` and the word from before the reset after ``rst_rbus_n``
+     - each reset alone once with nothing running and once in mid-traffic, held until the other
+       side has taken it. A ``STATUS`` read is offered from the release and held, and five more
+       follow back to back. With nothing running every read must return the reference word,
+       which is a count of 0 with all lanes enabled after ``rst_core_n`` and the word from before
+       the reset after ``rst_rbus_n``
    * - FIFO at 5
      - eight commands fill every slot, a full reset clears the pointers, five more bring both
        pointers to 5, then each reset alone. No slot may be executed again
@@ -619,9 +647,11 @@ sequence below in ``func`` (``lp_mode`` 0) and then in ``lowpower`` (``lp_mode``
 
 After both passes the testbench runs the directed steps below once, in ``func``, each from a
 point where nothing runs and every result is taken at once. Steps A and B assert ``rst_rbus_n``
-at -20, -8, -2, 2, 8 and 20 ps from a ``clk_core`` edge, and step C asserts ``rst_core_n`` at
--21, -7, -1, 1, 7 and 21 ps from a ``clk_rbus`` edge, so that a reset edge never falls on a clock
-edge. A directed step fails if the condition it aims for does not occur.
+at -20, -8, -2, 2, 8 and 20 ps from a ``clk_core`` edge, and steps C and E assert ``rst_core_n``
+at -21, -7, -1, 1, 7 and 21 ps from a ``clk_rbus`` edge. Step D asserts it at -21, -7, -1, 3, 9
+and 21 ps from the edge that takes its ``CTRL`` write, and step F asserts ``rst_rbus_n`` 1 ps
+either side of a ``clk_rbus`` edge. A reset edge therefore never falls on a clock edge.
+A directed step fails if the condition it aims for does not occur.
 
 .. list-table::
    :header-rows: 1
@@ -642,9 +672,34 @@ edge. A directed step fails if the condition it aims for does not occur.
    * - C, register bus request
      - a ``STATUS`` read, ``CONFIG`` read, ``CTRL`` write or ``LANE_EN`` write held across the
        reset. It must be taken on each of the first two ``clk_rbus`` edges after ``rst_core_n``
-       falls, and on none after them. Each read is
-       answered a cycle later, ``CTRL`` keeps the value written, and the ``LANE_EN`` writes are
-       lost
+       falls, and on none after them. Each read is answered a cycle later, ``CTRL`` keeps the
+       value written, and the ``LANE_EN`` writes are executed after the reset
+   * - D, command write in a core reset
+     - a ``CTRL`` write and then a ``LANE_EN`` write of a random subset of the lanes, offered back
+       to back across ``rst_core_n``, which is held for five ``clk_rbus`` edges. A reset before
+       the ``CTRL`` write's edge leaves the ``LANE_EN`` write to the second edge after the
+       assertion, a later one to the first, and both must occur. The write must then be executed:
+       ``STATUS`` must show its lane enables, a load to each lane must return its operand only
+       where the lane is enabled (0 elsewhere), and a broadcast load of 1 must return the number
+       of enabled lanes
+   * - E, command write after a short core reset
+     - ``clk_rbus`` held at 2200 ps. ``rst_core_n`` is held for less than one ``clk_rbus``
+       period, and a ``LANE_EN`` write is offered as it ends. The bus must take the write after
+       the reset has ended, on the first edge after the assertion or, where the reset spans an
+       edge, on the second, and both must occur. The write must be executed, as in step D
+   * - F, register bus reset at a command write
+     - ``clk_rbus`` held at 2200 ps. After a full reset, eight ``SHIFT`` writes of 0 fill every
+       FIFO slot with 0x10000 and are executed. A ``LANE_EN`` write of 2 is offered and
+       ``rst_rbus_n`` is asserted 1 ps after the edge that takes it, then in a second run 1 ps
+       before it. The first run records what the FIFO's write-side registers (``wgray_q``,
+       ``full_q``, ``u_rptr_sync`` and the slots) take on that edge. In the second run every
+       register whose value on the edge differs from the record, and which the reset does not
+       clear at once, has had its input change in the setup window. The testbench sets it to
+       the harmful value just after the edge: a pointer or flag to its value in the record, a
+       slot's bits ``[17:16]`` to the new word and its bits ``[15:0]`` to the old one. The first
+       synchronizer stage of ``u_core_xrst`` misses the request, so the core side takes the reset
+       on the fourth edge. In each run at most one command may be executed, and only
+       ``LANE_EN`` 2. A ``STATUS`` read afterwards must show all lanes or lane 1 alone
 
 Throughout the run the testbench checks that every command the core executes is the oldest one
 written and not yet executed or lost (it observes the FIFO's pop), that no control output is
@@ -658,11 +713,20 @@ must take the reset on the third edge of its own clock after the assertion. At h
 chosen at random, the testbench holds the first synchronizer stage of that side's crossing reset
 controller (``u_core_xrst`` or ``u_rbus_xrst``) at its old value for one edge, and the side must
 then take the reset on the fourth edge. After ``rst_rbus_n`` the commands that the core pops up to
-that edge are executed and the rest are lost. After ``rst_core_n`` a command write that the bus
-takes up to that edge is lost with the FIFO, a read is answered a cycle later and a ``CTRL``
-write is kept. From right after that edge until both sides of the command FIFO are out of reset,
-``vin_ready`` (after ``rst_rbus_n``) or ``rbus_ready`` (after ``rst_core_n``) must be low. The
-directed steps A and C also check that the port closes one edge earlier, on the second edge.
+that edge are executed and the rest are lost. After ``rst_core_n`` the commands in the FIFO and
+every command write that the bus takes up to that edge are executed after the reset, in the
+order written. A command popped on the edge nearest the assertion may be executed again after
+the reset, once. A read taken then is answered a cycle later and a ``CTRL`` write is kept. From
+right after that edge until both sides are out of their crossing resets (``xrst_n`` of
+``u_core_xrst`` and ``u_rbus_xrst``), ``vin_ready`` (after ``rst_rbus_n``) or ``rbus_ready``
+(after ``rst_core_n``) must be low. The directed steps A and C also check that the port closes
+one edge earlier, on the second edge.
+
+The command FIFO's own resets are checked against the reset table. Its write side (``wrst_n``)
+must be in reset just after ``rst_rbus_n`` is asserted, and its read side (``rrst_n`` and
+``rgray_rst_n``) just after the edge on which the core side takes a register bus reset. Neither
+side may be in reset outside a register bus reset, so a core reset alone must leave the FIFO
+alone, and ``wgray_rst_n`` may fall only while the read side is in reset.
 
 Every ``STATUS`` read must return a word that the reference held no more than 6 ``clk_core`` and
 8 ``clk_rbus`` periods before the read was taken, and not before the last assertion of
@@ -695,9 +759,11 @@ command when the core executes it, and keeps the ``STATUS`` words with the time 
 core held each.
 
 The run ends with ``vu_tb: PASS`` or ``vu_tb: FAIL`` and exits non-zero on any error. It stops
-after 20 errors. Each seed's log is written to ``build/vu-tb/vu_tb_seedN.log``, and the log ends
-with the number of crossing resets that each side took, on the third and on the fourth edge, and
-the number of register input changes between clock edges. You can set ``VU_TB_SEEDS``,
+after 20 errors. A drain that times out is an error, and the commands still outstanding are then
+counted as lost, so that one lost command does not fail every later step. Each seed's log is
+written to ``build/vu-tb/vu_tb_seedN.log``, and the log ends with the number of crossing resets
+that each side took, on the third and on the fourth edge, and the number of register input
+changes between clock edges. You can set ``VU_TB_SEEDS``,
 ``VU_TB_SCALE`` (a multiplier on the traffic), ``VU_TB_RTL`` (another RTL folder) and
 ``VU_TB_PLUSARGS`` on the make command line. ``VU_TB_PLUSARGS`` takes ``+rdc_observe`` and
 ``+max_errors=N``. ``VU_TB_FLAGS=-DVU_TB_FULL`` builds the full configuration instead, which takes
@@ -705,10 +771,12 @@ about 14 seconds a seed against 5 for the reduced one.
 
 The testbench does not simulate the synthesized or routed netlists, or a change of ``lp_mode``
 while the core runs (the ``switch`` mode exists for timing only). It observes internal signals by
-name (the FIFO's pop and command word, pointers and side resets, the registers and local resets of
-``u_core`` and ``u_rbus``, the handshake's status word, the first synchronizer stage of
-``u_core_xrst`` and ``u_rbus_xrst``, and the lane clocks), so a change of those names in the RTL
-stops it from compiling rather than letting it pass.
+name (the FIFO's pop and command word, pointers, slots and side resets, the registers and local
+resets of ``u_core`` and ``u_rbus``, the handshake's status word, the first synchronizer stage and
+``xrst_n`` of ``u_core_xrst`` and ``u_rbus_xrst``, and the lane clocks), so a change of those
+names in the RTL stops it from compiling rather than letting it pass. Step F reads and sets only
+the write-side registers named in its row. ``push_q`` is left out, because the reset clears it
+at once, so it cannot resolve to another value.
 
 Revision C
 ----------

@@ -40,9 +40,9 @@ vu-stage-revb:
 	python3 $(VU_DIR)/revb/derive_revb.py $(VU_DIR)/rtl $(VU_BUILD)/revb-rtl
 	$(call vu_stage,revB,$(VU_BUILD)/revb-rtl)
 
-# Revision A through routing, full size. Hold repair after CTS and after global routing stops
-# with ODB-1200 on this netlist (an OpenROAD fault in InsertBufferBeforeLoads), so a hold margin
-# below the worst hold slack turns hold repair off; setup repair still runs.
+# Revision A through routing, full size. Hold repair stops with ODB-1200 on this netlist, an
+# OpenROAD fault in InsertBufferBeforeLoads that is still open upstream, so a hold margin below
+# the worst hold slack turns hold repair off. Setup repair still runs.
 VU_REVA_SETTINGS := HOLD_SLACK_MARGIN=-1000
 
 vu-reva: vu-stage-reva

@@ -48,29 +48,41 @@ module reset_sync_check (
   // Show that a release is reachable
   always @(*) cover (rst_n);
 
-  // Crossing reset controller on the same clock and reset, with the other domain's request and
-  // state changing at any time
+  // Crossing reset controllers on the same clock and reset, of both kinds, with the other
+  // domain's request and state changing at any time
   (* anyseq *) logic peer_req_n, peer_down;
-  logic req_n, down, xrst_n, launch_rst_n;
 
-  vu_cross_reset cross (
-    .clk          (clk),
-    .rst_n        (arst_n),
-    .peer_req_n   (peer_req_n),
-    .peer_down    (peer_down),
-    .req_n        (req_n),
-    .down         (down),
-    .xrst_n       (xrst_n),
-    .launch_rst_n (launch_rst_n)
-  );
+  for (genvar keep = 0; keep < 2; keep++) begin : gen_cross
+    logic req_n, down, xrst_n, launch_rst_n, own_launch_rst_n, peer_rst_n;
 
-  // The request, state, crossing reset and launch reset keep their reset values at the edge
-  // nearest a release, so a release that misses recovery changes none of them. It can only
-  // start the two synchronizers one cycle later, as a missed sample would.
-  always @(*) begin
-    if (rising && low_seen) assert (!req_n && !xrst_n && down && launch_rst_n);
+    vu_cross_reset #(.KEEP_ON_LOCAL(keep)) cross (
+      .clk              (clk),
+      .rst_n            (arst_n),
+      .peer_req_n       (peer_req_n),
+      .peer_down        (peer_down),
+      .req_n            (req_n),
+      .down             (down),
+      .xrst_n           (xrst_n),
+      .launch_rst_n     (launch_rst_n),
+      .own_launch_rst_n (own_launch_rst_n),
+      .peer_rst_n       (peer_rst_n)
+    );
+
+    // The request, state and resets keep their reset values at the edge nearest a release, so
+    // a release that misses recovery changes none of them. It can only start the two
+    // synchronizers one cycle later, as a missed sample would.
+    always @(*) begin
+      if (rising && low_seen)
+        assert (!req_n && !xrst_n && down == !keep && launch_rst_n && own_launch_rst_n &&
+                peer_rst_n);
+    end
+
+    // The local reset never resets the peer-only registers
+    always @(*) if (!arst_n) assert (peer_rst_n);
+
+    always @(*) cover (xrst_n && launch_rst_n);
+    always @(*) cover (!own_launch_rst_n);
+    always @(*) cover (!peer_rst_n);
   end
-
-  always @(*) cover (xrst_n && launch_rst_n);
 
 endmodule

@@ -42,6 +42,7 @@ INSTANCES = {
 # Connections that the restructure changes: statement key, old text, new text
 RECONNECT = [
     ("u_core", "(core_up_q && rbus_up_core)", "(core_confirmed)"),
+    ("u_core", "(!cmd_empty && core_up_q)", "(!cmd_empty && core_up)"),
     ("u_core_sync", "(core_up_q)", "(core_up)"),
     ("u_rbus_sync", "rbus_up_q}", "rbus_up}"),
 ]

@@ -37,30 +37,36 @@ module vector_unit
   vu_reset_sync u_rbus_rst (.clk(clk_rbus), .arst_n(rst_rbus_n), .rst_n(rbus_rst_n));
 
   // Crossing resets: a domain's own reset asserts its side at once and reaches the other side
-  // as a request, which that side takes on its own clock edges
+  // as a request, which that side takes on its own clock edges. The command FIFO keeps its
+  // commands through a core reset, so only register bus requests reset it.
   logic core_xreq_n, rbus_xreq_n, core_xdown, rbus_xdown;
   logic core_xrst_n, rbus_xrst_n, core_launch_rst_n, rbus_launch_rst_n;
+  logic core_fifo_rst_n, rbus_fifo_launch_rst_n;
 
-  vu_cross_reset u_core_xrst (
-    .clk          (clk_core),
-    .rst_n        (core_rst_n),
-    .peer_req_n   (rbus_xreq_n),
-    .peer_down    (rbus_xdown),
-    .req_n        (core_xreq_n),
-    .down         (core_xdown),
-    .xrst_n       (core_xrst_n),
-    .launch_rst_n (core_launch_rst_n)
+  vu_cross_reset #(.KEEP_ON_LOCAL(1'b1)) u_core_xrst (
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .peer_req_n       (rbus_xreq_n),
+    .peer_down        (rbus_xdown),
+    .req_n            (core_xreq_n),
+    .down             (core_xdown),
+    .xrst_n           (core_xrst_n),
+    .launch_rst_n     (core_launch_rst_n),
+    .own_launch_rst_n (),
+    .peer_rst_n       (core_fifo_rst_n)
   );
 
   vu_cross_reset u_rbus_xrst (
-    .clk          (clk_rbus),
-    .rst_n        (rbus_rst_n),
-    .peer_req_n   (core_xreq_n),
-    .peer_down    (core_xdown),
-    .req_n        (rbus_xreq_n),
-    .down         (rbus_xdown),
-    .xrst_n       (rbus_xrst_n),
-    .launch_rst_n (rbus_launch_rst_n)
+    .clk              (clk_rbus),
+    .rst_n            (rbus_rst_n),
+    .peer_req_n       (core_xreq_n),
+    .peer_down        (core_xdown),
+    .req_n            (rbus_xreq_n),
+    .down             (rbus_xdown),
+    .xrst_n           (rbus_xrst_n),
+    .launch_rst_n     (rbus_launch_rst_n),
+    .own_launch_rst_n (rbus_fifo_launch_rst_n),
+    .peer_rst_n       ()
   );
 
   // Divide the core clock by two
@@ -116,7 +122,7 @@ module vector_unit
     .lp_mode      (lp_mode),
     .confirmed    (core_up_q && rbus_up_core),
     .halt         (halt_core),
-    .cmd_valid    (!cmd_empty),
+    .cmd_valid    (!cmd_empty && core_up_q),
     .cmd_data     (cmd_rdata),
     .cmd_pop      (cmd_pop),
     .vin_valid    (vin_valid),
@@ -189,17 +195,18 @@ module vector_unit
     else              rbus_up_q <= 1'b1;
   end
 
-  // Commands from the register bus into the core
+  // Commands from the register bus into the core. The write side is reset by the register bus
+  // reset until the read side has taken it, and the read side only by that request.
   vu_async_fifo #(.WIDTH(CMD_W), .DEPTH(FIFO_DEPTH)) u_cmd_fifo (
     .wclk        (clk_rbus),
-    .wrst_n      (rbus_xrst_n),
-    .wgray_rst_n (rbus_launch_rst_n),
+    .wrst_n      (rbus_xreq_n),
+    .wgray_rst_n (rbus_fifo_launch_rst_n),
     .push        (cmd_push),
     .wdata       (cmd_wdata),
     .full        (cmd_full),
     .rclk        (clk_core),
-    .rrst_n      (core_xrst_n),
-    .rgray_rst_n (core_launch_rst_n),
+    .rrst_n      (core_fifo_rst_n),
+    .rgray_rst_n (core_fifo_rst_n),
     .pop         (cmd_pop),
     .rdata       (cmd_rdata),
     .empty       (cmd_empty)

@@ -22,10 +22,10 @@ module vu_async_fifo #(
 
   logic [WIDTH-1:0] mem_q [DEPTH];
 
-  logic [AW:0] wgray_q, wbin, wbin_next, wgray_next;
+  logic [AW:0] wgray_q, wbin, waddr, waddr_next, wgray_next;
   logic [AW:0] rgray_q, rbin, rbin_next, rgray_next;
   logic [AW:0] rgray_wclk, wgray_rclk;
-  logic        full_q, empty_q;
+  logic        wpush, push_q, full_q, empty_q;
 
   // Only the Gray count is stored, so no binary register can merge with its top bit
   function automatic logic [AW:0] gray_to_bin(logic [AW:0] gray);
@@ -33,10 +33,23 @@ module vu_async_fifo #(
       gray_to_bin[i] = (i == AW) ? gray[i] : gray_to_bin[i+1] ^ gray[i];
   endfunction
 
-  // Write side
+  function automatic logic [AW:0] bin_to_gray(logic [AW:0] bin);
+    bin_to_gray = (bin >> 1) ^ bin;
+  endfunction
+
+  // Write side. A slot is written on one edge and the pointer that shows it moves on the next,
+  // from a registered push that the local reset clears. A reset in the setup window of the
+  // write can leave the slot with bits of two words, but then the pointer never shows it.
   assign wbin       = gray_to_bin(wgray_q);
-  assign wbin_next  = wbin + {{AW{1'b0}}, push & ~full_q};
-  assign wgray_next = (wbin_next >> 1) ^ wbin_next;
+  assign waddr      = wbin + {{AW{1'b0}}, push_q};
+  assign wpush      = push & ~full_q;
+  assign waddr_next = waddr + {{AW{1'b0}}, wpush};
+  assign wgray_next = bin_to_gray(waddr);
+
+  always_ff @(posedge wclk or negedge wrst_n) begin
+    if (!wrst_n) push_q <= 1'b0;
+    else         push_q <= wpush;
+  end
 
   // Each pointer has its own reset, because the other side samples it
   always_ff @(posedge wclk or negedge wgray_rst_n) begin
@@ -44,13 +57,14 @@ module vu_async_fifo #(
     else              wgray_q <= wgray_next;
   end
 
+  // Count the slot written but not yet shown as used
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) full_q <= 1'b0;
-    else         full_q <= wgray_next == {~rgray_wclk[AW:AW-1], rgray_wclk[AW-2:0]};
+    else         full_q <= bin_to_gray(waddr_next) == {~rgray_wclk[AW:AW-1], rgray_wclk[AW-2:0]};
   end
 
   always_ff @(posedge wclk) begin
-    if (push && !full_q) mem_q[wbin[AW-1:0]] <= wdata;
+    if (wpush) mem_q[waddr[AW-1:0]] <= wdata;
   end
 
   assign full = full_q;
@@ -66,7 +80,7 @@ module vu_async_fifo #(
   // Read side
   assign rbin       = gray_to_bin(rgray_q);
   assign rbin_next  = rbin + {{AW{1'b0}}, pop & ~empty_q};
-  assign rgray_next = (rbin_next >> 1) ^ rbin_next;
+  assign rgray_next = bin_to_gray(rbin_next);
 
   always_ff @(posedge rclk or negedge rgray_rst_n) begin
     if (!rgray_rst_n) rgray_q <= '0;

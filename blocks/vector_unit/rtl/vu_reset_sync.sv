@@ -24,7 +24,9 @@ module vu_reset_sync (
 endmodule
 
 // Crossing reset of one clock domain
-module vu_cross_reset (
+module vu_cross_reset #(
+  parameter bit KEEP_ON_LOCAL = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic peer_req_n,
@@ -32,13 +34,15 @@ module vu_cross_reset (
   output logic req_n,
   output logic down,
   output logic xrst_n,
-  output logic launch_rst_n
+  output logic launch_rst_n,
+  output logic own_launch_rst_n,
+  output logic peer_rst_n
 );
 
   logic req_n_q;
   logic rst_meta_q, rst_out_q;
   logic down_meta_q, peer_down_q;
-  logic xrst_q, down_q, launch_q;
+  logic xrst_q, down_q, launch_q, own_launch_q, peer_rst_q;
 
   // Request a crossing reset with the local reset, until the other side is seen in reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -46,11 +50,12 @@ module vu_cross_reset (
     else if (peer_down_q) req_n_q <= 1'b1;
   end
 
-  // Take the other side's request and state on edges of this clock only
+  // Take the other side's request and state on edges of this clock only. The local reset
+  // clears the request stage to "no request", so that it never resets the peer-only registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rst_meta_q  <= 1'b0;
-      rst_out_q   <= 1'b0;
+      rst_meta_q  <= 1'b1;
+      rst_out_q   <= 1'b1;
       down_meta_q <= 1'b0;
       peer_down_q <= 1'b0;
     end else begin
@@ -61,30 +66,50 @@ module vu_cross_reset (
     end
   end
 
-  // Hold the receiving side in reset while either domain requests, and report it
+  // Hold the receiving side in reset while either domain requests
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      xrst_q <= 1'b0;
-      down_q <= 1'b1;
-    end else begin
-      xrst_q <= rst_out_q && req_n_q;
-      down_q <= !(rst_out_q && req_n_q);
-    end
+    if (!rst_n) xrst_q <= 1'b0;
+    else        xrst_q <= rst_out_q && req_n_q;
+  end
+
+  // Report this side in reset. With KEEP_ON_LOCAL, some registers keep their state through the
+  // local reset, so this side reports down only once it has taken the other side's request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)             down_q <= !KEEP_ON_LOCAL;
+    else if (KEEP_ON_LOCAL) down_q <= !rst_out_q;
+    else                    down_q <= !(rst_out_q && req_n_q);
   end
 
   // Reset the registers that the other domain samples only while its receiving side is in
   // reset: together with this side on the other domain's request, and on this domain's own
-  // request once the other side is seen in reset. The local reset leaves them alone, because
-  // every enable of theirs is held off by logic that it clears.
+  // request once the other side is seen in reset. The own-request launch reset leaves out the
+  // other domain's request.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)           launch_q <= 1'b1;
-    else if (req_n_q)     launch_q <= rst_out_q;
-    else if (peer_down_q) launch_q <= 1'b0;
+    if (!rst_n) begin
+      launch_q     <= 1'b1;
+      own_launch_q <= 1'b1;
+    end else if (req_n_q) begin
+      launch_q     <= rst_out_q;
+      own_launch_q <= 1'b1;
+    end else if (peer_down_q) begin
+      launch_q     <= 1'b0;
+      own_launch_q <= 1'b0;
+    end
   end
 
-  assign req_n        = req_n_q;
-  assign down         = down_q;
-  assign xrst_n       = xrst_q;
-  assign launch_rst_n = launch_q;
+  // Reset the peer-only registers on the other domain's request alone. A local reset that
+  // starts meanwhile releases them at once. That is safe, because the local reset also clears
+  // every enable that could move them, and the other side waits for this side's down flag again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) peer_rst_q <= 1'b1;
+    else        peer_rst_q <= rst_out_q;
+  end
+
+  assign req_n            = req_n_q;
+  assign down             = down_q;
+  assign xrst_n           = xrst_q;
+  assign launch_rst_n     = launch_q;
+  assign own_launch_rst_n = own_launch_q;
+  assign peer_rst_n       = peer_rst_q;
 
 endmodule

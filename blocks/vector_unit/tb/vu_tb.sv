@@ -298,14 +298,33 @@ module vu_tb;
   int  core_reset_edge = -1, core_reset_take = CROSS_EDGES;
   bit  core_shut = 0, rbus_shut = 0;
   int  miss_next = -1;
-  int unsigned window_beats = 0, window_pops = 0, window_requests = 0, window_cmds_lost = 0;
+  int unsigned window_beats = 0, window_pops = 0, window_requests = 0, window_cmds = 0;
   int unsigned took_beats = 0, took_requests = 0;
+  bit          rbus_reset_on = 0, read_reset_due = 0;
   int unsigned core_takes = 0, rbus_takes = 0, late_core_takes = 0, late_rbus_takes = 0;
   time         core_fall = 0, status_floor = 0, window_floor = 0;
   time         last_pop_time = 0;
 
+  // Last command write that the bus took, and the edge after a core reset that took it (0
+  // outside that window)
+  logic [17:0] bus_cmd_word = 'x;
+  time         bus_cmd_time = 0;
+  int          bus_cmd_edge = 0;
+
+  // A command popped on the edge just before rst_core_n may be undone by the reset or left in
+  // the FIFO, so it may be popped once more after the reset. A directed step can also allow one
+  // command that a register bus reset met at the edge that takes it.
+  logic [17:0] spare_cmd = 'x;
+  bit          spare_ok = 0;
+  int unsigned spare_pops = 0;
+
+  // Results captured for a directed step
+  bit                capture_on = 0;
+  logic [DATA_W-1:0] captured [$];
+
   // Core-side monitor: beats, results, commands and the status count
   logic [17:0] pending_cmd [$];
+  logic [17:0] last_pop_cmd = 'x;
   logic [DATA_W-1:0] last_vout_data;
   bit last_vout_stalled = 0;
   bit last_vin_fire = 0;
@@ -333,11 +352,24 @@ module vu_tb;
 
     // Once the core side has taken a register bus reset, vin_ready stays low until both sides
     // are up. Until it takes it, the core side keeps its own side of the FIFO.
-    if (core_shut && rst_rbus_n && dut.u_cmd_fifo.rrst_n && dut.u_cmd_fifo.wrst_n) core_shut = 0;
+    if (core_shut && rst_rbus_n && dut.u_core_xrst.xrst_n && dut.u_rbus_xrst.xrst_n) begin
+      core_shut = 0;
+      rbus_reset_on = 0;
+    end
     if (core_shut && vin_ready)
       fail("vin_ready high after the core side took the register bus reset, before both sides are up");
     if (vin_ready && !(dut.u_cmd_fifo.rrst_n && (dut.u_cmd_fifo.wrst_n || rbus_reset_edge >= 0)))
       fail("vin_ready high before both sides of the command FIFO are out of reset");
+
+    // The FIFO's read side is reset on the edge that takes a register bus reset, and by
+    // nothing else
+    if (read_reset_due && (dut.u_cmd_fifo.rrst_n !== 1'b0 || dut.u_cmd_fifo.rgray_rst_n !== 1'b0))
+      fail($sformatf("command FIFO read side not reset on the edge that took the register bus reset (rrst_n %b, rgray_rst_n %b)",
+                     dut.u_cmd_fifo.rrst_n, dut.u_cmd_fifo.rgray_rst_n));
+    read_reset_due = 0;
+    if (checks_on && !core_shut && (dut.u_cmd_fifo.rrst_n !== 1'b1 || dut.u_cmd_fifo.rgray_rst_n !== 1'b1))
+      fail($sformatf("command FIFO read side in reset (rrst_n %b, rgray_rst_n %b) while the core side has taken no register bus reset",
+                     dut.u_cmd_fifo.rrst_n, dut.u_cmd_fifo.rgray_rst_n));
 
     // Low-power mode takes a beat every second core cycle at most, in the
     // slot that ends on a rising edge of the divided clock
@@ -370,6 +402,7 @@ module vu_tb;
                          exp_beat[DATA_W +: 8], exp_beat[DATA_W-1:0]));
       end
       beats_out++;
+      if (capture_on) captured.push_back(vout_data);
     end
 
     // Held result must not change before it is taken
@@ -378,18 +411,29 @@ module vu_tb;
     last_vout_stalled = rst_core_n && vout_valid && !vout_ready;
     last_vout_data    = vout_data;
 
-    // Command popped: it must be the oldest one written and not yet popped or lost
+    // Command popped: it must be the oldest one written and not yet popped or lost, or the one
+    // spare command allowed. Where the spare and the oldest are the same word, the oldest is
+    // taken and the spare stays allowed for the next pop.
     if (dut.u_core.cmd_pop) begin
       cmd = dut.u_core.cmd_data;
       want = 'x;
-      if (pending_cmd.size() == 0) begin
-        fail($sformatf("command %h popped with none outstanding (stale FIFO entry)", cmd));
+      if (spare_ok && cmd === spare_cmd && !(pending_cmd.size() > 0 && pending_cmd[0] === cmd)) begin
+        want = cmd;
+        spare_ok = 0;
+        spare_pops++;
+        $display("%0t vu_tb: command %h popped again or as met by the reset, allowed", $time, cmd);
       end else begin
-        want = pending_cmd.pop_front();
-        if (cmd !== want) fail($sformatf("command %h popped, expected %h", cmd, want));
+        if (spare_ok && cmd !== spare_cmd) spare_ok = 0;
+        if (pending_cmd.size() == 0) begin
+          fail($sformatf("command %h popped with none outstanding (stale FIFO entry)", cmd));
+        end else begin
+          want = pending_cmd.pop_front();
+          if (cmd !== want) fail($sformatf("command %h popped, expected %h", cmd, want));
+        end
       end
       cmds_popped++;
       last_pop_time = $time;
+      last_pop_cmd  = cmd;
       if (rbus_reset_edge > 0) window_pops++;
 
       // Apply what the bus wrote, so a replayed entry also shows in the results
@@ -419,8 +463,10 @@ module vu_tb;
       end
       cmds_lost += pending_cmd.size();
       pending_cmd.delete();
+      spare_ok = 0;
       took_beats = window_beats;
       core_shut = 1;
+      read_reset_due = rst_core_n;
       rbus_reset_edge = -1;
     end
   end
@@ -445,11 +491,16 @@ module vu_tb;
 
     // Once the register bus side has taken a core reset, rbus_ready stays low until both sides
     // are up
-    if (rbus_shut && rst_core_n && dut.u_cmd_fifo.rrst_n && dut.u_cmd_fifo.wrst_n) rbus_shut = 0;
+    if (rbus_shut && rst_core_n && dut.u_core_xrst.xrst_n && dut.u_rbus_xrst.xrst_n) rbus_shut = 0;
     if (rbus_shut && rbus_ready)
       fail("rbus_ready high after the register bus side took the core reset, before both sides are up");
-    if (rbus_ready && !(dut.u_cmd_fifo.wrst_n && (dut.u_cmd_fifo.rrst_n || core_reset_edge >= 0)))
+    if (rbus_ready && !(dut.u_cmd_fifo.wrst_n && dut.u_cmd_fifo.rrst_n))
       fail("rbus_ready high before both sides of the command FIFO are out of reset");
+
+    // Only a register bus reset resets the FIFO's write side
+    if (checks_on && !rbus_reset_on && (dut.u_cmd_fifo.wrst_n !== 1'b1 || dut.u_cmd_fifo.wgray_rst_n !== 1'b1))
+      fail($sformatf("command FIFO write side in reset (wrst_n %b, wgray_rst_n %b) with no register bus reset under way",
+                     dut.u_cmd_fifo.wrst_n, dut.u_cmd_fifo.wgray_rst_n));
 
     // Read data, exactly one cycle after the request
     if (read_last && !rbus_rvalid) fail("no rbus_rvalid in the cycle after a read");
@@ -459,19 +510,18 @@ module vu_tb;
       else check_read(read_addr.pop_front(), rbus_rdata, read_lo.pop_front(), read_hi.pop_front());
     end
 
-    // Request accepted. A command written before this side takes a core reset is lost with the
-    // FIFO, and a read then returns the last word from before the reset.
+    // Request accepted. A command written before this side takes a core reset stays in the FIFO
+    // and runs after the reset, and a read then returns the last word from before the reset.
     if (rbus_valid && rbus_ready) begin
       if (core_reset_edge > 0) window_requests++;
       if (rbus_write) begin
         if (rbus_addr[7:2] == 6'b000100) begin
-          if (core_reset_edge > 0) begin
-            window_cmds_lost++;
-            cmds_lost++;
-          end else begin
-            pending_cmd.push_back({rbus_addr[1:0], rbus_wdata[15:0]});
-            cmds_written++;
-          end
+          pending_cmd.push_back({rbus_addr[1:0], rbus_wdata[15:0]});
+          cmds_written++;
+          bus_cmd_word = {rbus_addr[1:0], rbus_wdata[15:0]};
+          bus_cmd_time = $time;
+          bus_cmd_edge = core_reset_edge > 0 ? core_reset_edge : 0;
+          if (core_reset_edge > 0) window_cmds++;
         end
         if (rbus_addr == ADDR_CTRL) ctrl_model <= rbus_wdata[0];
       end else begin
@@ -496,8 +546,8 @@ module vu_tb;
     // The register bus side takes the core reset on this edge
     if (core_reset_edge == core_reset_take) begin
       if (rst_rbus_n) begin
-        $display("%0t vu_tb: register bus side took the core reset on edge %0d: %0d requests taken since, %0d commands lost",
-                 $time, core_reset_take, window_requests, window_cmds_lost);
+        $display("%0t vu_tb: register bus side took the core reset on edge %0d: %0d requests taken since, %0d of them commands kept",
+                 $time, core_reset_take, window_requests, window_cmds);
         rbus_takes++;
         late_rbus_takes += core_reset_take > CROSS_EDGES;
       end
@@ -631,8 +681,8 @@ module vu_tb;
   // Offer a load across a core reset, since the held beat may read a forgotten word
   bit offer_across_reset = 1;
 
-  // Core reset: the core drops what it held and the FIFO's commands. The register bus keeps
-  // working until its side takes the reset.
+  // Core reset: the core drops what it held, and the FIFO keeps its commands for after the
+  // reset. The register bus keeps working until its side takes the reset.
   always @(negedge rst_core_n) begin
     logic [VIN_W-1:0] beat;
     int lost;
@@ -652,13 +702,14 @@ module vu_tb;
       vin_valid = 1;
     end
 
-    if (pending_cmd.size() > 0)
-      $display("%0t vu_tb: core reset drops %0d beats and %0d commands", $time, lost, pending_cmd.size());
-    else
-      $display("%0t vu_tb: core reset drops %0d beats", $time, lost);
-    cmds_lost += pending_cmd.size();
-    pending_cmd.delete();
+    $display("%0t vu_tb: core reset drops %0d beats, keeps %0d commands", $time, lost, pending_cmd.size());
     last_vout_stalled = 0;
+
+    // Allow the command popped on the nearest edge to run again after the reset
+    if (last_pop_time == core_rise && $time - core_rise < CORE_HALF && last_pop_cmd !== 'x) begin
+      spare_cmd = last_pop_cmd;
+      spare_ok  = 1;
+    end
 
     // STATUS from here on must show a word from after the reset
     core_fall    = $time;
@@ -674,10 +725,10 @@ module vu_tb;
     end else begin
       miss = 0;
     end
-    core_reset_edge  = 0;
-    core_reset_take  = CROSS_EDGES + miss;
-    window_requests  = 0;
-    window_cmds_lost = 0;
+    core_reset_edge = 0;
+    core_reset_take = CROSS_EDGES + miss;
+    window_requests = 0;
+    window_cmds     = 0;
 
     #1;
     if (vin_ready !== 1'b0 || vout_valid !== 1'b0)
@@ -695,6 +746,7 @@ module vu_tb;
     read_hi.delete();
     read_last = 0;
     ctrl_model <= 0;
+    rbus_reset_on = 1;
 
     // Count the core edges until its side takes the reset
     miss = pick_miss();
@@ -713,6 +765,17 @@ module vu_tb;
     #1;
     if (rbus_ready !== 1'b0 || rbus_rvalid !== 1'b0)
       fail($sformatf("rbus_ready %b, rbus_rvalid %b just after rst_rbus_n fell", rbus_ready, rbus_rvalid));
+    if (dut.u_cmd_fifo.wrst_n !== 1'b0)
+      fail($sformatf("command FIFO write side not in reset just after rst_rbus_n fell (wrst_n %b)",
+                     dut.u_cmd_fifo.wrst_n));
+  end
+
+  // The write pointer is reset only while the read side is, so that the core never sees it
+  // move back
+  always @(negedge dut.u_cmd_fifo.wgray_rst_n) begin
+    if (checks_on && dut.u_cmd_fifo.rrst_n !== 1'b0)
+      fail($sformatf("wgray_q reset while the command FIFO read side is out of reset (rrst_n %b)",
+                     dut.u_cmd_fifo.rrst_n));
   end
 
   // Reset-domain crossings. While a domain is out of reset, the inputs of its registers that
@@ -832,14 +895,16 @@ module vu_tb;
     #250;
   endtask
 
-  // Hold a reset for a random time, asserted anywhere in the core cycle
-  task automatic pulse_reset(input bit core, input int cycles);
+  // Hold a reset for a random time, asserted anywhere in the core cycle, and if asked at least
+  // until the other side has taken it
+  task automatic pulse_reset(input bit core, input int cycles, input bit until_taken);
     #(2 * urand(CORE_HALF));
     clear_of_edges();
     if (core) rst_core_n = 0;
     else      rst_rbus_n = 0;
     if (core) repeat (cycles) @(posedge clk_core);
     else      repeat (cycles) @(posedge clk_rbus);
+    if (until_taken) wait ((core ? core_reset_edge : rbus_reset_edge) < 0);
     #(2 + 2 * urand(150));
     clear_of_edges();
     if (core) rst_core_n = 1;
@@ -890,9 +955,15 @@ module vu_tb;
       @(posedge clk_core);
       timeout++;
     end
-    if (timeout >= 4000)
+    if (timeout >= 4000) begin
       fail($sformatf("%s: no drain (vin_valid %b, %0d results, %0d commands outstanding)",
                      where, vin_valid, expected_word.size(), pending_cmd.size()));
+
+      // Count the commands that never ran as lost, so that later steps start from a model that
+      // matches the FIFO
+      cmds_lost += pending_cmd.size();
+      pending_cmd.delete();
+    end
     core_cycles(4);
   endtask
 
@@ -1059,7 +1130,7 @@ module vu_tb;
     rbus_write <= 1;
     rbus_addr  <= ADDR_COUNT_CLEAR;
     rbus_wdata <= 32'h5a5a;
-    pulse_reset(core, 3 + urand(4));
+    pulse_reset(core, 3 + urand(4), 0);
     fork
       if (core) first_cycle_beat();
       first_cycle_write();
@@ -1081,7 +1152,7 @@ module vu_tb;
     rbus_write <= 1;
     rbus_addr  <= core ? ADDR_COUNT_CLEAR : ADDR_SHIFT;
     rbus_wdata <= core ? 32'h1234 : 32'(ref_model.shift);
-    pulse_reset(core, 3 + urand(8));
+    pulse_reset(core, 3 + urand(8), 0);
     fork
       if (core) first_cycle_beat();
       first_cycle_write();
@@ -1099,7 +1170,10 @@ module vu_tb;
       offer_across_reset = 0;
     end
     rbus_take();
-    pulse_reset(core, 3 + urand(6));
+
+    // Hold the reset until the other side has taken it, so that the bus has closed before the
+    // reads are offered
+    pulse_reset(core, 3 + urand(6), 1);
     status_burst(where, 6, !in_traffic, status_word());
     rbus_main_wants = 0;
     offer_across_reset = 1;
@@ -1274,7 +1348,7 @@ module vu_tb;
 
   // Case C: rst_core_n falls just before or after a register bus edge with a request offered
   // and held. The bus takes it on each of the first two edges after it and on none after them.
-  // A read returns its data, a CTRL write is kept and a command write is lost.
+  // A read returns its data, a CTRL write is kept and a command write runs after the reset.
   task automatic case_c(input int offset, input int kind, input bit miss);
     string       where, name;
     logic [7:0]  addr;
@@ -1315,7 +1389,13 @@ module vu_tb;
       $display("%0t vu_tb: %s: %0d requests taken on the edges after it, as expected", $time, where,
                took_requests);
     release_later(1);
+    if (kind == 3) drain(where);
     check_status(where);
+
+    // LANE_EN runs after the reset, so the core's enables follow the write
+    if (kind == 3 && took_requests > 0 && ref_model.lane_en !== LANES'(1))
+      fail($sformatf("%s: LANE_EN write not executed after the reset, lane enables %h", where,
+                     ref_model.lane_en));
 
     // CTRL keeps what was written before the register bus side took the reset
     if (kind == 1) begin
@@ -1326,10 +1406,371 @@ module vu_tb;
     end
   endtask
 
+  // Check that a LANE_EN write has run: STATUS shows its enables, a load to each lane gives its
+  // operand where the lane is enabled and 0 where it is not, and a broadcast load of 1 gives the
+  // number of enabled lanes. SHIFT is 0 after the core reset.
+  task automatic check_lane_write(input string where, input logic [LANES-1:0] lanes);
+    logic [31:0]       data;
+    logic [DATA_W-1:0] want [LANES + 1];
+    int                tries, waited, mismatches;
+
+    drain(where);
+    tries = 0;
+    do begin
+      rbus_read_reg(ADDR_STATUS, data);
+      tries++;
+    end while (data[16 +: LANES] !== lanes && tries < 40);
+    if (data[16 +: LANES] !== lanes)
+      fail($sformatf("%s: STATUS %h after the reset, lane enables %h, expected %h as written",
+                     where, data, data[16 +: LANES], lanes));
+    else
+      $display("%0t vu_tb: %s: STATUS %h shows the lane enables written", $time, where, data);
+
+    captured.delete();
+    capture_on = 1;
+    for (int i = 0; i < LANES; i++) begin
+      beat_queue.push_back({4'(i), OP_LOAD, 8'(i * 13), DATA_W'(8'h51 + i)});
+      want[i] = lanes[i] ? DATA_W'(8'h51 + i) : '0;
+    end
+    beat_queue.push_back({4'hf, OP_LOAD, 8'(LANES * 13), DATA_W'(1)});
+    want[LANES] = DATA_W'($countones(lanes));
+    waited = 0;
+    while (captured.size() < LANES + 1 && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    capture_on = 0;
+    if (captured.size() < LANES + 1) begin
+      fail($sformatf("%s: %0d of %0d results after the reset", where, captured.size(), LANES + 1));
+    end else begin
+      mismatches = 0;
+      for (int i = 0; i < LANES + 1; i++) begin
+        if (captured[i] !== want[i]) begin
+          fail($sformatf("%s: result %0d is %h, expected %h with lane enables %h", where, i,
+                         captured[i], want[i], lanes));
+          mismatches++;
+        end
+      end
+      if (mismatches == 0)
+        $display("%0t vu_tb: %s: %0d results follow the lane enables written", $time, where,
+                 LANES + 1);
+    end
+  endtask
+
+  // Find a register bus edge whose time plus offset is clear of the core clock, and stop at the
+  // falling edge before it
+  task automatic find_rbus_edge(input string where, input int offset);
+    bit found;
+    found = 0;
+    for (int tries = 0; tries < 100 && !found; tries++) begin
+      @(negedge clk_rbus);
+      found = core_edge_distance($time + rbus_half + offset) >= 30;
+    end
+    if (!found) fail({where, ": no register bus edge clear of the core clock"});
+  endtask
+
+  // Case D: rst_core_n falls near a register bus edge with a CTRL write and then a LANE_EN
+  // write offered back to back, and stays asserted for five register bus edges. With the reset
+  // before the CTRL write's edge the bus takes the LANE_EN write on the second edge after the
+  // assertion, otherwise on the first. Either way the write must run after the reset.
+  int unsigned lane_first = 0, lane_second = 0;
+
+  task automatic case_d(input int offset, input bit miss);
+    string            where;
+    logic [LANES-1:0] lanes;
+    logic [17:0]      word;
+    int               edges, taken_edge;
+    bit               ctrl_taken;
+
+    lanes = LANES'(1 + urand((1 << LANES) - 2));
+    word  = {2'd0, 16'(lanes)};
+    where = $sformatf("case D, rst_core_n %0d ps from a CTRL write ahead of LANE_EN %h", offset, lanes);
+    quiet(where);
+    rbus_take();
+    find_rbus_edge(where, offset);
+
+    // Offer the CTRL write, with the reset before its edge or after it
+    rbus_valid = 1;
+    rbus_write = 1;
+    rbus_addr  = ADDR_CTRL;
+    rbus_wdata = '0;
+    miss_next  = miss;
+    edges = 0;
+    if (offset < 0) begin
+      #(rbus_half + offset) rst_core_n = 0;
+      @(posedge clk_rbus);
+      edges = 1;
+    end else begin
+      @(posedge clk_rbus);
+    end
+    ctrl_taken = rbus_valid && rbus_ready;
+
+    // Offer the LANE_EN write right behind it and hold it to the third edge at most
+    #1;
+    rbus_addr  = ADDR_LANE_EN;
+    rbus_wdata = 32'(lanes);
+    if (offset > 0) #(offset - 1) rst_core_n = 0;
+    if (!ctrl_taken) fail({where, ": CTRL write not taken on its edge"});
+    taken_edge = 0;
+    while (edges < 3 && taken_edge == 0) begin
+      @(posedge clk_rbus);
+      edges++;
+      if (rbus_valid && rbus_ready) taken_edge = edges;
+    end
+    #1 rbus_valid = 0;
+
+    // Hold the reset for five register bus edges
+    while (edges < 5) begin
+      @(posedge clk_rbus);
+      edges++;
+    end
+    #2;
+    clear_of_edges();
+    rst_core_n = 1;
+    rbus_main_wants = 0;
+
+    if (taken_edge == 0 || bus_cmd_word !== word || bus_cmd_edge != taken_edge) begin
+      fail($sformatf("%s: LANE_EN write not taken on the first two clk_rbus edges after the assertion",
+                     where));
+    end else begin
+      $display("%0t vu_tb: %s: LANE_EN write taken on clk_rbus edge %0d after the assertion",
+               $time, where, taken_edge);
+      if (taken_edge == 1) lane_first++;
+      else                 lane_second++;
+    end
+    check_lane_write(where, lanes);
+  endtask
+
+  // Case E: rst_core_n held for less than one register bus period, with a LANE_EN write offered
+  // as it ends. The bus takes the write after the reset has ended and before it closes, on the
+  // second edge after the assertion where the reset spans an edge and on the first otherwise.
+  // The register bus runs at 2200 ps.
+  int unsigned short_first = 0, short_second = 0;
+
+  task automatic case_e(input int offset, input bit miss);
+    string            where;
+    logic [LANES-1:0] lanes;
+    logic [17:0]      word;
+    time              fall, rise, edge_at;
+    int               edges, taken_edge;
+
+    lanes = LANES'(1 + urand((1 << LANES) - 2));
+    word  = {2'd0, 16'(lanes)};
+    where = $sformatf("case E, short rst_core_n from %0d ps of a clk_rbus edge, LANE_EN %h", offset, lanes);
+    quiet(where);
+    hold_rbus_half(1100);
+    rbus_take();
+    find_rbus_edge(where, offset);
+
+    // Assert near the edge, and release before the next edge or mid-cycle after it
+    edge_at = $time + rbus_half;
+    miss_next = miss;
+    #(rbus_half + offset) rst_core_n = 0;
+    fall = $time;
+    edges = 0;
+    if (offset < 0) begin
+      @(posedge clk_rbus);
+      edges = 1;
+      #(rbus_half + 100);
+    end else begin
+      #(edge_at + 2 * rbus_half - 140 - $time);
+    end
+    clear_of_edges();
+    rst_core_n = 1;
+    rise = $time;
+    rbus_valid = 1;
+    rbus_write = 1;
+    rbus_addr  = ADDR_LANE_EN;
+    rbus_wdata = 32'(lanes);
+    if (rise - fall >= 2 * rbus_half)
+      fail($sformatf("%s: reset held %0d ps, not less than a clk_rbus period", where, rise - fall));
+
+    // The write is due on the next edge
+    taken_edge = 0;
+    while (edges < 3 && taken_edge == 0) begin
+      @(posedge clk_rbus);
+      edges++;
+      if (rbus_valid && rbus_ready) taken_edge = edges;
+    end
+    #1 rbus_valid = 0;
+    rbus_main_wants = 0;
+
+    if (taken_edge == 0 || bus_cmd_word !== word || bus_cmd_edge != taken_edge || bus_cmd_time <= rise) begin
+      fail($sformatf("%s: LANE_EN write not taken after the %0d ps reset and on the first two clk_rbus edges after the assertion",
+                     where, rise - fall));
+    end else begin
+      $display("%0t vu_tb: %s: reset held %0d ps, LANE_EN write taken on clk_rbus edge %0d after the assertion",
+               $time, where, rise - fall, taken_edge);
+      if (taken_edge == 1) short_first++;
+      else                 short_second++;
+    end
+    check_lane_write(where, lanes);
+    drift_on = 1;
+  endtask
+
+  // Case F: every FIFO slot holds a SHIFT of 0, and rst_rbus_n falls 1 ps before or after the
+  // register bus edge that takes a LANE_EN write of 2. The run with the reset after the edge
+  // goes first and records what the write side's registers take on that edge. In the run with
+  // the reset before the edge, every register whose value on the edge differs from that
+  // record, and which the reset does not clear at once, had its input change in the setup
+  // window. The testbench resolves each such register to the harmful value: a pointer or flag
+  // to the value it would have taken, the slot's command bits to the new word and its data bits
+  // to the old one. The core side's first synchronizer stage misses the request once, so the
+  // core has an edge more in which to pop.
+  localparam int PTR_W   = $clog2(FIFO_DEPTH) + 1;
+  localparam int STATE_W = 3 * PTR_W + 1 + FIFO_DEPTH * CMD_W;
+  localparam int SLOT_AT = 3 * PTR_W + 1;
+
+  logic [STATE_W-1:0] write_side_before, write_side_taken, write_side_cleared;
+  logic [17:0]        popped [$];
+  bit                 popped_on = 0;
+
+  always @(posedge clk_core) if (popped_on && dut.u_core.cmd_pop) popped.push_back(dut.u_core.cmd_data);
+
+  function automatic logic [STATE_W-1:0] write_side();
+    logic [STATE_W-1:0] state;
+    state[0 +: PTR_W]     = dut.u_cmd_fifo.wgray_q;
+    state[PTR_W]          = dut.u_cmd_fifo.full_q;
+    state[PTR_W + 1 +: PTR_W]     = dut.u_cmd_fifo.u_rptr_sync.sync_q;
+    state[2 * PTR_W + 1 +: PTR_W] = dut.u_cmd_fifo.u_rptr_sync.sync2_q;
+    for (int i = 0; i < FIFO_DEPTH; i++) state[SLOT_AT + i * CMD_W +: CMD_W] = dut.u_cmd_fifo.mem_q[i];
+    return state;
+  endfunction
+
+  // Set each changed register to its harmful value after the edge, and let it run on from
+  // there. The registers are written directly, so the value holds until their next edge.
+  task automatic resolve_window(input string where, input logic [STATE_W-1:0] now,
+                                input logic [STATE_W-1:0] changed, output int count);
+    logic [STATE_W-1:0] harmful;
+    logic [CMD_W-1:0]   old_word, new_word;
+
+    harmful = (now & ~changed) | (write_side_taken & changed);
+    for (int i = 0; i < FIFO_DEPTH; i++)
+      harmful[SLOT_AT + i * CMD_W +: 16] = now[SLOT_AT + i * CMD_W +: 16];
+    count = 0;
+
+    if (harmful[0 +: PTR_W] !== now[0 +: PTR_W]) dut.u_cmd_fifo.wgray_q = harmful[0 +: PTR_W];
+    if (harmful[PTR_W] !== now[PTR_W]) dut.u_cmd_fifo.full_q = harmful[PTR_W];
+    if (harmful[PTR_W + 1 +: PTR_W] !== now[PTR_W + 1 +: PTR_W])
+      dut.u_cmd_fifo.u_rptr_sync.sync_q = harmful[PTR_W + 1 +: PTR_W];
+    if (harmful[2 * PTR_W + 1 +: PTR_W] !== now[2 * PTR_W + 1 +: PTR_W])
+      dut.u_cmd_fifo.u_rptr_sync.sync2_q = harmful[2 * PTR_W + 1 +: PTR_W];
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      old_word = now[SLOT_AT + i * CMD_W +: CMD_W];
+      new_word = harmful[SLOT_AT + i * CMD_W +: CMD_W];
+      if (changed[SLOT_AT + i * CMD_W +: CMD_W] != '0) begin
+        count++;
+        $display("%0t vu_tb: %s: slot %0d input changed in the setup window, %h resolves to %h",
+                 $time, where, i, old_word, new_word);
+      end
+      if (new_word !== old_word) dut.u_cmd_fifo.mem_q[i] = new_word;
+    end
+    if (changed[0 +: 3 * PTR_W + 1] != '0) begin
+      count++;
+      $display("%0t vu_tb: %s: pointer, flag or synchronizer input changed in the setup window, {sync2, sync, full, wgray} %h resolves to %h",
+               $time, where, now[0 +: 3 * PTR_W + 1], harmful[0 +: 3 * PTR_W + 1]);
+    end
+  endtask
+
+  task automatic case_f(input bit early);
+    string              where;
+    logic [17:0]        word;
+    logic [31:0]        data;
+    logic [LANES-1:0]   lanes_before;
+    logic [STATE_W-1:0] now, changed;
+    time                edge_at;
+    int                 count;
+    bit                 taken;
+
+    word  = {2'd0, 16'd2};
+    if (early) where = "case F, rst_rbus_n 1 ps before the edge of a LANE_EN write of 2";
+    else       where = "case F, rst_rbus_n 1 ps after the edge of a LANE_EN write of 2";
+    quiet(where);
+    hold_rbus_half(1100);
+    full_reset(0);
+
+    // Fill every slot with a SHIFT of 0 and let them run
+    for (int i = 0; i < FIFO_DEPTH; i++) rbus_write_reg(ADDR_SHIFT, '0);
+    drain({where, ", slots filled"});
+    for (int i = 0; i < FIFO_DEPTH; i++)
+      if (dut.u_cmd_fifo.mem_q[i] !== 18'h10000)
+        fail($sformatf("%s: slot %0d holds %h after eight SHIFT writes of 0", where, i, dut.u_cmd_fifo.mem_q[i]));
+    lanes_before = ref_model.lane_en;
+
+    // Offer the write and reset the register bus 1 ps from the edge that would take it
+    rbus_take();
+    find_rbus_edge(where, early ? -1 : 1);
+    edge_at = $time + rbus_half;
+    rbus_valid = 1;
+    rbus_write = 1;
+    rbus_addr  = ADDR_LANE_EN;
+    rbus_wdata = 32'(word[15:0]);
+    popped.delete();
+    popped_on = 1;
+    miss_next = 1;
+    #(edge_at - 2 - $time);
+    now = write_side();
+    if (early) begin
+      if (now !== write_side_before)
+        fail($sformatf("%s: write side %h before the edge, %h in the run with the reset after it",
+                       where, now, write_side_before));
+      #1 rst_rbus_n = 0;
+      spare_cmd = word;
+      spare_ok  = 1;
+    end else begin
+      write_side_before = now;
+    end
+    @(posedge clk_rbus);
+    taken = rbus_valid && rbus_ready;
+    #1;
+    rbus_valid = 0;
+    now = write_side();
+    if (early) begin
+      changed = (now ^ write_side_taken) & ~(write_side_taken ^ write_side_cleared);
+      resolve_window(where, now, changed, count);
+      if (taken) fail({where, ": the bus took the write with the reset asserted"});
+      if (count == 0) fail({where, ": no register input of the command FIFO changed in the setup window"});
+    end else begin
+      write_side_taken = now;
+      rst_rbus_n = 0;
+      #1 write_side_cleared = write_side();
+      if (!taken || bus_cmd_time != edge_at || bus_cmd_word !== word)
+        fail({where, ": the bus did not take the write on the edge before the reset"});
+    end
+
+    // Release, let the core side take the reset, and read STATUS once it is current
+    release_later(0);
+    rbus_main_wants = 0;
+    wait (rbus_reset_edge < 0);
+    if (rbus_reset_take != CROSS_EDGES + 1)
+      fail($sformatf("%s: first synchronizer stage of u_core_xrst not held, reset taken on edge %0d", where, rbus_reset_take));
+    drain(where);
+    popped_on = 0;
+    core_cycles(24);
+    rbus_read_reg(ADDR_STATUS, data);
+    spare_ok = 0;
+
+    foreach (popped[i])
+      if (popped[i] !== word)
+        fail($sformatf("%s: command %h executed, only %h as written may be", where, popped[i], word));
+    if (popped.size() > 1)
+      fail($sformatf("%s: %0d commands executed for one write", where, popped.size()));
+    if (data[16 +: LANES] !== lanes_before && data[16 +: LANES] !== LANES'(2))
+      fail($sformatf("%s: STATUS %h after the reset, lane enables %h were never written", where, data,
+                     data[16 +: LANES]));
+    else
+      $display("%0t vu_tb: %s: STATUS %h, commands executed %0d", $time, where, data, popped.size());
+    drift_on = 1;
+  endtask
+
   // Reset offsets from a running clock's edge: even for clk_core, odd for clk_rbus, so that a
   // reset edge stays on an even picosecond
   int core_offsets [6] = '{-20, -8, -2, 2, 8, 20};
   int rbus_offsets [6] = '{-21, -7, -1, 1, 7, 21};
+
+  // Case D offers the LANE_EN write 1 ps after the CTRL write's edge, so its later resets start
+  // at 3 ps
+  int lane_offsets [6] = '{-21, -7, -1, 3, 9, 21};
 
   task automatic directed_pass();
     $display("%0t vu_tb: ---- directed (func) ----", $time);
@@ -1344,6 +1785,16 @@ module vu_tb;
       case_c(rbus_offsets[i], i % 4, i % 2);
       case_c(rbus_offsets[i], (i + 2) % 4, (i + 1) % 2);
     end
+    foreach (lane_offsets[i]) case_d(lane_offsets[i], i % 2);
+    if (lane_first == 0 || lane_second == 0)
+      fail($sformatf("case D: LANE_EN write taken on the first edge %0d times and on the second %0d times, expected both",
+                     lane_first, lane_second));
+    foreach (rbus_offsets[i]) case_e(rbus_offsets[i], (i + 1) % 2);
+    if (short_first == 0 || short_second == 0)
+      fail($sformatf("case E: LANE_EN write taken on the first edge %0d times and on the second %0d times, expected both",
+                     short_first, short_second));
+    case_f(0);
+    case_f(1);
     vout_stall_pct = 30;
     offer_across_reset = 1;
     rbus_write_reg(ADDR_LANE_EN, '1);
@@ -1417,8 +1868,8 @@ module vu_tb;
       fail("a configuration register changed inside its multicycle window");
     if (lane_en_check.captures == 0 || shift_check.captures == 0)
       fail("a configuration register multicycle was never exercised");
-    $display("vu_tb: %0d beats in, %0d out, %0d commands written, %0d popped, %0d lost, %0d reads checked, %0d of STATUS",
-             beats_in, beats_out, cmds_written, cmds_popped, cmds_lost, reads_checked, status_reads);
+    $display("vu_tb: %0d beats in, %0d out, %0d commands written, %0d popped, %0d lost, %0d popped again, %0d reads checked, %0d of STATUS",
+             beats_in, beats_out, cmds_written, cmds_popped, cmds_lost, spare_pops, reads_checked, status_reads);
     $display("vu_tb: first cycle after reset: %0d refused, %0d accepted", first_cycle_refused,
              first_cycle_accepted);
     $display("vu_tb: crossing resets taken: %0d register bus resets by the core side, %0d core resets by the register bus side, %0d and %0d on the fourth edge",
