@@ -92,17 +92,17 @@ checker reports each stage as it goes:
 .. code-block:: text
 
    $ python3 -m maypole check blocks/vector_unit/checks/reva_synth.toml --out build/guide/chain/reva_synth
-   maypole: read vector_unit: 39145 instances, 140132 pins
+   maypole: read vector_unit: 39101 instances, 140229 pins
    maypole: mode func: evaluating 1 SDC files
-   maypole: mode func: 3804 clock table rows, 0 loops
+   maypole: mode func: 3807 clock table rows, 0 loops
    ...
    maypole: boundary: parent mode func: 142 probes answered by the timer
    ...
    maypole: boundary: 18 findings
-   maypole: snapshot: 4856 key points
+   maypole: snapshot: 4859 key points
    maypole: 34 findings written to build/guide/chain/reva_synth, exit status 0
 
-In the release run of runs/release.md it took 34.2 s beside the other jobs. The exit status is what
+In the release run of runs/release.md it took 23.9 s beside the other jobs. The exit status is what
 a script acts on:
 
 .. list-table::
@@ -503,7 +503,7 @@ OpenROAD on the database. Every such run says so once:
 
 ``maypole timer-compare`` on a configuration that names a database compares the clock table with
 sta on the written netlist and with OpenROAD on the database, and names each timer's count. On
-revision C's routed database both gave 0 differences on 3,816 register clock pins in all three
+revision C's routed database both gave 0 differences on 3,819 register clock pins in all three
 modes. Where the SDC names a hierarchical pin, sta on the flat netlist cannot find it and will
 differ, which the finding's reason says.
 

@@ -110,31 +110,37 @@ A reset of either vector unit domain used to clear, between the other domain's c
 crossing logic that the running domain samples, and the first `STATUS` read after either reset
 returned 0. Each domain now takes the other's reset only through a crossing reset controller, and
 the register bus opens only once the status handshake holds a word taken after the reset
-(doc/vector_unit.rst, Resets). Tests written for both faults fail on the RTL before the mend and
-pass after it: `make vu-reset-domains`, the testbench's reset-domain monitor and its `STATUS`
-reads after each reset alone (runs/vector_unit/resets.md). Revisions A, B and C, the reduced
-configuration and both wrappers were built again from the mended RTL. Revision A is routed
-without hold repair, because OpenROAD stops in it on the new netlist (known issue 16). Every bar
-was then run again on both blocks, from a fresh clone at commit 892be93 (runs/release.md):
+(runs/vector_unit/resets.md). A core reset then still lost the command writes that the register
+bus took while it closed, and a register bus reset near a command write could leave a slot of
+mixed words that the core executed. The command FIFO now keeps its commands through a core reset
+and shows a slot only once the whole word is written, and the document no longer asks for a
+minimum reset width (doc/vector_unit.rst, Resets). Tests written for each fault fail on the RTL
+before its mend and pass after it: `make vu-reset-domains`, the testbench's reset-domain monitor,
+its `STATUS` reads after each reset alone and its directed steps D, E and F
+(runs/vector_unit/command_fifo.md).
+
+Revisions A, B and C, the reduced configuration and both wrappers were built again from the RTL
+of commit 23f6a32. Revision A is still routed without hold repair, because OpenROAD stops in it
+on the new netlist too (known issue 16). Every bar was then run again on both blocks, from a
+fresh clone at that commit (runs/release.md):
 
 | bar | vector unit | load-store unit |
 | --- | --- | --- |
 | clean drops: no error in any mode, a reason on every warning | met on 12 configurations in 3 modes | met on 8 configurations in 2 modes |
-| clock agreement with the timer, synthesized, post-CTS and routed | met: 0 differences on 3,804 pins (3,848 on revision C synthesized, 3,816 after CTS), against OpenROAD on each database as well | met: 0 differences on 3,202 pins (3,205 on revision C, 269 reduced) |
+| clock agreement with the timer, synthesized, post-CTS and routed | met: 0 differences on 3,807 pins (3,853 on revision C synthesized, 3,819 after CTS), against OpenROAD on each database as well | met: 0 differences on 3,202 pins (3,205 on revision C, 269 reduced) |
 | defect catalog, at least 90% of the first batch | met: 50 of 52 (96%) | met: 59 of 62 (95%) |
-| every boundary finding confirmed by the timer | met: 18 of 18 on each of 12 configurations, revision B's after a second invocation (a drop file was rewritten while its first confirmation read it) | met: 8 of 8 (18 of 18 on the SDC edit drop) |
-| full check of the routed block within 10 minutes | met: 22.8 s alone on the machine | met: 11.0 s |
+| every boundary finding confirmed by the timer | met: 18 of 18 on each of 12 configurations | met: 8 of 8 (18 of 18 on the SDC edit drop) |
+| full check of the routed block within 10 minutes | met: 13.8 s with no other release job running | met: 6.6 s |
 | drops as a chain with `--previous` | met as in release 2.0 (runs/vector_unit/chain.md) | met |
 
-The vector unit's second batch now scores 21 of 23: VU-103 and VU-114 rest on the crossing reset
-synchronizers that the mend removed (runs/vector_unit/catalog.md). The third batch scores 16 of
-16 and the rows on the reduced drop 46 of 48. The drops were built before the release run by the
-same make targets, in about an hour, so this run does not measure the release's six-hour bar. A
-review of the mended design found three more design faults, which stay open (known issue 18).
+The vector unit's second batch scores 21 of 23: VU-103 and VU-114 rest on the crossing reset
+synchronizers that the first mend removed (runs/vector_unit/catalog.md). The third batch scores
+16 of 16 and the rows on the reduced drop 46 of 48. The drops were built before the release run
+by the same make targets, so this run does not measure the release's six-hour bar. One design
+fault of the crossing reset controllers stays open (known issue 18).
 
 The figures in this README come from the runs at the commits named above and in the run
-records. The commits after 892be93 change only documents, records and, in 59a2e2a, revision A's
-flow setting to the one its drops were built with.
+records. The commits after 23f6a32 change only documents and records.
 
 ## Known issues
 
@@ -235,15 +241,17 @@ while building, with its reason.
 15. **Review case L1 on the vector unit.** No data path joins the lanes and the register bus, so
     the review's exact L1 drop is clean on this block. Row VU-016 is a variant, and a unit test
     covers L1 itself.
-16. **Block figures.** The vector unit has 39,145 cells after synthesis against the estimate of
-    48,000 (40,621 for revision C), the load-store unit 21,268 (22,264 for revision C) against
-    24,000; neither was padded or cut. Routed, the vector unit misses hold by 590.8 ps (revision C
-    by 72.5 ps) and the load-store unit by 45 ps after extraction, because no timing closure is
-    attempted. The vector unit's revision A is routed without hold repair: OpenROAD 26Q2 stops in
-    hold repair after CTS and after global routing with `ODB-1200 InsertBufferBeforeLoads: Load
-    pin '_76375_/SN' is not connected to net '_21034_'` on the mended netlist, so its flow runs with
-    `HOLD_SLACK_MARGIN=-1000` (runs/vector_unit/resets.md). `check_setup -verbose` warns about
-    2,748 vector unit lane pins with multiple clocks.
+16. **Block figures.** The vector unit has 39,101 cells after synthesis against the estimate of
+    48,000 (40,649 for revision C), the load-store unit 21,268 (22,264 for revision C) against
+    24,000; neither was padded or cut. Routed, the vector unit misses hold by 589.9 ps and setup by
+    38.1 ps at one core adder endpoint (revision C misses hold by 59.9 ps and meets setup), and the
+    load-store unit misses hold by 45 ps after extraction, because no timing closure is attempted.
+    The vector unit's revision A is routed without hold repair: OpenROAD 26Q2 stops in hold repair
+    after CTS with `ODB-1200 InsertBufferBeforeLoads: Load pin '_76330_/SN' is not connected to
+    net '_21348_'` on the current netlist with the stock setting, as it did after CTS and after
+    global routing on the netlist before, so its flow runs with `HOLD_SLACK_MARGIN=-1000`
+    (runs/vector_unit/command_fifo.md). OpenROAD's own issue list has the same fault open.
+    `check_setup -verbose` warns about 2,748 vector unit lane pins with multiple clocks.
 17. **Load-store unit design.** In revisions A and B, `req_ready` stays high for three or four core
     cycles after `rst_mem_n` asserts, so requests taken then are aborted, a listed fault of their
     testbench runs. Revision C shuts the port at once, which is itself a reset-domain crossing:
@@ -252,20 +260,12 @@ while building, with its reason.
     faults (doc/lsu.rst). A port cannot refuse a transfer at once on another domain's
     asynchronous reset without such a change. During a core reset the memory side still pops the
     FIFO until its side of the crossing is reset.
-18. **Vector unit resets.** A review of the crossing reset controllers found three design faults
-    that stay open (doc/design_review.rst, V1 to V3): a core reset shorter than about two
-    `clk_rbus` periods lets the bus take a request after it ends, so a command written then is
-    lost and a `STATUS` read then returns the count from before the reset (the document asks for
-    each reset to be held for three periods of the other clock); `rst_rbus_n` in the setup window
-    of the edge that writes a command can leave a slot with mixed bits that the core may pop; and a
-    reset that starts while the other side leaves an earlier crossing reset is answered by a stale
-    down flag, so launch registers are reset while the other side's receiving side runs, which
-    `lsu_cross_reset` shares. The comment over the launch reset in `vu_cross_reset` is wrong for
-    `ack_q` (V5). No port can refuse a command at the very moment the core's reset is asserted
-    without a reset-domain crossing, so the register bus takes requests on the first two `clk_rbus`
-    edges after `rst_core_n` asserts (three when its synchronizer misses), and a command written
-    then is lost with the FIFO. The formal model and simulations of that review are not in the
-    repository.
+18. **Vector unit resets.** A reset that starts while the other side leaves an earlier crossing
+    reset is answered by that side's stale down flag, so launch registers can be reset while the
+    other side's receiving side runs (doc/design_review.rst, V3). `lsu_cross_reset` shares it, and
+    the load-store unit's FIFO shows a slot on the edge that writes it, as the vector unit's did
+    before its mend. Both stay open. The formal models and simulations of the reviews of the
+    crossing reset controllers are not in the repository.
 19. **Not simulated.** No synthesized or routed netlist of either block was simulated, and a change
     of `lp_mode` or `cg_bypass` while running is not tested. The Murphi models were not run again
     for revision C.

@@ -150,6 +150,14 @@ func, which removed the false path on the removal checks from the other domain's
 Those pins are now reset by their own domain's synchronized reset, so no path from the other
 domain reaches them, and no XING-TIMED is due. The row is no longer a crossing defect.
 
+## After the command FIFO mend
+
+The command FIFO's write side, its pointers' resets and the core side's crossing reset
+controller changed at commit 23f6a32 (runs/vector_unit/command_fifo.md). Every batch was
+qualified and scored again on the rebuilt drops in the release run of that commit. No row
+changed, every row qualified as before, and every score is the one above: batch 1 50 of 52,
+batch 2 21 of 23, batch 3 16 of 16, and 46 of 48 on the reduced drop, with the same misses.
+
 ## Not run
 
 No row covers a binary pointer register synthesized from RTL, because synthesis of the block

@@ -150,6 +150,18 @@ are the traded flag synchronizers, and the `rbus_wdata*` boundary waiver is unus
 chain gave EXC-COVERAGE-CHANGED. Every waiver followed its logic, and none other than the
 `rbus_wdata*` one on revision C went unused.
 
+## After the command FIFO mend
+
+The release run at commit 23f6a32 ran both chains again on the drops rebuilt after the command
+FIFO mend. Revision A synthesized, post-CTS and routed map all 4,859 key points by exact name.
+From revision A routed, revision B maps every key point (2,936 by exact name, 384 by normalized
+name, 1,539 by structure) and gives the same 13 MAP-ROLE. Revision C synthesized maps 3,787 of
+its 3,841 registers by normalized name and 8 by structure, every macro pin and port, and 26 of 30
+hierarchical instances, with the same two MAP-ROLE. Its 46 registers without counterpart are the
+32 command FIFO bits and 12 status bits described above and two outputs of the crossing reset
+controllers that the other instance uses, which hierarchical synthesis keeps in both. No chain
+gave EXC-COVERAGE-CHANGED.
+
 ## Not run
 
 `maypole timer-compare` and `--profile` were not run in this chain, nor the configuration that reads `6_final.odb`, the drops of revision C or the load-store unit. `maypole confirm` was not run on the SDC revision 2 chain.

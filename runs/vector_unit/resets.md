@@ -112,7 +112,8 @@ core registers that feed the lanes (`u_core.lane_operand[5]`, -520.8 ps). Revisi
 by 72.5 ps, against 38.0 ps before the mend. No timing closure is attempted on either, and
 neither the checker nor its bars depend on it.
 
-![Placement of revision A](reva_placement.png)
+The drops were built again after the command FIFO mend, and the placement picture of revision
+A now shows those (runs/vector_unit/command_fifo.md).
 
 ## Not run
 
