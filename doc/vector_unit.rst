@@ -475,7 +475,8 @@ its own.
      - read side (``rgray_q``, ``u_wptr_sync``, ``empty_q``), reset only when this side takes a
        register bus reset
      - write side (``push_q``, ``full_q``, ``u_rptr_sync``), reset from ``rst_rbus_n`` until the
-       core side has taken it, and ``wgray_q``, reset once the core side is seen in reset
+       core side has taken it, and ``wgray_q`` and ``waddr_q``, reset once the core side is seen
+       in reset
 
 The ready flags are sampled by the other domain too, but they belong to the receiving side,
 because a falling flag changes nothing on the other side. The acknowledge synchronizer
@@ -501,16 +502,19 @@ FIFO, including one that the bus takes after the reset is asserted, is executed 
 in the order written. A register bus reset clears the FIFO. The core side resets the read side
 together with its receiving side in step 2, and reports itself in reset only once it has done
 so. The register bus side holds its write side in reset until then and resets ``wgray_q`` in step
-3. A core reset does not stop the core side from taking a register bus request, but it delays
-it: the core side takes the request on the third edge of ``clk_core`` after its own reset ends
-(the fourth on a missed stage), so a register bus reset that meets a core reset ends after it.
+3. The synchronizer of the register bus request and the read side's reset have no local reset,
+so a core reset neither delays nor undoes the core side's part. The core side reports itself in
+reset only while its own reset is released, however, so a register bus reset that meets a core
+reset ends after it.
 
 A command write becomes visible to the core one ``clk_rbus`` edge after the bus takes it. The
-slot is written on the edge that takes the write, and ``wgray_q`` moves on the next edge from
-``push_q``, which the local reset clears. A register bus reset that asserts near the edge that
-takes a write can therefore leave a slot with bits of two words, but then ``wgray_q`` never shows
-that slot, and the write is lost. Once ``wgray_q`` shows a slot, the slot holds the whole word,
-so each command is executed as written or not at all.
+slot is written on the edge that takes the write, at the address in ``waddr_q``, and ``wgray_q``
+moves on the next edge from ``push_q``, which the local reset clears. ``waddr_q`` is reset only
+with ``wgray_q``, so the local reset never moves the address of a write in flight. A register
+bus reset that asserts near the edge that takes a write can therefore leave a slot with bits of
+two words, but then ``wgray_q`` never shows that slot, and the write is lost. Once ``wgray_q``
+shows a slot, the slot holds the whole word, so each command is executed as written or not at
+all.
 
 Both reset inputs asserted together are a full reset. You can release them in either order. Both
 clocks must run for a crossing reset to end.
@@ -650,8 +654,9 @@ point where nothing runs and every result is taken at once. Steps A and B assert
 at -20, -8, -2, 2, 8 and 20 ps from a ``clk_core`` edge, and steps C and E assert ``rst_core_n``
 at -21, -7, -1, 1, 7 and 21 ps from a ``clk_rbus`` edge. Step D asserts it at -21, -7, -1, 3, 9
 and 21 ps from the edge that takes its ``CTRL`` write, and step F asserts ``rst_rbus_n`` 1 ps
-either side of a ``clk_rbus`` edge. A reset edge therefore never falls on a clock edge.
-A directed step fails if the condition it aims for does not occur.
+either side of a ``clk_rbus`` edge. Step G asserts ``rst_core_n`` about 300 ps after a clock
+edge and at least 20 ps from any ``clk_core`` edge. A reset edge therefore never falls on a clock
+edge. A directed step fails if the condition it aims for does not occur.
 
 .. list-table::
    :header-rows: 1
@@ -700,6 +705,17 @@ A directed step fails if the condition it aims for does not occur.
        synchronizer stage of ``u_core_xrst`` misses the request, so the core side takes the reset
        on the fourth edge. In each run at most one command may be executed, and only
        ``LANE_EN`` 2. A ``STATUS`` read afterwards must show all lanes or lane 1 alone
+   * - G, core reset during a register bus reset
+     - ``clk_rbus`` held at 3400 ps. Commands are written and executed until ``wgray_q`` has two
+       or more bits set. ``rst_rbus_n`` is held to the third ``clk_rbus`` edge after the core side
+       takes it, so the register bus side leaves its own reset on the fifth edge, has the down
+       flag in its first stage on the sixth and resets ``wgray_q`` on the eighth. ``rst_core_n``
+       is asserted for 200, 1000 or 2500 ps, after the take or after the fourth, sixth or seventh
+       edge, and must fall before ``wgray_rst_n``. The read side must stay in reset until
+       ``wgray_q`` is reset, and the core's copy of ``wgray_q`` may not move by more than one bit
+       while the read side is out of reset. Once the bus reopens, both pointers must be 0 with
+       the FIFO empty, ``STATUS`` must show the reset values, and a ``LANE_EN`` write must be
+       executed as in step D and be the only command executed after the reset
 
 Throughout the run the testbench checks that every command the core executes is the oldest one
 written and not yet executed or lost (it observes the FIFO's pop), that no control output is
@@ -726,7 +742,9 @@ The command FIFO's own resets are checked against the reset table. Its write sid
 must be in reset just after ``rst_rbus_n`` is asserted, and its read side (``rrst_n`` and
 ``rgray_rst_n``) just after the edge on which the core side takes a register bus reset. Neither
 side may be in reset outside a register bus reset, so a core reset alone must leave the FIFO
-alone, and ``wgray_rst_n`` may fall only while the read side is in reset.
+alone, and ``wgray_rst_n`` may fall only while the read side is in reset. The read side's reset
+may be unknown only on the first three ``clk_core`` edges of the run, before the power-on request
+has passed its synchronizer.
 
 Every ``STATUS`` read must return a word that the reference held no more than 6 ``clk_core`` and
 8 ``clk_rbus`` periods before the read was taken, and not before the last assertion of

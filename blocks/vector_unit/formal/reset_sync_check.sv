@@ -70,15 +70,16 @@ module reset_sync_check (
 
     // The request, state and resets keep their reset values at the edge nearest a release, so
     // a release that misses recovery changes none of them. It can only start the two
-    // synchronizers one cycle later, as a missed sample would.
+    // synchronizers one cycle later, as a missed sample would. The down flag of a controller
+    // that keeps registers through its local reset follows a request already taken, and only
+    // the other side's synchronizer samples it.
     always @(*) begin
       if (rising && low_seen)
-        assert (!req_n && !xrst_n && down == !keep && launch_rst_n && own_launch_rst_n &&
-                peer_rst_n);
+        assert (!req_n && !xrst_n && (keep || down) && launch_rst_n && own_launch_rst_n);
     end
 
-    // The local reset never resets the peer-only registers
-    always @(*) if (!arst_n) assert (peer_rst_n);
+    // The peer-only reset changes on rising edges only, so the local reset never moves it
+    always @($global_clock) if (!$initstate && $changed(peer_rst_n)) assert (rising);
 
     always @(*) cover (xrst_n && launch_rst_n);
     always @(*) cover (!own_launch_rst_n);

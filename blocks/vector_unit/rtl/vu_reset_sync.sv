@@ -50,17 +50,20 @@ module vu_cross_reset #(
     else if (peer_down_q) req_n_q <= 1'b1;
   end
 
-  // Take the other side's request and state on edges of this clock only. The local reset
-  // clears the request stage to "no request", so that it never resets the peer-only registers.
+  // Take the other side's request on edges of this clock only. The local reset leaves this
+  // synchronizer alone, so that a request taken before a local reset stays taken. It holds a
+  // defined value two edges after the clock starts, before the local reset can be released.
+  always_ff @(posedge clk) begin
+    rst_meta_q <= peer_req_n;
+    rst_out_q  <= rst_meta_q;
+  end
+
+  // Take the other side's state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rst_meta_q  <= 1'b1;
-      rst_out_q   <= 1'b1;
       down_meta_q <= 1'b0;
       peer_down_q <= 1'b0;
     end else begin
-      rst_meta_q  <= peer_req_n;
-      rst_out_q   <= rst_meta_q;
       down_meta_q <= peer_down;
       peer_down_q <= down_meta_q;
     end
@@ -97,13 +100,10 @@ module vu_cross_reset #(
     end
   end
 
-  // Reset the peer-only registers on the other domain's request alone. A local reset that
-  // starts meanwhile releases them at once. That is safe, because the local reset also clears
-  // every enable that could move them, and the other side waits for this side's down flag again.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) peer_rst_q <= 1'b1;
-    else        peer_rst_q <= rst_out_q;
-  end
+  // Reset the peer-only registers on the other domain's request alone. The local reset must not
+  // release them, because the other side may already have seen this side down and reset its
+  // launch registers.
+  always_ff @(posedge clk) peer_rst_q <= rst_out_q;
 
   assign req_n            = req_n_q;
   assign down             = down_q;

@@ -49,7 +49,7 @@ vu-tb: vu-tb-build
 	  log=$(VU_TB_BUILD)/vu_tb_seed$$seed.log; \
 	  (cd $(VU_TB_BUILD) && vvp -n vu_tb.vvp +seed=$$seed +scale=$(VU_TB_SCALE) $(VU_TB_PLUSARGS)) | tee $$log \
 	    | grep -e 'ERROR' -e 'PASS' -e 'FAIL' -e ' ---- ' -e 'STATUS' -e 'beats in' -e 'first cycle after reset:' \
-	           -e 'multicycle' -e 'case [A-F]' -e 'crossing resets taken' -e 'between clock edges'; \
+	           -e 'multicycle' -e 'case [A-G]' -e 'crossing resets taken' -e 'between clock edges'; \
 	  status=$$?; \
 	  if [ $$status -ne 0 ] || ! grep -q '^vu_tb: PASS$$' $$log || grep -q 'ERROR' $$log; then \
 	    echo "vu-tb: seed $$seed failed, see $$log"; exit 1; \

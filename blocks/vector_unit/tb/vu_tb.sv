@@ -323,6 +323,7 @@ module vu_tb;
   logic [DATA_W-1:0] captured [$];
 
   // Core-side monitor: beats, results, commands and the status count
+  int unsigned core_edges = 0;
   logic [17:0] pending_cmd [$];
   logic [17:0] last_pop_cmd = 'x;
   logic [DATA_W-1:0] last_vout_data;
@@ -345,6 +346,7 @@ module vu_tb;
       fail($sformatf("unknown vin_ready/vout_valid (%b %b)", vin_ready, vout_valid));
 
     if (rbus_reset_edge >= 0) rbus_reset_edge++;
+    core_edges++;
 
     // Core reset closes the core ports
     if (!rst_core_n && vin_ready) fail("vin_ready high during core reset");
@@ -367,7 +369,10 @@ module vu_tb;
       fail($sformatf("command FIFO read side not reset on the edge that took the register bus reset (rrst_n %b, rgray_rst_n %b)",
                      dut.u_cmd_fifo.rrst_n, dut.u_cmd_fifo.rgray_rst_n));
     read_reset_due = 0;
-    if (checks_on && !core_shut && (dut.u_cmd_fifo.rrst_n !== 1'b1 || dut.u_cmd_fifo.rgray_rst_n !== 1'b1))
+    // The read side's reset comes from a synchronizer without a reset, so it is unknown until the
+    // power-on request has passed it
+    if (checks_on && !core_shut && (dut.u_cmd_fifo.rrst_n === 1'b0 || dut.u_cmd_fifo.rgray_rst_n === 1'b0 ||
+        (core_edges > CROSS_EDGES && (dut.u_cmd_fifo.rrst_n !== 1'b1 || dut.u_cmd_fifo.rgray_rst_n !== 1'b1))))
       fail($sformatf("command FIFO read side in reset (rrst_n %b, rgray_rst_n %b) while the core side has taken no register bus reset",
                      dut.u_cmd_fifo.rrst_n, dut.u_cmd_fifo.rgray_rst_n));
 
@@ -1763,6 +1768,143 @@ module vu_tb;
     drift_on = 1;
   endtask
 
+  // Case G: rst_core_n asserted after the core side has taken a register bus reset and before
+  // the register bus side has reset wgray_q. With clk_rbus at 3400 ps the register bus side
+  // sees the down flag late, so the core reset can meet each stage of that wait. The read side
+  // must stay in reset until wgray_q is reset, because the core would otherwise sample a
+  // pointer that jumps by several bits.
+  bit               take_watch = 0, wgray_cleared = 0;
+  time              take_at = 0, wgray_cleared_at = 0, read_release_at = 0;
+  logic [PTR_W-1:0] wgray_seen, wgray_rclk_seen;
+
+  always @(dut.u_cmd_fifo.wgray_q) begin
+    if (take_watch && dut.u_cmd_fifo.rrst_n !== 1'b0)
+      fail($sformatf("case G: wgray_q moved from %h to %h with the read side out of reset (rrst_n %b)",
+                     wgray_seen, dut.u_cmd_fifo.wgray_q, dut.u_cmd_fifo.rrst_n));
+    wgray_seen = dut.u_cmd_fifo.wgray_q;
+  end
+
+  // Check the core's copy of wgray_q, which must move by one bit at most while it is sampled
+  always @(dut.u_cmd_fifo.wgray_rclk) begin
+    if (take_watch && dut.u_cmd_fifo.rrst_n === 1'b1 && $countones(dut.u_cmd_fifo.wgray_rclk ^ wgray_rclk_seen) > 1)
+      fail($sformatf("case G: the core's copy of wgray_q jumped from %h to %h", wgray_rclk_seen,
+                     dut.u_cmd_fifo.wgray_rclk));
+    wgray_rclk_seen = dut.u_cmd_fifo.wgray_rclk;
+  end
+
+  always @(negedge dut.u_cmd_fifo.wgray_rst_n) begin
+    if (take_watch && !wgray_cleared) wgray_cleared_at = $time;
+    wgray_cleared = 1;
+  end
+
+  always @(posedge dut.u_cmd_fifo.rrst_n) begin
+    if (take_watch && !wgray_cleared)
+      fail($sformatf("case G: command FIFO read side left reset %0d ps after the take, before wgray_q was reset",
+                     $time - take_at));
+    read_release_at = $time;
+  end
+
+  task automatic case_g(input int width, input int edges);
+    string            where;
+    logic [LANES-1:0] lanes;
+    logic [17:0]      word;
+    logic [PTR_W-1:0] wgray_before;
+    time              fall, rise;
+    int               written, waited;
+    bit               aimed;
+
+    where = $sformatf("case G, rst_core_n %0d ps wide after clk_rbus edge %0d from the take", width, edges);
+    quiet(where);
+    hold_rbus_half(1700);
+
+    // Run SHIFT commands until a reset of wgray_q changes two bits or more
+    written = 0;
+    while (written < 3 || $countones(dut.u_cmd_fifo.wgray_q) < 2) begin
+      written++;
+      rbus_write_reg(ADDR_SHIFT, 32'(1 + written % (DATA_W - 1)));
+      drain(where);
+    end
+    wgray_before = dut.u_cmd_fifo.wgray_q;
+
+    // Assert the register bus reset and wait for the core side to take it
+    miss_next = 0;
+    clear_of_edges();
+    rst_rbus_n = 0;
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      #1 waited++;
+    end while (dut.u_cmd_fifo.rrst_n !== 1'b0 && waited < 8);
+    if (dut.u_cmd_fifo.rrst_n !== 1'b0) fail({where, ": core side never took the register bus reset"});
+    take_at = core_rise;
+    wgray_cleared = 0;
+    take_watch = 1;
+    popped.delete();
+    popped_on = 1;
+
+    // Release rst_rbus_n after the third clk_rbus edge, and pulse rst_core_n about 300 ps after
+    // the chosen edge
+    fork
+      begin
+        repeat (3) @(posedge clk_rbus);
+        #2;
+        clear_of_edges();
+        rst_rbus_n = 1;
+      end
+      begin
+        repeat (edges) @(posedge clk_rbus);
+        #300;
+        clear_of_edges();
+        aimed = dut.u_cmd_fifo.rrst_n === 1'b0 && !wgray_cleared;
+        miss_next = 0;
+        rst_core_n = 0;
+        fall = $time;
+        #(width);
+        clear_of_edges();
+        rst_core_n = 1;
+        rise = $time;
+      end
+    join
+
+    waited = 0;
+    while (!wgray_cleared && waited < 40) begin
+      @(posedge clk_rbus);
+      waited++;
+    end
+    if (!wgray_cleared) fail({where, ": wgray_q not reset within 40 clk_rbus edges"});
+    if (!aimed)
+      fail($sformatf("%s: rst_core_n asserted %0d ps after the take, not before the wgray_q reset at %0d ps",
+                     where, fall - take_at, wgray_cleared_at - take_at));
+
+    // Wait for the bus to reopen, then the FIFO must be empty at 0
+    waited = 0;
+    while (rbus_ready !== 1'b1 && waited < 60) begin
+      @(posedge clk_rbus);
+      waited++;
+    end
+    take_watch = 0;
+    if (rbus_ready !== 1'b1) fail({where, ": register bus did not reopen after both resets"});
+    if (dut.u_cmd_fifo.wgray_q !== '0 || dut.u_cmd_fifo.rgray_q !== '0 || dut.u_cmd_fifo.empty_q !== 1'b1)
+      fail($sformatf("%s: command FIFO at wgray %h, rgray %h, empty %b after both resets, expected empty at 0",
+                     where, dut.u_cmd_fifo.wgray_q, dut.u_cmd_fifo.rgray_q, dut.u_cmd_fifo.empty_q));
+    else
+      $display("%0t vu_tb: %s: rst_core_n %0d to %0d ps after the take, wgray_q %h reset at %0d ps, read side released at %0d ps",
+               $time, where, fall - take_at, rise - take_at, wgray_before, wgray_cleared_at - take_at,
+               read_release_at - take_at);
+
+    // STATUS, then a LANE_EN write that must run as written and alone
+    check_status(where);
+    lanes = LANES'(1 + urand((1 << LANES) - 2));
+    word  = {2'd0, 16'(lanes)};
+    rbus_write_reg(ADDR_LANE_EN, 32'(lanes));
+    check_lane_write(where, lanes);
+    popped_on = 0;
+    if (popped.size() != 1 || popped[0] !== word)
+      fail($sformatf("%s: %0d commands executed after the reset (first %h), expected LANE_EN %h alone",
+                     where, popped.size(), popped.size() > 0 ? popped[0] : 18'hx, word));
+    drift_on = 1;
+  endtask
+
   // Reset offsets from a running clock's edge: even for clk_core, odd for clk_rbus, so that a
   // reset edge stays on an even picosecond
   int core_offsets [6] = '{-20, -8, -2, 2, 8, 20};
@@ -1771,6 +1913,12 @@ module vu_tb;
   // Case D offers the LANE_EN write 1 ps after the CTRL write's edge, so its later resets start
   // at 3 ps
   int lane_offsets [6] = '{-21, -7, -1, 3, 9, 21};
+
+  // Case G holds rst_rbus_n to the third clk_rbus edge after the take, so the register bus side
+  // leaves its own reset on the fifth, has the down flag in its first stage on the sixth and
+  // resets wgray_q on the eighth
+  int core_widths [3] = '{200, 1000, 2500};
+  int take_edges [4]  = '{0, 4, 6, 7};
 
   task automatic directed_pass();
     $display("%0t vu_tb: ---- directed (func) ----", $time);
@@ -1795,6 +1943,7 @@ module vu_tb;
                      short_first, short_second));
     case_f(0);
     case_f(1);
+    foreach (core_widths[i]) foreach (take_edges[j]) case_g(core_widths[i], take_edges[j]);
     vout_stall_pct = 30;
     offer_across_reset = 1;
     rbus_write_reg(ADDR_LANE_EN, '1);
