@@ -11,9 +11,12 @@ from a third, which read the load-store unit's design and the rules changed for 
 Rows H1 to H6 come from a review of the front end's reading of a routed database with a module
 hierarchy, made when release two began to read such databases, and rows H7 onward from a second
 look at its fix. Rows V1 to V5 come from a review of the vector unit's crossing reset controllers,
-made when each domain's reset was changed to reach the other domain only through them. That
-review worked its cases in scratch simulations and in a formal model of the crossing logic with
-free clocks and resets, neither of which is in the repository.
+made when each domain's reset was changed to reach the other domain only through them, and rows
+V6 to V8 from a review of the fix of V1 and V2. Both reviews worked their cases in scratch
+simulations and in a formal model of the crossing logic with free clocks and resets, in which
+every flip-flop whose input changes in its setup window may take the old value. Neither model
+is in the repository. In the second model the check that the core executes exactly the word
+written is bounded (no failure to 71 steps) but not proved.
 
 .. list-table::
    :header-rows: 1
@@ -354,14 +357,17 @@ free clocks and resets, neither of which is in the repository.
      - ``rst_core_n`` held for less than about two ``clk_rbus`` periods. The register bus side
        has not yet seen the reset when it ends, so a ``LANE_EN`` write offered after the reset
        is taken and then lost when that side takes the reset, and a ``STATUS`` read taken then
-       returns the count from before the reset.
+       returns the count from before the reset. A write taken on the first two ``clk_rbus``
+       edges of a longer core reset is lost the same way.
      - high
-     - The document requires each reset input to be held for at least three periods of the other
-       domain's clock and says what a shorter reset does. The design fix, a command FIFO whose
-       pointers only a register bus reset clears, so that a command taken during or just after a
-       core reset is executed after it, is not built.
-     - doc/vector_unit.rst, Resets. The testbench's shorter resets show the case and count it.
-       *Open*: the design fix
+     - A core reset leaves the command FIFO alone. The core side's controller resets the read
+       side only on a register bus request and reports itself down only once it has taken it,
+       the write side is reset only by the register bus reset, and the core pops only while its
+       side is up, so every such command is executed after the reset. A ``STATUS`` read taken
+       before the bus closes stays within the register map's age bound. The minimum reset width
+       is dropped.
+     - doc/vector_unit.rst, Resets. Testbench steps D and E, which fail on the RTL before the fix
+       (runs/vector_unit/command_fifo.md)
 
    * - V2
      - ``rst_rbus_n`` falls in the setup window of the ``clk_rbus`` edge that takes a command
@@ -370,9 +376,9 @@ free clocks and resets, neither of which is in the repository.
        slot on the edge on which it takes the reset and executes a command that was never
        written.
      - medium
-     - Publish the write pointer one edge after the slot is written, from a registered push
-       that the local reset clears, counted in the full flag.
-     - *Open*
+     - The slot is written on the edge that takes the write, and ``wgray_q`` moves on the next
+       edge from ``push_q``, which the local reset clears at once and the full flag counts.
+     - Testbench step F, which fails on the RTL before the fix
 
    * - V3
      - A reset that starts while the other side is leaving an earlier crossing reset is answered
@@ -402,6 +408,39 @@ free clocks and resets, neither of which is in the repository.
        asserted. No harm was found, because the core side takes the toggle only through its
        synchronizer and the proofs of the review model still pass.
      - low
-     - Correct the comment, or hold ``ack_q`` while the destination's reset is asserted, with
-       the next change of the RTL.
-     - *Open*
+     - The comment was rewritten with the command FIFO change and no longer makes the claim.
+     - ``vu_cross_reset`` in ``blocks/vector_unit/rtl/vu_reset_sync.sv``
+
+   * - V6
+     - The fix of V2 took the slot address as ``wbin + push_q``, and the local reset clears
+       ``push_q`` at once while ``wpush`` falls later, through ``rbus_up_q`` and ``rbus_ready``.
+       With ``rst_rbus_n`` in the setup window of a back-to-back write, the address moves onto
+       the slot that ``wgray_q`` shows on that edge, the slot takes bits of the new word, and
+       with a missed first stage the core executes 0x0, a command never written.
+     - medium
+     - The slot address is ``waddr_q``, a register advanced on ``wpush`` and reset only with
+       ``wgray_q``, and the full flag counts from it.
+     - The review model with the late ``wpush`` fall: no failure to 60 steps. A zero-delay
+       simulation cannot show the fault, so no testbench step covers it
+
+   * - V7
+     - The fix of V1 reset the core side's request synchronizer and peer-only reset to "no
+       request" with the local reset. ``rst_core_n`` asserted after the core side had taken a
+       register bus request, and after a ``clk_rbus`` edge had sampled its down flag, released
+       the FIFO's read side at once, and the register bus side then reset ``wgray_q`` with a
+       multi-bit change while the core side sampled it. ``core_up_q`` stayed low, so nothing
+       was popped.
+     - low
+     - The request synchronizer and ``peer_rst_n`` have no local reset, so a request taken stays
+       taken through a core reset.
+     - Testbench step G, which fails on the RTL before the fix
+
+   * - V8
+     - The Resets section said that every command in the FIFO is executed after a core reset,
+       though a command popped as the reset asserts is lost, and that the core side takes a
+       register bus request on the third edge after its own reset ends, which counts from the
+       synchronized reset, not from ``rst_core_n``.
+     - low
+     - The first sentence gives the exception. The second is gone, because the core side now
+       takes the request during its own reset.
+     - doc/vector_unit.rst, Resets

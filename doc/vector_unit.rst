@@ -497,15 +497,15 @@ follows.
    next edge of its clock.
 
 The command FIFO keeps its commands through a core reset. A core reset leaves both pointers and
-the storage alone, and the core pops no command while its side is down, so every command in the
-FIFO, including one that the bus takes after the reset is asserted, is executed after the reset
-in the order written. A register bus reset clears the FIFO. The core side resets the read side
+the storage alone, and the core pops no command while its side is down, so every command that
+the core has not popped when the reset asserts, including one that the bus takes after that, is
+executed after the reset in the order written. A register bus reset clears the FIFO. The core side resets the read side
 together with its receiving side in step 2, and reports itself in reset only once it has done
 so. The register bus side holds its write side in reset until then and resets ``wgray_q`` in step
 3. The synchronizer of the register bus request and the read side's reset have no local reset,
 so a core reset neither delays nor undoes the core side's part. The core side reports itself in
-reset only while its own reset is released, however, so a register bus reset that meets a core
-reset ends after it.
+reset only while its synchronized local reset is released, however, so a register bus reset that
+meets a core reset ends after it.
 
 A command write becomes visible to the core one ``clk_rbus`` edge after the bus takes it. The
 slot is written on the edge that takes the write, at the address in ``waddr_q``, and ``wgray_q``
@@ -565,7 +565,8 @@ later.
        the core side is seen in reset
    * - commands
      - kept, and executed after the reset in the order written, including every command write
-       that the bus takes before it closes
+       that the bus takes before it closes. A command popped as the reset asserts is the
+       exception given below
      - lost unless the core executes them before its side is reset. A write that the reset
        meets at the edge that takes it is executed as written or lost
    * - ``CTRL``
@@ -588,8 +589,8 @@ later.
 
 A command that the core executes before ``rst_core_n`` is asserted is undone by the reset, which
 sets ``lane_en``, ``SHIFT`` and the count back. When the reset asserts near the edge that pops a
-command, the command is either executed then and undone, or left in the FIFO and executed after
-the reset. Note that ``vin`` also stalls during a register bus reset, because the core waits for
+command, the command is either popped and lost, which leaves the same state as executing it
+before the reset, or left in the FIFO and executed after the reset. Note that ``vin`` also stalls during a register bus reset, because the core waits for
 the register bus side to be up again.
 
 ``make vu-reset-domains`` checks the reset structure of the RTL at both sizes. It elaborates the
