@@ -378,6 +378,7 @@ written is bounded (no failure to 71 steps) but not proved.
      - medium
      - The slot is written on the edge that takes the write, and ``wgray_q`` moves on the next
        edge from ``push_q``, which the local reset clears at once and the full flag counts.
+       Row V6 gives a second path to the same failure, which stays open.
      - Testbench step F, which fails on the RTL before the fix
 
    * - V3
@@ -418,10 +419,11 @@ written is bounded (no failure to 71 steps) but not proved.
        the slot that ``wgray_q`` shows on that edge, the slot takes bits of the new word, and
        with a missed first stage the core executes 0x0, a command never written.
      - medium
-     - The slot address is ``waddr_q``, a register advanced on ``wpush`` and reset only with
-       ``wgray_q``, and the full flag counts from it.
-     - The review model with the late ``wpush`` fall: no failure to 60 steps. A zero-delay
-       simulation cannot show the fault, so no testbench step covers it
+     - Take the slot address from a register of its own, advanced on ``wpush`` and reset only
+       with ``wgray_q``. The review model with the late ``wpush`` fall gave no failure to 60
+       steps with it, but synthesis of that form dropped the names of ``wgray_q`` bits that SDC
+       revision 2 and catalog rows use, so it is not built.
+     - *Open*. A zero-delay simulation cannot show the fault, so no testbench step covers it
 
    * - V7
      - The fix of V1 reset the core side's request synchronizer and peer-only reset to "no

@@ -475,8 +475,7 @@ its own.
      - read side (``rgray_q``, ``u_wptr_sync``, ``empty_q``), reset only when this side takes a
        register bus reset
      - write side (``push_q``, ``full_q``, ``u_rptr_sync``), reset from ``rst_rbus_n`` until the
-       core side has taken it, and ``wgray_q`` and ``waddr_q``, reset once the core side is seen
-       in reset
+       core side has taken it, and ``wgray_q``, reset once the core side is seen in reset
 
 The ready flags are sampled by the other domain too, but they belong to the receiving side,
 because a falling flag changes nothing on the other side. The acknowledge synchronizer
@@ -508,13 +507,14 @@ reset only while its synchronized local reset is released, however, so a registe
 meets a core reset ends after it.
 
 A command write becomes visible to the core one ``clk_rbus`` edge after the bus takes it. The
-slot is written on the edge that takes the write, at the address in ``waddr_q``, and ``wgray_q``
-moves on the next edge from ``push_q``, which the local reset clears. ``waddr_q`` is reset only
-with ``wgray_q``, so the local reset never moves the address of a write in flight. A register
-bus reset that asserts near the edge that takes a write can therefore leave a slot with bits of
-two words, but then ``wgray_q`` never shows that slot, and the write is lost. Once ``wgray_q``
-shows a slot, the slot holds the whole word, so each command is executed as written or not at
-all.
+slot is written on the edge that takes the write, and ``wgray_q`` moves on the next edge from
+``push_q``, which the local reset clears. A register bus reset that asserts near the edge that
+takes a write can therefore leave a slot with bits of two words, but then ``wgray_q`` never shows
+that slot, and the write is lost. The slot address is ``wbin + push_q``, however, and the local
+reset clears ``push_q`` at once. If the reset asserts in the setup window of a write that follows
+another write directly, and the write enable falls later than ``push_q``, the new word can reach
+the slot that ``wgray_q`` shows on that edge. The core can then execute a command with bits of
+both words.
 
 Both reset inputs asserted together are a full reset. You can release them in either order. Both
 clocks must run for a crossing reset to end.
@@ -568,7 +568,8 @@ later.
        that the bus takes before it closes. A command popped as the reset asserts is the
        exception given below
      - lost unless the core executes them before its side is reset. A write that the reset
-       meets at the edge that takes it is executed as written or lost
+       meets at the edge that takes it is executed as written or lost, except in the case of
+       two writes back to back given above
    * - ``CTRL``
      - kept
      - cleared

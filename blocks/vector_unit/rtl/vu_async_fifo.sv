@@ -22,7 +22,7 @@ module vu_async_fifo #(
 
   logic [WIDTH-1:0] mem_q [DEPTH];
 
-  logic [AW:0] wgray_q, wbin, waddr_q, waddr_next, wgray_next;
+  logic [AW:0] wgray_q, wbin, waddr, waddr_next, wgray_next;
   logic [AW:0] rgray_q, rbin, rbin_next, rgray_next;
   logic [AW:0] rgray_wclk, wgray_rclk;
   logic        wpush, push_q, full_q, empty_q;
@@ -41,9 +41,10 @@ module vu_async_fifo #(
   // from a registered push that the local reset clears. A reset in the setup window of the
   // write can leave the slot with bits of two words, but then the pointer never shows it.
   assign wbin       = gray_to_bin(wgray_q);
+  assign waddr      = wbin + {{AW{1'b0}}, push_q};
   assign wpush      = push & ~full_q;
-  assign waddr_next = waddr_q + {{AW{1'b0}}, wpush};
-  assign wgray_next = bin_to_gray(wbin + {{AW{1'b0}}, push_q});
+  assign waddr_next = waddr + {{AW{1'b0}}, wpush};
+  assign wgray_next = bin_to_gray(waddr);
 
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) push_q <= 1'b0;
@@ -56,13 +57,6 @@ module vu_async_fifo #(
     else              wgray_q <= wgray_next;
   end
 
-  // Keep the slot address in a register that the local reset leaves alone, so that clearing
-  // push_q never moves the address of a write in flight onto the slot being shown
-  always_ff @(posedge wclk or negedge wgray_rst_n) begin
-    if (!wgray_rst_n) waddr_q <= '0;
-    else              waddr_q <= waddr_next;
-  end
-
   // Count the slot written but not yet shown as used
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) full_q <= 1'b0;
@@ -70,7 +64,7 @@ module vu_async_fifo #(
   end
 
   always_ff @(posedge wclk) begin
-    if (wpush) mem_q[waddr_q[AW-1:0]] <= wdata;
+    if (wpush) mem_q[waddr[AW-1:0]] <= wdata;
   end
 
   assign full = full_q;

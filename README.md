@@ -113,10 +113,11 @@ the register bus opens only once the status handshake holds a word taken after t
 (runs/vector_unit/resets.md). A core reset then still lost the command writes that the register
 bus took while it closed, and a register bus reset near a command write could leave a slot of
 mixed words that the core executed. The command FIFO now keeps its commands through a core reset
-and shows a slot only once the whole word is written, and the document no longer asks for a
-minimum reset width (doc/vector_unit.rst, Resets). Tests written for each fault fail on the RTL
+and shows a slot only on the edge after the one that writes it, and the document no longer asks
+for a minimum reset width (doc/vector_unit.rst, Resets). A second path to a mixed slot, found by
+a review of the mend, stays open (known issue 18). Tests written for each fault fail on the RTL
 before its mend and pass after it: `make vu-reset-domains`, the testbench's reset-domain monitor,
-its `STATUS` reads after each reset alone and its directed steps D, E and F
+its `STATUS` reads after each reset alone and its directed steps D to G
 (runs/vector_unit/command_fifo.md).
 
 Revisions A, B and C, the reduced configuration and both wrappers were built again from the RTL
@@ -209,7 +210,10 @@ while building, with its reason.
     independent toggles that meet in one gate are never checked together. Held data is judged
     with one set of synchronizer-driven registers, an input port is never taken as held data, and
     where no synchronizer related to the data holds it, any register loaded from a synchronizer
-    counts. Every `set_max_delay` counts as a crossing waiver. Crossing paths are matched against
+    counts. The search for the enable depends on the gate structure: on the reduced vector unit
+    synthesized from two scratch forms of the command FIFO, it did not find `empty_q` in front of
+    the command word and gave 15 errors on the core's pop logic, which no committed drop gives
+    (runs/vector_unit/command_fifo.md). Every `set_max_delay` counts as a crossing waiver. Crossing paths are matched against
     `-through` groups without their order. A synchronous-reset gate is accepted in a synchronizer
     when its other input is a port timed only on the destination clock, which is a convention. A
     reset-domain crossing that is not a timing path (a register output that changes between edges
@@ -260,11 +264,17 @@ while building, with its reason.
     faults (doc/lsu.rst). A port cannot refuse a transfer at once on another domain's
     asynchronous reset without such a change. During a core reset the memory side still pops the
     FIFO until its side of the crossing is reset.
-18. **Vector unit resets.** A reset that starts while the other side leaves an earlier crossing
-    reset is answered by that side's stale down flag, so launch registers can be reset while the
-    other side's receiving side runs (doc/design_review.rst, V3). `lsu_cross_reset` shares it, and
-    the load-store unit's FIFO shows a slot on the edge that writes it, as the vector unit's did
-    before its mend. Both stay open. The formal models and simulations of the reviews of the
+18. **Vector unit resets.** Two design faults of the crossing logic stay open
+    (doc/design_review.rst). A register bus reset in the setup window of a command write that
+    follows another write directly can, when the write enable falls later than `push_q`, put the
+    new word into the slot that `wgray_q` shows on that edge, so the core may execute a command
+    with bits of both words (V6). The fix, a slot address register of its own, was shown in the
+    review's formal model, but synthesis of that form dropped the names of `wgray_q` bits that SDC
+    revision 2 and catalog rows use, and it was not built. A reset that starts while the other side
+    leaves an earlier crossing reset is answered by that side's stale down flag, so launch
+    registers can be reset while the other side's receiving side runs (V3). `lsu_cross_reset`
+    shares V3, and the load-store unit's FIFO shows a slot on the edge that writes it, as the
+    vector unit's did before its mend. The formal models and simulations of the reviews of the
     crossing reset controllers are not in the repository.
 19. **Not simulated.** No synthesized or routed netlist of either block was simulated, and a change
     of `lp_mode` or `cg_bypass` while running is not tested. The Murphi models were not run again

@@ -24,12 +24,11 @@ write of 2, so `STATUS` read 0x00000000).
 
 A core reset no longer touches the FIFO. The core side's crossing reset controller
 (`vu_cross_reset` with `KEEP_ON_LOCAL`) resets the FIFO's read side (`rgray_q`, `u_wptr_sync`,
-`empty_q`) only on a register bus request, which its local reset neither asserts nor blocks once
-the reset has ended, and reports itself down only once it has taken that request. The register
-bus side holds its write side (`push_q`, `full_q`, `u_rptr_sync`) in reset with its own request
-and resets `wgray_q` from a launch reset of its own request alone. The core pops only while
-`core_up_q` is high, so every command left in the FIFO, or taken while the bus closes, runs after
-the core reset in the order written.
+`empty_q`) only on a register bus request and reports itself down only once it has taken that
+request. The register bus side holds its write side (`push_q`, `full_q`, `u_rptr_sync`) in reset
+with its own request and resets `wgray_q` from a launch reset of its own request alone. The core
+pops only while `core_up_q` is high, so every command left in the FIFO, or taken while the bus
+closes, runs after the core reset in the order written.
 
 The write side now writes the slot on the edge that takes the write and moves `wgray_q` on the
 next edge from `push_q`, which the local reset clears at once. A reset near the write can leave a
@@ -37,10 +36,33 @@ mixed slot, but `wgray_q` never shows it. Revision C's templates carry the same 
 minimum reset width of three periods of the other clock, which the document had asked for, is
 gone (doc/vector_unit.rst, Resets).
 
+This mend was committed at 23f6a32, and its drops were built and signed off (below). A review of
+it in a formal model with free clocks and resets, in which every flip-flop whose input changes in
+its setup window may keep its old value, then found two more faults (doc/design_review.rst, V6
+and V7):
+
+- The core side's request synchronizer and peer-only reset were cleared to "no request" by the
+  local reset. A core reset just after the core side had taken a register bus request released
+  the read side, and the register bus side then reset `wgray_q` while the core side sampled it.
+  Both registers now have no local reset (6a277f1, kept).
+- The slot address is `wbin + push_q`. The local reset clears `push_q` at once, while `wpush`
+  falls later through `rbus_up_q` and `rbus_ready`, so with a back-to-back write the address
+  moves onto the slot that `wgray_q` shows on that edge, and the model executed 0x0. 6a277f1
+  took the address from a register of its own, `waddr_q`. Its drops were built, but the release
+  run on them failed: synthesis had dropped the names of all four `wgray_q` registers (cells
+  `_76819_` to `_76822_` in revision A), so `get_cells u_cmd_fifo.wgray_q*` of SDC revision 2
+  matched nothing (9 errors in the three SDC revision 2 configurations), revision C's clock
+  table no longer matched revision A's by name, and catalog row VU-123, whose script edits
+  those registers, could not be built. Five other forms of the same fix, synthesized in the reduced
+  configuration, each either lost the names of some `wgray_q` bits or gave 15 crossing errors on
+  the core's pop logic (`mem_q` reaching `empty_q` and `rgray_q` with no synchronizer enable
+  found), which no earlier netlist gave. The write side of 23f6a32 was therefore restored, and V6
+  stays open.
+
 ## Tests before and after
 
-Each check ran on a copy of the RTL before the mend (85e41a3) and on the mended RTL, reduced
-configuration unless marked.
+Each check ran on a copy of the RTL before the mend (85e41a3), or before the second fix
+(23f6a32) where marked, and on the mended RTL, reduced configuration unless marked.
 
 | check | before the mend | after |
 | --- | --- | --- |
@@ -48,9 +70,11 @@ configuration unless marked.
 | step E, the same write after a core reset shorter than a `clk_rbus` period | FAIL, 24 errors a seed | PASS |
 | step F, `rst_rbus_n` 1 ps before the edge that takes a `LANE_EN` write of 2, mixed slot, missed stage | FAIL: `command 00000 executed, only 00002 as written may be`, `STATUS 00000000 after the reset, lane enables 0 were never written` | PASS, the write is lost, `STATUS 00030000` |
 | step F, reset 1 ps after that edge | PASS (executed as written) | PASS (lost) |
+| step G, a core reset of 200, 1,000 or 2,500 ps after the core side took a register bus reset, 12 points (before: 23f6a32) | FAIL, 43 errors: `command FIFO read side left reset 302 ps after the take, before wgray_q was reset`, `the core's copy of wgray_q jumped from 0 to 6` | PASS |
 | `make vu-tb` seeds 1 to 3 reduced, 1 and 2 full, revision C seeds 1 to 3 | the model of this commit fails (3,416 errors seed 1 reduced) | PASS |
 | `make vu-reset-domains`, both sizes | PASS | PASS, 124 and 74 asynchronous pins |
 | `make vu-formal` | PASS | PASS, with both controller kinds and their new outputs |
+| review model, slot address with a late `wpush` fall | FAIL at step 43, 0x0 executed | not fixed: the fix (no failure to 60 steps in the model) is not built |
 
 The testbench model now keeps commands through a core reset and checks the FIFO's side resets
 against the reset table. Seven mutants of the mended RTL, run as scratch copies outside the
@@ -60,8 +84,11 @@ edge after the push, and a bus that closes at once on `rst_core_n`).
 
 ## Flow
 
-Revision A ran first with the stock setting, hold repair on. OpenROAD stopped in hold repair
-after CTS with the same fault as on the netlist before:
+The drops were built twice, from the RTL of 23f6a32 and again from that of 6a277f1, each time
+revision A and revision C side by side on 7 cores each, with revision B, the reduced
+configuration and both wrappers beside them (the wrapper netlists came out identical). Each
+time revision A ran first with the stock setting, hold repair on, and OpenROAD stopped in hold
+repair after CTS with the same fault as on the netlist before the mend:
 
 ```
 [INFO RSZ-0046] Found 205 endpoints with hold violations.
@@ -69,46 +96,45 @@ after CTS with the same fault as on the netlist before:
 Error: cts.tcl, 86 ODB-1200
 ```
 
-`_76330_` is again a half adder's `SN` pin. OpenROAD's issue "repair_timing hold repair crashes
-with ODB-1200 InsertBufferBeforeLoads due to stale load pin / net mismatch" reports the same
-fault, after CTS and after global routing, and is open. The flow resumed at CTS with
-`HOLD_SLACK_MARGIN=-1000`, as before. Revision C kept its hold repair. Both routed with no DRC
-violation, revision A and revision C side by side on 7 cores each. Revision A's detailed routing
-took 22 min 15 s.
+On the netlist of 6a277f1 it was `Found 204 endpoints`, load pin `_76797_/SN` and net `_20927_`.
+Each pin is a half adder's `SN` output. OpenROAD's issue "repair_timing hold repair crashes with
+ODB-1200 InsertBufferBeforeLoads due to stale load pin / net mismatch" reports the same fault,
+after CTS and after global routing, and is open. The flow resumed at CTS with
+`HOLD_SLACK_MARGIN=-1000`, as before. Revision C kept its hold repair. Every route ended with no
+DRC violation. Revision A's detailed routing took about 22 minutes.
 
-Revision A, from `make vu-record`:
-
-| stage | logic | registers | buffers | inverters | clock cells | tie | SRAM | total | setup WNS (ps) | hold WNS (ps) |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| 1_synth | 23,579 | 3,782 | 2,133 | 9,577 | 16 | 2 | 12 | 39,101 | -3,658.5 | -28.2 |
-| 3_place | 23,579 | 3,782 | 888 | 9,577 | 16 | 1,045 | 12 | 38,899 | -93.0 | -7.4 |
-| 4_cts | 23,639 | 3,782 | 1,321 | 9,650 | 16 | 1,045 | 12 | 39,465 | -74.9 | -662.0 |
-| 6_final | 23,639 | 3,782 | 1,371 | 9,650 | 16 | 1,045 | 12 | 39,515 | -38.1 | -589.9 |
-
-Revision C, from `make vu-record-revc`:
+Revision A from the RTL of 6a277f1, from `make vu-record`:
 
 | stage | logic | registers | buffers | inverters | clock cells | tie | SRAM | total | setup WNS (ps) | hold WNS (ps) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| 1_synth | 24,516 | 3,828 | 2,302 | 9,944 | 16 | 31 | 12 | 40,649 | -104.8 | -28.2 |
-| 3_place | 24,399 | 3,794 | 944 | 9,941 | 16 | 1,057 | 12 | 40,163 | 28.7 | -7.4 |
-| 4_cts | 24,465 | 3,794 | 2,763 | 10,017 | 16 | 1,057 | 12 | 42,124 | 3.0 | 0.5 |
-| 6_final | 24,467 | 3,794 | 2,792 | 10,015 | 16 | 1,057 | 12 | 42,153 | 73.4 | -59.9 |
+| 1_synth | 23,922 | 3,786 | 2,165 | 9,481 | 16 | 2 | 12 | 39,384 | -3,632.1 | -28.2 |
+| 3_place | 23,922 | 3,786 | 821 | 9,481 | 16 | 1,044 | 12 | 39,082 | 33.2 | -7.1 |
+| 4_cts | 23,984 | 3,786 | 1,246 | 9,546 | 16 | 1,044 | 12 | 39,634 | 3.0 | -702.8 |
+| 6_final | 23,984 | 3,786 | 1,271 | 9,546 | 16 | 1,044 | 12 | 39,659 | 58.9 | -627.6 |
 
-Against the drops at 85e41a3:
+Revision C from the same RTL, from `make vu-record-revc`:
 
-| figure | revision A before | after | revision C before | after |
-| --- | --- | --- | --- | --- |
-| cells after synthesis | 39,145 | 39,101 | 40,621 | 40,649 |
-| registers | 3,779 | 3,782 | 3,823 | 3,828 |
-| setup WNS after extraction (ps) | 48.0 | -38.1 | 75.6 | 73.4 |
-| hold WNS after extraction (ps) | -590.8 | -589.9 | -72.5 | -59.9 |
-| routed DRC violations | 0 | 0 | 0 | 0 |
+| stage | logic | registers | buffers | inverters | clock cells | tie | SRAM | total | setup WNS (ps) | hold WNS (ps) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 1_synth | 24,485 | 3,832 | 2,299 | 9,921 | 16 | 31 | 12 | 40,596 | -95.9 | -28.2 |
+| 3_place | 24,368 | 3,798 | 1,050 | 9,920 | 16 | 1,056 | 12 | 40,220 | 8.6 | -7.0 |
+| 4_cts | 24,433 | 3,798 | 2,921 | 9,989 | 16 | 1,056 | 12 | 42,225 | 6.1 | -1.7 |
+| 6_final | 24,433 | 3,798 | 2,947 | 9,989 | 16 | 1,056 | 12 | 42,251 | 54.0 | -92.1 |
 
-The new registers are `push_q` and the core side controller's `peer_rst_n`, and on the register
-bus side the own-request launch reset. Revision A now misses setup by 38.1 ps after extraction
-at one endpoint, `u_core.sum_q[30]`, a core adder path that the change does not touch, which
-placement left 93 ps short and which repair after CTS did not recover. No timing closure is
-attempted, and neither the checker nor its bars depend on it.
+| figure | revision A at 85e41a3 | 23f6a32 | 6a277f1 | revision C at 85e41a3 | 23f6a32 | 6a277f1 |
+| --- | --- | --- | --- | --- | --- | --- |
+| cells after synthesis | 39,145 | 39,101 | 39,384 | 40,621 | 40,649 | 40,596 |
+| registers | 3,779 | 3,782 | 3,786 | 3,823 | 3,828 | 3,832 |
+| setup WNS after extraction (ps) | 48.0 | -38.1 | 58.9 | 75.6 | 73.4 | 54.0 |
+| hold WNS after extraction (ps) | -590.8 | -589.9 | -627.6 | -72.5 | -59.9 | -92.1 |
+| routed DRC violations | 0 | 0 | 0 | 0 | 0 | 0 |
+
+The new registers are `push_q`, `waddr_q` (4 bits) and the core side controller's `peer_rst_n`,
+while the register bus side's controller gains its own-request launch reset. The drops of
+23f6a32 missed setup by 38.1 ps at one core adder endpoint (`u_core.sum_q[30]`), a path that the
+change does not touch. Those of 6a277f1 meet setup and miss hold by 627.6 ps, because revision A
+has no hold repair. No timing closure is attempted, and neither the checker nor its bars depend
+on it.
 
 ![Placement of revision A](reva_placement.png)
 
