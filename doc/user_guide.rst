@@ -92,7 +92,7 @@ checker reports each stage as it goes:
 .. code-block:: text
 
    $ python3 -m maypole check blocks/vector_unit/checks/reva_synth.toml --out build/guide/chain/reva_synth
-   maypole: read vector_unit: 39101 instances, 140229 pins
+   maypole: read vector_unit: 39212 instances, 140297 pins
    maypole: mode func: evaluating 1 SDC files
    maypole: mode func: 3807 clock table rows, 0 loops
    ...
@@ -102,7 +102,7 @@ checker reports each stage as it goes:
    maypole: snapshot: 4859 key points
    maypole: 34 findings written to build/guide/chain/reva_synth, exit status 0
 
-In the release run of runs/release.md it took 23.9 s beside the other jobs. The exit status is what
+In the last release run of runs/release.md it took 21.4 s beside the other jobs. The exit status is what
 a script acts on:
 
 .. list-table::

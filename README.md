@@ -121,9 +121,8 @@ its `STATUS` reads after each reset alone and its directed steps D to G
 (runs/vector_unit/command_fifo.md).
 
 Revisions A, B and C, the reduced configuration and both wrappers were built again from the RTL
-of commit 23f6a32. Revision A is still routed without hold repair, because OpenROAD stops in it
-on the new netlist too (known issue 16). Every bar was then run again on both blocks, from a
-fresh clone at that commit (runs/release.md):
+of commit ea723e6, revision A with the stock flow, hold repair included. Every bar was then run
+again on both blocks, from a fresh clone at commit 246ee3a (runs/release.md):
 
 | bar | vector unit | load-store unit |
 | --- | --- | --- |
@@ -131,7 +130,7 @@ fresh clone at that commit (runs/release.md):
 | clock agreement with the timer, synthesized, post-CTS and routed | met: 0 differences on 3,807 pins (3,853 on revision C synthesized, 3,819 after CTS), against OpenROAD on each database as well | met: 0 differences on 3,202 pins (3,205 on revision C, 269 reduced) |
 | defect catalog, at least 90% of the first batch | met: 50 of 52 (96%) | met: 59 of 62 (95%) |
 | every boundary finding confirmed by the timer | met: 18 of 18 on each of 12 configurations | met: 8 of 8 (18 of 18 on the SDC edit drop) |
-| full check of the routed block within 10 minutes | met: 13.8 s with no other release job running | met: 6.6 s |
+| full check of the routed block within 10 minutes | met: 17.2 s with no other release job running | met: 6.6 s |
 | drops as a chain with `--previous` | met as in release 2.0 (runs/vector_unit/chain.md) | met |
 
 The vector unit's second batch scores 21 of 23: VU-103 and VU-114 rest on the crossing reset
@@ -141,7 +140,7 @@ by the same make targets, so this run does not measure the release's six-hour ba
 fault of the crossing reset controllers stays open (known issue 18).
 
 The figures in this README come from the runs at the commits named above and in the run
-records. The commits after 23f6a32 change only documents and records.
+records. The commits after 246ee3a change only documents and records.
 
 ## Known issues
 
@@ -245,16 +244,14 @@ while building, with its reason.
 15. **Review case L1 on the vector unit.** No data path joins the lanes and the register bus, so
     the review's exact L1 drop is clean on this block. Row VU-016 is a variant, and a unit test
     covers L1 itself.
-16. **Block figures.** The vector unit has 39,101 cells after synthesis against the estimate of
-    48,000 (40,649 for revision C), the load-store unit 21,268 (22,264 for revision C) against
-    24,000; neither was padded or cut. Routed, the vector unit misses hold by 589.9 ps and setup by
-    38.1 ps at one core adder endpoint (revision C misses hold by 59.9 ps and meets setup), and the
-    load-store unit misses hold by 45 ps after extraction, because no timing closure is attempted.
-    The vector unit's revision A is routed without hold repair: OpenROAD 26Q2 stops in hold repair
-    after CTS with `ODB-1200 InsertBufferBeforeLoads: Load pin '_76330_/SN' is not connected to
-    net '_21348_'` on the current netlist with the stock setting, as it did after CTS and after
-    global routing on the netlist before, so its flow runs with `HOLD_SLACK_MARGIN=-1000`
-    (runs/vector_unit/command_fifo.md). OpenROAD's own issue list has the same fault open.
+16. **Block figures.** The vector unit has 39,212 cells after synthesis against the estimate of
+    48,000 (40,618 for revision C), the load-store unit 21,268 (22,264 for revision C) against
+    24,000; neither was padded or cut. Routed, the vector unit misses hold by 53.1 ps (revision C
+    by 13.1 ps) and the load-store unit by 45 ps after extraction, because no timing closure is
+    attempted. OpenROAD 26Q2 stopped in hold repair after CTS with `ODB-1200
+    InsertBufferBeforeLoads` on three earlier netlists of the vector unit's revision A, a fault
+    that OpenROAD's own issue list has open, and those drops were routed without hold repair. The
+    current netlist runs through the stock flow (runs/vector_unit/command_fifo.md).
     `check_setup -verbose` warns about 2,748 vector unit lane pins with multiple clocks.
 17. **Load-store unit design.** In revisions A and B, `req_ready` stays high for three or four core
     cycles after `rst_mem_n` asserts, so requests taken then are aborted, a listed fault of their

@@ -154,7 +154,8 @@ domain reaches them, and no XING-TIMED is due. The row is no longer a crossing d
 
 The command FIFO's write side, its pointers' resets and the core side's crossing reset
 controller changed at commit 23f6a32 (runs/vector_unit/command_fifo.md). Every batch was
-qualified and scored again on the rebuilt drops in the release run of that commit. No row
+qualified and scored again on the rebuilt drops in the release runs of that commit and of
+246ee3a. No row
 changed, every row qualified as before, and every score is the one above: batch 1 50 of 52,
 batch 2 21 of 23, batch 3 16 of 16, and 46 of 48 on the reduced drop, with the same misses.
 

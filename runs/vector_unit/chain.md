@@ -152,8 +152,8 @@ chain gave EXC-COVERAGE-CHANGED. Every waiver followed its logic, and none other
 
 ## After the command FIFO mend
 
-The release run at commit 23f6a32 ran both chains again on the drops rebuilt after the command
-FIFO mend. Revision A synthesized, post-CTS and routed map all 4,859 key points by exact name.
+The release runs at commits 23f6a32 and 246ee3a ran both chains again on the drops rebuilt after
+the command FIFO mend, with the same figures. Revision A synthesized, post-CTS and routed map all 4,859 key points by exact name.
 From revision A routed, revision B maps every key point (2,936 by exact name, 384 by normalized
 name, 1,539 by structure) and gives the same 13 MAP-ROLE. Revision C synthesized maps 3,787 of
 its 3,841 registers by normalized name and 8 by structure, every macro pin and port, and 26 of 30

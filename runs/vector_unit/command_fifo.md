@@ -84,11 +84,12 @@ edge after the push, and a bus that closes at once on `rst_core_n`).
 
 ## Flow
 
-The drops were built twice, from the RTL of 23f6a32 and again from that of 6a277f1, each time
+The drops were built three times, from the RTL of 23f6a32, of 6a277f1 and of ea723e6, each time
 revision A and revision C side by side on 7 cores each, with revision B, the reduced
-configuration and both wrappers beside them (the wrapper netlists came out identical). Each
-time revision A ran first with the stock setting, hold repair on, and OpenROAD stopped in hold
-repair after CTS with the same fault as on the netlist before the mend:
+configuration and both wrappers beside them (the wrapper netlists came out identical). Each time
+revision A ran first with the stock setting, hold repair on. On the netlists of 23f6a32 and
+6a277f1, OpenROAD stopped in hold repair after CTS with the same fault as on the netlist before
+the mend:
 
 ```
 [INFO RSZ-0046] Found 205 endpoints with hold violations.
@@ -99,55 +100,58 @@ Error: cts.tcl, 86 ODB-1200
 On the netlist of 6a277f1 it was `Found 204 endpoints`, load pin `_76797_/SN` and net `_20927_`.
 Each pin is a half adder's `SN` output. OpenROAD's issue "repair_timing hold repair crashes with
 ODB-1200 InsertBufferBeforeLoads due to stale load pin / net mismatch" reports the same fault,
-after CTS and after global routing, and is open. The flow resumed at CTS with
-`HOLD_SLACK_MARGIN=-1000`, as before. Revision C kept its hold repair. Every route ended with no
-DRC violation. Revision A's detailed routing took about 22 minutes.
+after CTS and after global routing, and is open. Those two flows resumed at CTS with
+`HOLD_SLACK_MARGIN=-1000`. On the netlist of ea723e6 the stock flow ran through: hold repair
+inserted 1,352 hold buffers after CTS and found no hold violation after global routing, so
+revision A is routed with the stock setting again and its flow no longer sets a hold margin
+(246ee3a). Revision C kept its hold repair throughout. Every route ended with no DRC violation.
 
-Revision A from the RTL of 6a277f1, from `make vu-record`:
+Revision A from the RTL of ea723e6, from `make vu-record`:
 
 | stage | logic | registers | buffers | inverters | clock cells | tie | SRAM | total | setup WNS (ps) | hold WNS (ps) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| 1_synth | 23,922 | 3,786 | 2,165 | 9,481 | 16 | 2 | 12 | 39,384 | -3,632.1 | -28.2 |
-| 3_place | 23,922 | 3,786 | 821 | 9,481 | 16 | 1,044 | 12 | 39,082 | 33.2 | -7.1 |
-| 4_cts | 23,984 | 3,786 | 1,246 | 9,546 | 16 | 1,044 | 12 | 39,634 | 3.0 | -702.8 |
-| 6_final | 23,984 | 3,786 | 1,271 | 9,546 | 16 | 1,044 | 12 | 39,659 | 58.9 | -627.6 |
+| 1_synth | 23,704 | 3,782 | 2,144 | 9,552 | 16 | 2 | 12 | 39,212 | -3,632.1 | -28.2 |
+| 3_place | 23,704 | 3,782 | 964 | 9,552 | 16 | 1,040 | 12 | 39,070 | -4.0 | 11.2 |
+| 4_cts | 23,774 | 3,782 | 2,748 | 9,637 | 16 | 1,040 | 12 | 41,009 | 0.7 | 0.4 |
+| 6_final | 23,775 | 3,782 | 2,803 | 9,638 | 16 | 1,040 | 12 | 41,066 | 1.3 | -53.1 |
 
 Revision C from the same RTL, from `make vu-record-revc`:
 
 | stage | logic | registers | buffers | inverters | clock cells | tie | SRAM | total | setup WNS (ps) | hold WNS (ps) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| 1_synth | 24,485 | 3,832 | 2,299 | 9,921 | 16 | 31 | 12 | 40,596 | -95.9 | -28.2 |
-| 3_place | 24,368 | 3,798 | 1,050 | 9,920 | 16 | 1,056 | 12 | 40,220 | 8.6 | -7.0 |
-| 4_cts | 24,433 | 3,798 | 2,921 | 9,989 | 16 | 1,056 | 12 | 42,225 | 6.1 | -1.7 |
-| 6_final | 24,433 | 3,798 | 2,947 | 9,989 | 16 | 1,056 | 12 | 42,251 | 54.0 | -92.1 |
+| 1_synth | 24,502 | 3,828 | 2,299 | 9,930 | 16 | 31 | 12 | 40,618 | -95.9 | -28.2 |
+| 3_place | 24,385 | 3,794 | 938 | 9,929 | 16 | 1,052 | 12 | 40,126 | 16.8 | -7.5 |
+| 4_cts | 24,449 | 3,794 | 2,626 | 10,002 | 16 | 1,052 | 12 | 41,951 | 5.7 | 4.2 |
+| 6_final | 24,449 | 3,794 | 2,651 | 10,002 | 16 | 1,052 | 12 | 41,976 | 64.9 | -13.1 |
 
-| figure | revision A at 85e41a3 | 23f6a32 | 6a277f1 | revision C at 85e41a3 | 23f6a32 | 6a277f1 |
-| --- | --- | --- | --- | --- | --- | --- |
-| cells after synthesis | 39,145 | 39,101 | 39,384 | 40,621 | 40,649 | 40,596 |
-| registers | 3,779 | 3,782 | 3,786 | 3,823 | 3,828 | 3,832 |
-| setup WNS after extraction (ps) | 48.0 | -38.1 | 58.9 | 75.6 | 73.4 | 54.0 |
-| hold WNS after extraction (ps) | -590.8 | -589.9 | -627.6 | -72.5 | -59.9 | -92.1 |
-| routed DRC violations | 0 | 0 | 0 | 0 | 0 | 0 |
+| figure | revision A at 85e41a3 | 23f6a32 | 6a277f1 | ea723e6 | revision C at 85e41a3 | 23f6a32 | 6a277f1 | ea723e6 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| cells after synthesis | 39,145 | 39,101 | 39,384 | 39,212 | 40,621 | 40,649 | 40,596 | 40,618 |
+| registers | 3,779 | 3,782 | 3,786 | 3,782 | 3,823 | 3,828 | 3,832 | 3,828 |
+| hold repair of revision A | off | off | off | on | on | on | on | on |
+| setup WNS after extraction (ps) | 48.0 | -38.1 | 58.9 | 1.3 | 75.6 | 73.4 | 54.0 | 64.9 |
+| hold WNS after extraction (ps) | -590.8 | -589.9 | -627.6 | -53.1 | -72.5 | -59.9 | -92.1 | -13.1 |
+| routed DRC violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 
-The new registers are `push_q`, `waddr_q` (4 bits) and the core side controller's `peer_rst_n`,
-while the register bus side's controller gains its own-request launch reset. The drops of
-23f6a32 missed setup by 38.1 ps at one core adder endpoint (`u_core.sum_q[30]`), a path that the
-change does not touch. Those of 6a277f1 meet setup and miss hold by 627.6 ps, because revision A
-has no hold repair. No timing closure is attempted, and neither the checker nor its bars depend
-on it.
+Against 85e41a3 the drops of ea723e6 have `push_q` and the core side controller's `peer_rst_n`,
+and the register bus side's controller gains its own-request launch reset. Revision A meets
+setup and misses hold by 53.1 ps after extraction, close to its figure before the resets were
+mended (62 ps), since hold repair runs again. No timing closure is attempted, and neither the
+checker nor its bars depend on it.
 
 ![Placement of revision A](reva_placement.png)
 
 ## Sign-off again
 
-`make release` then ran from a fresh clone of 23f6a32 whose `build/` was a link to the build
-folder above, so its flow jobs were make no-ops (0.2 to 0.8 s each). It met every bar in one
-invocation of 620 s (runs/release.md). Every vector unit drop configuration gave 0 errors and a
-reason on every warning, with the same counts as before the mend. The timer comparisons covered
-3,807 register clock pins per mode on revisions A and B and SDC revision 2 (3,853 on revision C
-synthesized, 3,819 after CTS and routing), with 0 differences, and every boundary finding was
-confirmed (18 of 18 on all 12 configurations). The catalog scores did not change: batch 1 50 of
-52, batch 2 21 of 23, batch 3 16 of 16, and 46 of 48 on the reduced drop.
+`make release` ran three times from a fresh clone linked to the build folder, so its flow jobs
+were make no-ops (runs/release.md). At 23f6a32 it met every bar in one invocation of 620 s. On
+the drops of 6a277f1 it failed, as described under Mend. At 246ee3a, on the drops of ea723e6, it
+met every bar in one invocation of 553 s: every vector unit drop configuration gave 0 errors and
+a reason on every warning, with the same counts as before the mend, the timer comparisons
+covered 3,807 register clock pins per mode on revisions A and B and SDC revision 2 (3,853 on
+revision C synthesized, 3,819 after CTS and routing) with 0 differences, and every boundary
+finding was confirmed (18 of 18 on all 12 configurations). The catalog scores did not change:
+batch 1 50 of 52, batch 2 21 of 23, batch 3 16 of 16, and 46 of 48 on the reduced drop.
 
 ## Not run
 
