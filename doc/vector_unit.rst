@@ -498,10 +498,10 @@ follows.
 The command FIFO keeps its commands through a core reset. A core reset leaves both pointers and
 the storage alone, and the core pops no command while its side is down, so every command that
 the core has not popped when the reset asserts, including one that the bus takes after that, is
-executed after the reset in the order written. A register bus reset clears the FIFO. The core side resets the read side
-together with its receiving side in step 2, and reports itself in reset only once it has done
-so. The register bus side holds its write side in reset until then and resets ``wgray_q`` in step
-3. The synchronizer of the register bus request and the read side's reset have no local reset,
+executed after the reset in the order written. A register bus reset clears the FIFO. The core
+side resets the read side together with its receiving side in step 2, and reports itself in
+reset only once it has done so. The register bus side holds its write side in reset until then
+and resets ``wgray_q`` in step 3. The synchronizer of the register bus request and the read side's reset have no local reset,
 so a core reset neither delays nor undoes the core side's part. The core side reports itself in
 reset only while its synchronized local reset is released, however, so a register bus reset that
 meets a core reset ends after it.
