@@ -17,19 +17,33 @@ module lsu_handshake #(
   output logic [WIDTH-1:0] dst_data
 );
 
-  logic             req_q, ack_q;
+  logic             req_q, ack_q, pend_q, src_up_q;
   logic             req_dst, ack_src;
   logic [WIDTH-1:0] hold_q;
 
-  // Source: hold a word from request to acknowledge
-  assign src_ready = req_q == ack_src;
+  // Source side up, cleared at once by the local reset
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) src_up_q <= 1'b0;
+    else            src_up_q <= 1'b1;
+  end
+
+  // Source: take a word once the last one is acknowledged, and offer it on the next edge only
+  // while the source side is up. A word taken on an edge that the local reset can cut is
+  // therefore never offered, and an offered word stays in hold_q until it is acknowledged.
+  assign src_ready = !pend_q && req_q == ack_src;
 
   always_ff @(posedge src_clk or negedge req_rst_n) begin
     if (!req_rst_n) begin
+      pend_q <= 1'b0;
       req_q  <= 1'b0;
       hold_q <= '0;
+    end else if (pend_q) begin
+      if (src_up_q) begin
+        pend_q <= 1'b0;
+        req_q  <= ~req_q;
+      end
     end else if (src_valid && src_ready) begin
-      req_q  <= ~req_q;
+      pend_q <= 1'b1;
       hold_q <= src_data;
     end
   end

@@ -22,12 +22,12 @@ module vu_async_fifo #(
 
   logic [WIDTH-1:0] mem_q [DEPTH];
 
-  logic [AW:0] wgray_q, wbin, waddr, waddr_next, wgray_next;
+  logic [AW:0] wgray_q, wcommit_q, wbin, waddr, waddr_next;
   logic [AW:0] rgray_q, rbin, rbin_next, rgray_next;
   logic [AW:0] rgray_wclk, wgray_rclk;
-  logic        wpush, push_q, full_q, empty_q;
+  logic        wpush, push_q, push_kept_q, full_q, empty_q;
 
-  // Only the Gray count is stored, so no binary register can merge with its top bit
+  // Only Gray counts are stored, so no binary register can merge with a top bit
   function automatic logic [AW:0] gray_to_bin(logic [AW:0] gray);
     for (int i = AW; i >= 0; i--)
       gray_to_bin[i] = (i == AW) ? gray[i] : gray_to_bin[i+1] ^ gray[i];
@@ -37,30 +37,41 @@ module vu_async_fifo #(
     bin_to_gray = (bin >> 1) ^ bin;
   endfunction
 
-  // Write side. A slot is written on one edge and the pointer that shows it moves on the next,
-  // from a registered push that the local reset clears. A reset in the setup window of the
-  // write can leave the slot with bits of two words, but then the pointer never shows it.
-  assign wbin       = gray_to_bin(wgray_q);
-  assign waddr      = wbin + {{AW{1'b0}}, push_q};
+  // Write side. A slot is written on one edge, counted into wcommit_q on the next from push_q,
+  // which the local reset clears at once, and shown in wgray_q on the edge after. A write that
+  // the reset can cut is therefore never shown. The slot address counts push_kept_q, the same
+  // registered push reset only with the pointers, and full_q is also reset only with them, so
+  // the local reset moves neither the address nor the enable of a write in flight.
+  assign wbin       = gray_to_bin(wcommit_q);
+  assign waddr      = wbin + {{AW{1'b0}}, push_kept_q};
   assign wpush      = push & ~full_q;
   assign waddr_next = waddr + {{AW{1'b0}}, wpush};
-  assign wgray_next = bin_to_gray(waddr);
 
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) push_q <= 1'b0;
     else         push_q <= wpush;
   end
 
-  // Each pointer has its own reset, because the other side samples it
   always_ff @(posedge wclk or negedge wgray_rst_n) begin
-    if (!wgray_rst_n) wgray_q <= '0;
-    else              wgray_q <= wgray_next;
+    if (!wgray_rst_n) push_kept_q <= 1'b0;
+    else              push_kept_q <= wpush;
   end
 
-  // Count the slot written but not yet shown as used
-  always_ff @(posedge wclk or negedge wrst_n) begin
-    if (!wrst_n) full_q <= 1'b0;
-    else         full_q <= bin_to_gray(waddr_next) == {~rgray_wclk[AW:AW-1], rgray_wclk[AW-2:0]};
+  // Count committed writes, and launch the pointer from a register of its own
+  always_ff @(posedge wclk or negedge wgray_rst_n) begin
+    if (!wgray_rst_n) begin
+      wcommit_q <= '0;
+      wgray_q   <= '0;
+    end else begin
+      wcommit_q <= bin_to_gray(wbin + {{AW{1'b0}}, push_q});
+      wgray_q   <= wcommit_q;
+    end
+  end
+
+  // Count the slot written but not yet committed as used
+  always_ff @(posedge wclk or negedge wgray_rst_n) begin
+    if (!wgray_rst_n) full_q <= 1'b0;
+    else              full_q <= bin_to_gray(waddr_next) == {~rgray_wclk[AW:AW-1], rgray_wclk[AW-2:0]};
   end
 
   always_ff @(posedge wclk) begin
