@@ -80,16 +80,16 @@ Queue sizes
 ^^^^^^^^^^^
 
 The request FIFO must cover the round trip of its pointers, or memory idles while the core waits
-for room. A pushed entry reaches the output of the memory side's synchronizer on the second
-``clk_mem`` edge after the first one that samples it, the registered empty flag falls on the
-next edge and the entry is taken on the one after, so up to ``4 T_mem`` pass from the push to
-the pop. The pop reaches the core side's level in the same way, a drain sees the room in stage 0
-on the third ``clk_core`` edge and its push leaves stage 1 on the fourth, so up to ``4 T_core``
-pass until the slot is used again. The round trip is therefore up to ``4 T_mem + 4 T_core``, and
-keeping memory busy at one request per ``clk_mem`` cycle needs ``4 + 4 T_core / T_mem``
-entries, 8 at equal clock rates and fewer when the core clock is the faster one. The full size
-has 16, so a burst of eight more requests can wait behind a stalled memory without stopping the
-core. The reduced size has 4 and cannot keep memory busy at equal rates. It is sized to contain
+for room. The write pointer moves one ``clk_core`` edge after the push that writes the slot.
+It reaches the output of the memory side's synchronizer on the second ``clk_mem`` edge after the
+first one that samples it, the registered empty flag falls on the next edge and the entry is
+taken on the one after, so up to ``T_core + 4 T_mem`` pass from the push to the pop. The pop
+reaches the core side's level in the same way, a drain sees the room in stage 0 on the third
+``clk_core`` edge and its push leaves stage 1 on the fourth, so up to ``4 T_core`` pass until
+the slot is used again. The round trip is therefore up to ``4 T_mem + 5 T_core``, and keeping
+memory busy at one request per ``clk_mem`` cycle needs ``4 + 5 T_core / T_mem`` entries, 9 at
+equal clock rates and fewer when the core clock is the faster one. The full size has 16, so a
+burst of seven more requests can wait behind a stalled memory without stopping the core. The reduced size has 4 and cannot keep memory busy at equal rates. It is sized to contain
 every structure, not for throughput. This derivation holds for revision A only. From revision B
 on, the memory side pops the FIFO only while its request register is empty (see Drops), so memory
 gets at most one request every second ``clk_mem`` cycle, whatever the depth.
@@ -102,7 +102,7 @@ memory stall of about 32 store cycles, and give the address match a realistic si
 The load queue bounds the loads that wait for memory. The return buffer has the same number of
 entries, because memory cannot be stalled. Every answer that memory can owe has a load-queue
 entry, so the buffer never overflows. Answers return through the handshake at one per round trip
-of about ``3 T_core + 4 T_mem``, which bounds the rate of loads that miss. With 16 entries the
+of about ``3 T_core + 5 T_mem``, which bounds the rate of loads that miss. With 16 entries the
 core keeps taking loads through a memory read latency of up to about 16 such round trips.
 
 Clocks and modes
@@ -374,12 +374,14 @@ Clock-domain crossings
      - ``clk_core`` to ``clk_mem``
      - requests, ``1 + ADDR_W + DATA_W`` bits (97 at full size)
      - asynchronous FIFO of ``FIFO_DEPTH`` entries in registers, Gray pointers ``wgray_q`` and
-       ``rgray_q``, each through a two-stage synchronizer (``u_wptr_sync``, ``u_rptr_sync``)
+       ``rgray_q``, each through a two-stage synchronizer (``u_wptr_sync``, ``u_rptr_sync``).
+       A slot is written on one ``clk_core`` edge and ``wgray_q`` shows it on the next
    * - ``u_ret_hs``
      - ``clk_mem`` to ``clk_core``
      - load answers, ``DATA_W`` bits
      - toggle request and acknowledge, each through a two-stage synchronizer (``u_req_sync``,
-       ``u_ack_sync``). The source holds the word in ``hold_q`` from request to acknowledge
+       ``u_ack_sync``). The source takes the word into ``hold_q`` on one ``clk_mem`` edge,
+       toggles ``req_q`` on the next and holds the word until the acknowledge returns
    * - ``u_mem_up_sync``
      - ``clk_mem`` to ``clk_core``
      - the memory side's up flag
@@ -418,15 +420,27 @@ reset input. Each controller resets two groups of registers.
      - core side
      - memory side
    * - receiving side
-     - ``u_rptr_sync``, ``u_req_sync``, ``u_mem_up_sync``, ``core_up_q``
+     - ``push_q``, ``u_req_sync``, ``u_mem_up_sync``, ``core_up_q``
      - ``u_wptr_sync``, ``empty_q``, ``u_ack_sync``, the return buffer pointers, ``rd_pend_q``,
-       ``up_q``
-   * - launch registers, which the other domain samples
-     - ``wgray_q``, ``ack_q``
-     - ``rgray_q``, ``req_q``, ``hold_q``
+       ``up_q``, the handshake's ``src_up_q``
+   * - launch registers, which the other domain samples, and the registers reset with them
+     - ``wgray_q``, ``ack_q``, and ``push_kept_q``, ``u_rptr_sync``
+     - ``rgray_q``, ``req_q``, ``hold_q``, ``pend_q``
 
 The memory up flag is sampled by the core too, but it belongs to the receiving side, because a
-falling flag changes nothing on the core side. A reset of one domain runs as follows.
+falling flag changes nothing on the core side.
+
+A reset input can assert in the setup window of any edge, so the crossings keep each word whole.
+The FIFO's local reset (``core_xrst_n``) clears ``push_q`` at once, and ``wgray_q`` moves only on
+the edge after a push, from ``push_q``, so a write that the reset meets is never shown. The slot
+address and the level count ``push_kept_q``, a copy of ``push_q`` reset only with ``wgray_q``, and
+``u_rptr_sync`` is reset with ``wgray_q`` too, so the local reset moves neither the address nor the
+level of a write in flight. A push while the FIFO is full is ignored. The handshake's source
+offers a word on the edge after it takes it into ``hold_q``, and only while its up flag
+``src_up_q`` is high, which ``mem_xrst_n`` clears at once. A word that the memory reset meets as it
+is taken is therefore never offered, and its load is aborted.
+
+A reset of one domain runs as follows.
 
 1. The local reset resets the domain's receiving side at once and raises a request to the other
    domain (``core_xreq_n`` or ``mem_xreq_n``).
@@ -746,6 +760,19 @@ after a random latency. Each seed runs the directed tests below and then random 
        readiness of 20 to 100% and read latency of 1 to 40 cycles changing every 200 requests,
        and a reset of a random domain every 300 to 1,800 core cycles, half of them just before
        an edge of the other clock, each followed by a request in its first cycle
+   * - reset at the edge that pushes a drained store, or that takes or offers a load answer
+     - clocks fixed at 4000 and 5000 ps with memory always ready, after the random traffic.
+       Stores of 0xa0 to 0xa3 to 0x10 to 0x13 fill every FIFO slot and reach memory, and a store
+       of 0x3c to 0x55 is drained into slot 0, alone or on the edge after another push.
+       ``rst_core_n`` falls 1 ps after, 1 ps before, and 1 ps before that edge with ``push`` and
+       the FIFO word held until after it, and the first stage of ``u_mem_xrst`` misses the
+       request. For the answer, a load of 0x21 answered 0x5a stays in ``hold_q``, a load of 0x42
+       is answered 0xc3, and ``rst_mem_n`` falls in the same three ways at the edge on which
+       ``u_ret_hs`` takes the answer, and at the edge on which it offers it. Every register that
+       the reset does not clear at once and whose value differs between the runs then takes each
+       outcome just after the edge in a run of its own: each pointer or flag bit old or new, each
+       word old, new or mixed both ways. Memory must take each store exactly as written or not at
+       all, in order, and the load of 0x42 must get 0xc3 or an abort with 0, in every outcome
 
 At every reset, half the time at random, the testbench holds the first synchronizer stage of the
 other domain's crossing reset controller at its old value for one edge, as a metastable stage

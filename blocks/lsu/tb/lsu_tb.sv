@@ -8,9 +8,20 @@
 `endif
 `ifdef LSU_REV_B
   `define LSU_PENDING pending_q
+  `define LSU_SLOTS   slot_q
+  `define LSU_STAGE1  meta_q
+  `define LSU_STAGE2  sync_q
+  `define LSU_TOGGLE  req_toggle_q
 `else
   `define LSU_PENDING pend_q
+  `define LSU_SLOTS   mem_q
+  `define LSU_STAGE1  sync_q
+  `define LSU_STAGE2  sync2_q
+  `define LSU_TOGGLE  req_q
 `endif
+
+// tb.mk defines LSU_FIFO_PUSH_KEPT where the request FIFO under test has push_q and push_kept_q,
+// and LSU_HS_PEND where the answer handshake has pend_q and src_up_q. Earlier RTL has neither.
 
 module lsu_tb;
   import lsu_pkg::*;
@@ -52,19 +63,20 @@ module lsu_tb;
   endfunction
 
   realtime core_last = 0, core_next = 0, mem_last = 0, mem_next = 0;
+  bit      drift_on = 1'b1;
 
   initial forever begin
     core_next = $realtime + core_half;
     #(core_half) clk_core = ~clk_core;
     core_last = $realtime;
-    if (!clk_core) core_half = drift(core_half, 3.5, 6.5);
+    if (!clk_core && drift_on) core_half = drift(core_half, 3.5, 6.5);
   end
 
   initial forever begin
     mem_next = $realtime + mem_half;
     #(mem_half) clk_mem = ~clk_mem;
     mem_last = $realtime;
-    if (!clk_mem) mem_half = drift(mem_half, 4.5, 9.5);
+    if (!clk_mem && drift_on) mem_half = drift(mem_half, 4.5, 9.5);
   end
 
   // Move a reset edge off any clock edge, so that the testbench and the design agree on the cycle
@@ -716,6 +728,655 @@ module lsu_tb;
     $display("%0t lsu_tb: ---- %s", $time, label);
   endtask
 
+  // Resets at the edge that launches a word across. Each case runs with the reset 1 ps after
+  // the edge, 1 ps before it, and 1 ps before it with the late inputs (those that fall through
+  // logic rather than through a register's own reset) held at their old value until 1 ps after
+  // it. A register that differs between these runs and that the reset does not clear at once
+  // had its input change in the setup window. Each outcome of those registers is then set just
+  // after the edge in a run of its own, and the words that cross are checked.
+  localparam int PTR_W    = $clog2(FIFO_DEPTH) + 1;
+  localparam int SLOTS_AT = 3 * PTR_W + 2;
+  localparam int FIFO_W   = SLOTS_AT + FIFO_DEPTH * REQ_W;
+  localparam int STATE_W  = FIFO_W > 2 + DATA_W ? FIFO_W : 2 + DATA_W;
+  localparam int MAX_OUTCOMES = 64;
+
+  localparam int AFTER_EDGE = 0, BEFORE_EDGE = 1, LATE_HELD = 2, OUTCOME_SET = 3;
+  localparam int POINTER = 0, DATA_WORD = 1, REQUEST_WORD = 2;
+
+  typedef logic [STATE_W-1:0] state_t;
+  typedef logic [REQ_W-1:0]   field_t;
+
+  bit      directed_on = 1'b0;
+  realtime pattern_at  = 0;
+  realtime run_start   = 0;
+  realtime edge_offset = 0;
+  int      directed_runs = 0, directed_outcomes = 0;
+  int      xrst_edges    = 0;
+
+  logic [ADDR_W+DATA_W-1:0] mem_writes [$];
+  logic [TAG_W+DATA_W-1:0]  responses  [$];
+  logic [ADDR_W+DATA_W-1:0] in_flight  [$];
+
+  logic              late_push, late_valid, late_ack, late_up;
+  logic [REQ_W-1:0]  late_wdata;
+
+  string  field_name  [$];
+  int     field_at    [$];
+  int     field_width [$];
+  int     field_kind  [$];
+  field_t value_list  [$];
+  int     value_first [$];
+  int     value_count [$];
+  state_t outcome_state [$];
+  string  outcome_text  [$];
+
+  // Record memory writes and responses
+  always @(posedge clk_mem)
+    if (directed_on && rst_mem_n && mem_req_valid === 1'b1 && mem_req_ready && mem_req_write === 1'b1)
+      mem_writes.push_back({mem_req_addr, mem_req_wdata});
+
+  always @(posedge clk_core)
+    if (directed_on && rst_core_n && rsp_valid === 1'b1) responses.push_back({rsp_tag, rsp_data});
+
+  // Stop the drift and run clk_core at 4000 ps and clk_mem at 5000 ps, with clk_mem rising
+  // 500 ps after a clk_core edge. No rising edge then comes within 500 ps of the other clock's,
+  // and the pattern repeats every 20 ns.
+  task automatic fix_clocks();
+    realtime fall, rise;
+    drift_on  = 1'b0;
+    core_half = 2.0;
+    mem_half  = 2.5;
+    repeat (2) @(posedge clk_core);
+    repeat (2) @(posedge clk_mem);
+    @(posedge clk_core);
+    pattern_at = $realtime;
+
+    // Stretch one low phase of clk_mem to move its rising edge
+    @(posedge clk_mem);
+    #0.1;
+    fall = mem_last + mem_half;
+    rise = pattern_at + 0.5;
+    while (rise < fall + 2.5) rise += 4.0;
+    mem_half = rise - fall;
+    @(negedge clk_mem);
+    #0.1 mem_half = 2.5;
+    @(posedge clk_mem);
+    if ($rtoi(($realtime - pattern_at) * 1000.0 + 0.5) % 4000 != 500)
+      fail($sformatf("clk_mem rises %.3f ns after the clk_core pattern start, not 0.5 ns past a clk_core edge",
+                     $realtime - pattern_at));
+    $display("%0t lsu_tb: clocks fixed at 4.0 and 5.0 ns, clk_mem rising 0.5 ns after clk_core", $time);
+  endtask
+
+  task automatic set_pool(input int index, input logic [ADDR_W-1:0] address, input logic [DATA_W-1:0] data);
+    pool[index]      = address;
+    mem_array[index] = data;
+  endtask
+
+  // Reset both domains, bring the link up and start on the first core edge of the pattern
+  task automatic directed_start();
+    int cycles;
+    clear_of_edges();
+    rst_core_n = 1'b0;
+    rst_mem_n  = 1'b0;
+    u_ref.core_reset();
+    u_ref.mem_reset();
+    u_ref.pending.delete();
+    u_ref.maybe.delete();
+    readq.delete();
+    mem_reset_seen = 1'b1;
+    repeat (3) @(posedge clk_mem);
+    #1.0 clear_of_edges();
+    rst_mem_n = 1'b1;
+    repeat (2) @(posedge clk_core);
+    #1.0 clear_of_edges();
+    rst_core_n = 1'b1;
+
+    cycles = 0;
+    while (dut.core_up_q !== 1'b1 && cycles < 400) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (dut.core_up_q !== 1'b1) fail("directed run: the link did not come up after a reset of both domains");
+    for (int i = 0; i < NPOOL; i++) begin
+      u_ref.ref_mem[i]   = mem_array[i];
+      u_ref.uncertain[i] = 1'b0;
+    end
+    ready_pct = 100;
+    lat_max   = 1;
+    last_tag  = 0;
+    mem_writes.delete();
+    responses.delete();
+    do @(posedge clk_core); while ($rtoi(($realtime - pattern_at) * 1000.0 + 0.5) % 20000 != 0);
+    run_start = $realtime;
+    directed_runs++;
+  endtask
+
+  task automatic wait_link_down_up(input string where);
+    int cycles;
+    cycles = 0;
+    while (dut.core_up_q !== 1'b0 && cycles < 100) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    while (dut.core_up_q !== 1'b1 && cycles < 600) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (dut.core_up_q !== 1'b1) fail({where, ": the link did not go down and come up again"});
+  endtask
+
+  // Registers of the request FIFO's write side
+  function automatic state_t fifo_state();
+    state_t state;
+    state = '0;
+    state[0 +: PTR_W] = dut.u_req_fifo.wgray_q;
+`ifdef LSU_FIFO_PUSH_KEPT
+    state[PTR_W]     = dut.u_req_fifo.push_q;
+    state[PTR_W + 1] = dut.u_req_fifo.push_kept_q;
+`endif
+    state[PTR_W + 2 +: PTR_W]     = dut.u_req_fifo.u_rptr_sync.`LSU_STAGE1;
+    state[2 * PTR_W + 2 +: PTR_W] = dut.u_req_fifo.u_rptr_sync.`LSU_STAGE2;
+    for (int i = 0; i < FIFO_DEPTH; i++) state[SLOTS_AT + i * REQ_W +: REQ_W] = dut.u_req_fifo.`LSU_SLOTS[i];
+    return state;
+  endfunction
+
+  task automatic set_fifo_state(input state_t state);
+    if (state[0 +: PTR_W] !== dut.u_req_fifo.wgray_q) dut.u_req_fifo.wgray_q = state[0 +: PTR_W];
+`ifdef LSU_FIFO_PUSH_KEPT
+    if (state[PTR_W] !== dut.u_req_fifo.push_q) dut.u_req_fifo.push_q = state[PTR_W];
+    if (state[PTR_W + 1] !== dut.u_req_fifo.push_kept_q) dut.u_req_fifo.push_kept_q = state[PTR_W + 1];
+`endif
+    if (state[PTR_W + 2 +: PTR_W] !== dut.u_req_fifo.u_rptr_sync.`LSU_STAGE1)
+      dut.u_req_fifo.u_rptr_sync.`LSU_STAGE1 = state[PTR_W + 2 +: PTR_W];
+    if (state[2 * PTR_W + 2 +: PTR_W] !== dut.u_req_fifo.u_rptr_sync.`LSU_STAGE2)
+      dut.u_req_fifo.u_rptr_sync.`LSU_STAGE2 = state[2 * PTR_W + 2 +: PTR_W];
+    for (int i = 0; i < FIFO_DEPTH; i++)
+      if (state[SLOTS_AT + i * REQ_W +: REQ_W] !== dut.u_req_fifo.`LSU_SLOTS[i])
+        dut.u_req_fifo.`LSU_SLOTS[i] = state[SLOTS_AT + i * REQ_W +: REQ_W];
+  endtask
+
+  // Registers of the answer handshake's source
+  function automatic state_t answer_state();
+    state_t state;
+    state = '0;
+    state[0] = dut.u_ret_hs.`LSU_TOGGLE;
+`ifdef LSU_HS_PEND
+    state[1] = dut.u_ret_hs.pend_q;
+`endif
+    state[2 +: DATA_W] = dut.u_ret_hs.hold_q;
+    return state;
+  endfunction
+
+  task automatic set_answer_state(input state_t state);
+    if (state[0] !== dut.u_ret_hs.`LSU_TOGGLE) dut.u_ret_hs.`LSU_TOGGLE = state[0];
+`ifdef LSU_HS_PEND
+    if (state[1] !== dut.u_ret_hs.pend_q) dut.u_ret_hs.pend_q = state[1];
+`endif
+    if (state[2 +: DATA_W] !== dut.u_ret_hs.hold_q) dut.u_ret_hs.hold_q = state[2 +: DATA_W];
+  endtask
+
+  task automatic add_field(input string name, input int at, input int width, input int kind);
+    field_name.push_back(name);
+    field_at.push_back(at);
+    field_width.push_back(width);
+    field_kind.push_back(kind);
+  endtask
+
+  task automatic fifo_fields();
+    field_name.delete(); field_at.delete(); field_width.delete(); field_kind.delete();
+    add_field("wgray_q", 0, PTR_W, POINTER);
+    add_field("push_q", PTR_W, 1, POINTER);
+    add_field("push_kept_q", PTR_W + 1, 1, POINTER);
+    add_field("u_rptr_sync stage 1", PTR_W + 2, PTR_W, POINTER);
+    add_field("u_rptr_sync stage 2", 2 * PTR_W + 2, PTR_W, POINTER);
+    for (int i = 0; i < FIFO_DEPTH; i++)
+      add_field($sformatf("slot %0d", i), SLOTS_AT + i * REQ_W, REQ_W, REQUEST_WORD);
+  endtask
+
+  task automatic answer_fields();
+    field_name.delete(); field_at.delete(); field_width.delete(); field_kind.delete();
+    add_field("req_q", 0, 1, POINTER);
+    add_field("pend_q", 1, 1, POINTER);
+    add_field("hold_q", 2, DATA_W, DATA_WORD);
+  endtask
+
+  function automatic field_t field_mask(input int f);
+    return field_width[f] >= REQ_W ? '1 : (field_t'(1) << field_width[f]) - 1;
+  endfunction
+
+  function automatic field_t get_field(input state_t state, input int f);
+    return field_t'(state >> field_at[f]) & field_mask(f);
+  endfunction
+
+  function automatic state_t put_field(input state_t state, input int f, input field_t value);
+    state_t mask;
+    mask = state_t'(field_mask(f)) << field_at[f];
+    return (state & ~mask) | ((state_t'(value & field_mask(f)) << field_at[f]) & mask);
+  endfunction
+
+  // Place the bits of an index on the set bits of a mask, lowest first
+  function automatic field_t spread(input int index, input field_t mask);
+    int n;
+    spread = '0;
+    n = 0;
+    for (int b = 0; b < REQ_W; b++)
+      if (mask[b]) begin
+        spread[b] = index[n];
+        n++;
+      end
+  endfunction
+
+  // Split a word's changed bits in two groups, at the data field of a request where both parts
+  // changed and otherwise between the upper and the lower half of the changed bits
+  function automatic int split_at(input field_t changed, input int kind, input int width);
+    int seen;
+    field_t low;
+    low = (field_t'(1) << DATA_W) - 1;
+    if (kind == REQUEST_WORD && (changed & low) != '0 && (changed & ~low) != '0) return DATA_W;
+    seen = 0;
+    for (int b = width - 1; b >= 0; b--)
+      if (changed[b]) begin
+        seen++;
+        if (seen == ($countones(changed) + 1) / 2) return b;
+      end
+    return 0;
+  endfunction
+
+  function automatic string show_field(input int f, input field_t value);
+    if (field_kind[f] == REQUEST_WORD)
+      return $sformatf("%s {write %b, address %h, data %h}", field_name[f], value[ADDR_W + DATA_W],
+                       value[DATA_W +: ADDR_W], value[DATA_W-1:0]);
+    if (field_kind[f] == DATA_WORD) return $sformatf("%s %h", field_name[f], value[DATA_W-1:0]);
+    if (field_width[f] == 1) return $sformatf("%s %b", field_name[f], value[0]);
+    return $sformatf("%s %b", field_name[f], value[PTR_W-1:0]);
+  endfunction
+
+  // List every outcome of the registers whose input changed in the setup window: each changed
+  // pointer or flag bit old or new, and each changed word old, new, or with some of its changed
+  // bits new and the rest old, both ways round
+  task automatic list_outcomes(input string where, input state_t taken, input state_t taken_reset,
+                               input state_t cleared, input state_t late);
+    state_t changed, state;
+    field_t old_value, new_value, late_value, mask, diff, upper, value;
+    int     total, index, split, first;
+    bit     known;
+    string  text;
+
+    changed = ((taken ^ cleared) | (taken ^ late) | (cleared ^ late)) & ~(taken ^ taken_reset);
+    outcome_state.delete();
+    outcome_text.delete();
+    value_list.delete();
+    value_first.delete();
+    value_count.delete();
+
+    for (int f = 0; f < field_name.size(); f++) begin
+      old_value  = get_field(cleared, f);
+      new_value  = get_field(taken, f);
+      late_value = get_field(late, f);
+      mask       = get_field(changed, f);
+      first      = value_list.size();
+      value_first.push_back(first);
+      if (mask == '0) begin
+        value_list.push_back(old_value);
+      end else if (field_kind[f] == POINTER) begin
+        for (int n = 0; n < 2**$countones(mask); n++) value_list.push_back(old_value ^ spread(n, mask));
+      end else begin
+        if (((old_value ^ new_value) & mask) == '0) new_value = late_value;
+        diff = (old_value ^ new_value) & mask;
+        value_list.push_back(old_value);
+        value_list.push_back(new_value);
+        if ($countones(diff) > 1) begin
+          split = split_at(diff, field_kind[f], field_width[f]);
+          upper = diff & ~((field_t'(1) << split) - 1);
+          value_list.push_back(old_value ^ upper);
+          value_list.push_back(old_value ^ (diff & ~upper));
+        end
+        known = 1'b0;
+        for (int n = first; n < value_list.size(); n++) known |= value_list[n] === late_value;
+        if (!known) value_list.push_back(late_value);
+      end
+      value_count.push_back(value_list.size() - first);
+      if (value_count[f] > 1) begin
+        text = show_field(f, value_list[first]);
+        for (int n = first + 1; n < value_list.size(); n++) text = {text, ", ", show_field(f, value_list[n])};
+        $display("%0t lsu_tb: %s: %s changed in the setup window, outcomes %s", $time, where, field_name[f], text);
+      end
+    end
+
+    total = 1;
+    foreach (value_count[f]) total *= value_count[f];
+    if (total == 1) begin
+      fail({where, ": no register input changed in the setup window"});
+      return;
+    end
+    if (total > MAX_OUTCOMES) begin
+      fail($sformatf("%s: %0d outcomes, more than the %0d that are run", where, total, MAX_OUTCOMES));
+      return;
+    end
+
+    for (int n = 0; n < total; n++) begin
+      state = cleared;
+      index = n;
+      text  = "";
+      for (int f = 0; f < field_name.size(); f++) begin
+        value = value_list[value_first[f] + index % value_count[f]];
+        index = index / value_count[f];
+        state = put_field(state, f, value);
+        if (value_count[f] > 1 && text == "") text = show_field(f, value);
+        else if (value_count[f] > 1)          text = {text, ", ", show_field(f, value)};
+      end
+      outcome_state.push_back(state);
+      outcome_text.push_back(text);
+    end
+  endtask
+
+  // Core reset with the memory side's first crossing reset stage missing the request once
+  task automatic core_reset_now();
+    rst_core_n = 1'b0;
+    u_ref.core_reset();
+    fork
+      begin
+        xrst_edges = 0;
+        if (dut.u_mem_xrst.rst_meta_q !== 1'b1) fail("the first stage of u_mem_xrst is not high before the core reset");
+        force dut.u_mem_xrst.rst_meta_q = 1'b1;
+        @(posedge clk_mem);
+        #0.001;
+        release dut.u_mem_xrst.rst_meta_q;
+        xrst_edges = 1;
+        while (dut.mem_xrst_n === 1'b1 && xrst_edges < 10) begin
+          @(posedge clk_mem);
+          #0.001;
+          xrst_edges++;
+        end
+      end
+    join_none
+  endtask
+
+  task automatic mem_reset_now();
+    rst_mem_n = 1'b0;
+    mem_reset_edges = 0;
+    u_ref.mem_reset();
+    readq.delete();
+    mem_reset_seen = 1'b1;
+    refresh_last = -1;
+  endtask
+
+  function automatic string show_write(input logic [ADDR_W+DATA_W-1:0] write);
+    return $sformatf("%h to %h", write[DATA_W-1:0], write[DATA_W +: ADDR_W]);
+  endfunction
+
+  // Drained store: stores fill every FIFO slot and memory takes them, then a store of 3c to 55
+  // is drained into slot 0, alone or on the edge right after the push of the store before it,
+  // and rst_core_n falls at the edge that pushes it
+  task automatic push_run(input bit back_to_back, input int place, input state_t outcome, input string label,
+                          output state_t after_edge, output state_t after_reset, output state_t ahead);
+    string where, allowed;
+    int    fill, cycles, first, taken;
+    bit    found, pushing, pushed;
+    logic [ADDR_W+DATA_W-1:0] after_store, write;
+    realtime edge_at;
+
+    if (back_to_back) where = {"store pushed right after another, ", label};
+    else              where = {"store pushed alone, ", label};
+    for (int i = 0; i < 4; i++) set_pool(i, ADDR_W'(8'h10 + i), '0);
+    set_pool(4, ADDR_W'(8'h55), '0);
+    set_pool(5, ADDR_W'(8'h66), '0);
+    directed_start();
+
+    // Fill every slot, each store to one of the first four addresses
+    fill = back_to_back ? FIFO_DEPTH - 1 : FIFO_DEPTH;
+    for (int i = 0; i < fill; i++) push_store(i % 4, DATA_W'(8'ha0 + i));
+    cycles = 0;
+    while (mem_writes.size() < fill && cycles < 50 * FIFO_DEPTH) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    repeat (6) @(posedge clk_core);
+    if (mem_writes.size() != fill) fail($sformatf("%s: memory took %0d of %0d stores", where, mem_writes.size(), fill));
+    for (int i = 0; i < fill && i < mem_writes.size(); i++)
+      if (mem_writes[i] !== {ADDR_W'(8'h10 + i % 4), DATA_W'(8'ha0 + i)})
+        fail($sformatf("%s: memory took %s as store %0d", where, show_write(mem_writes[i]), i));
+
+    // Find the edge that pushes the store of 3c to 55
+    in_flight.delete();
+    if (back_to_back) begin
+      push_store((FIFO_DEPTH - 1) % 4, DATA_W'(8'ha0 + FIFO_DEPTH - 1));
+      in_flight.push_back({ADDR_W'(8'h10 + (FIFO_DEPTH - 1) % 4), DATA_W'(8'ha0 + FIFO_DEPTH - 1)});
+    end
+    push_store(4, DATA_W'(8'h3c));
+    in_flight.push_back({ADDR_W'(8'h55), DATA_W'(8'h3c)});
+    found  = 1'b0;
+    pushed = 1'b0;
+    for (int n = 0; n < 100 && !found; n++) begin
+      @(posedge clk_core);
+      #0.1;
+      pushing = dut.u_req_fifo.push === 1'b1;
+      found   = pushing && dut.u_req_fifo.wdata === {1'b1, ADDR_W'(8'h55), DATA_W'(8'h3c)};
+      if (!found) pushed = pushing;
+    end
+    if (!found) begin
+      fail({where, ": the store of 3c to 55 was never pushed"});
+      return;
+    end
+    if (pushed != back_to_back)
+      fail($sformatf("%s: push on the edge before the store of 3c to 55 is %b", where, pushed));
+    edge_at = core_last + 2 * core_half;
+    #(edge_at - 0.002 - $realtime);
+    ahead = fifo_state();
+    edge_offset = edge_at - run_start;
+    first = mem_writes.size();
+
+    // Reset the core side 1 ps before or after the edge
+    if (place != AFTER_EDGE) begin
+      #0.001;
+      if (place == LATE_HELD) begin
+        late_push  = dut.u_req_fifo.push;
+        late_wdata = dut.u_req_fifo.wdata;
+        force dut.u_req_fifo.push  = late_push;
+        force dut.u_req_fifo.wdata = late_wdata;
+      end
+      core_reset_now();
+    end
+    @(posedge clk_core);
+    #0.001;
+    after_edge = fifo_state();
+    if (place == LATE_HELD) begin
+      release dut.u_req_fifo.push;
+      release dut.u_req_fifo.wdata;
+    end
+    if (place == AFTER_EDGE) begin
+      core_reset_now();
+      #0.001;
+    end
+    after_reset = fifo_state();
+    if (place == OUTCOME_SET) begin
+      set_fifo_state(outcome);
+      if (fifo_state() !== outcome) fail({where, ": the outcome could not be set"});
+    end
+
+    // Release, then send a store of 5c to 12 once the link is up again
+    repeat (3) @(posedge clk_core);
+    #1.0 clear_of_edges();
+    rst_core_n = 1'b1;
+    wait_link_down_up(where);
+    if (xrst_edges != CROSS_EDGES)
+      fail($sformatf("%s: first stage of u_mem_xrst not held, memory side reset on its edge %0d", where, xrst_edges));
+    after_store = {ADDR_W'(8'h12), DATA_W'(8'h5c)};
+    push_store(2, DATA_W'(8'h5c));
+    wait_quiet(where);
+
+    // Memory takes the stores in flight in order, each once, up to one that is lost, and then
+    // the store after the reset
+    taken = 0;
+    while (first + taken < mem_writes.size() && taken < in_flight.size()
+           && mem_writes[first + taken] === in_flight[taken])
+      taken++;
+    if (first + taken < mem_writes.size() && mem_writes[first + taken] !== after_store) begin
+      write   = mem_writes[first + taken];
+      allowed = show_write(after_store);
+      if (taken < in_flight.size()) allowed = {show_write(in_flight[taken]), " or ", allowed};
+      fail($sformatf("%s: memory took a write of %s, where only %s may come", where, show_write(write), allowed));
+    end else if (mem_writes.size() != first + taken + 1) begin
+      fail($sformatf("%s: memory took %0d writes after the edge, expected %0d of the stores in flight and then %s",
+                     where, mem_writes.size() - first, taken, show_write(after_store)));
+    end else begin
+      $display("%0t lsu_tb: %s: memory took %0d of %0d stores in flight as written, then %s", $time, where,
+               taken, in_flight.size(), show_write(after_store));
+    end
+  endtask
+
+  // Load answer: a load of 21 (tag 1) is answered 5a, which stays in hold_q, and a load of 42
+  // (tag 2) is answered c3. rst_mem_n falls at the clk_mem edge on which u_ret_hs takes that
+  // answer or, where the handshake offers it an edge later, at that later edge.
+  task automatic answer_run(input bit offer_edge, input int place, input state_t outcome, input string label,
+                            output state_t after_edge, output state_t after_reset, output state_t ahead);
+    string where;
+    int    cycles;
+    bit    found;
+    realtime edge_at;
+    logic [TAG_W+DATA_W-1:0] second;
+
+    if (offer_edge) where = {"answer offered, ", label};
+    else            where = {"answer taken, ", label};
+    set_pool(0, ADDR_W'(8'h21), DATA_W'(8'h5a));
+    set_pool(1, ADDR_W'(8'h42), DATA_W'(8'hc3));
+    for (int i = 2; i < NPOOL; i++) set_pool(i, ADDR_W'(8'h60 + i), '0);
+    directed_start();
+
+    // First load, answered and acknowledged
+    push_load(0);
+    cycles = 0;
+    while (responses.size() < 1 && cycles < 200) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    repeat (8) @(posedge clk_core);
+    if (responses.size() != 1 || responses[0] !== {TAG_W'(1), DATA_W'(8'h5a)})
+      fail($sformatf("%s: the load of 21 was not answered once with tag 1 and 5a", where));
+    if (dut.u_ret_hs.hold_q !== DATA_W'(8'h5a)) fail($sformatf("%s: hold_q holds %h, not 5a", where, dut.u_ret_hs.hold_q));
+
+    // Find the clk_mem edge that takes the second answer
+    push_load(1);
+    found = 1'b0;
+    for (int n = 0; n < 200 && !found; n++) begin
+      @(posedge clk_mem);
+      #0.1;
+      found = dut.u_ret_hs.src_valid === 1'b1 && dut.u_ret_hs.src_ready === 1'b1;
+    end
+    if (!found || dut.u_ret_hs.src_data !== DATA_W'(8'hc3)) begin
+      fail({where, ": u_ret_hs was never offered c3"});
+      return;
+    end
+    edge_at = mem_last + (offer_edge ? 4 : 2) * mem_half;
+    #(edge_at - 0.002 - $realtime);
+    ahead = answer_state();
+    edge_offset = edge_at - run_start;
+
+    // Reset the memory side 1 ps before or after the edge
+    if (place != AFTER_EDGE) begin
+      #0.001;
+      if (place == LATE_HELD) begin
+        late_valid = dut.u_ret_hs.src_valid;
+        late_ack   = dut.u_ret_hs.u_ack_sync.`LSU_STAGE2;
+        force dut.u_ret_hs.src_valid = late_valid;
+        force dut.u_ret_hs.u_ack_sync.`LSU_STAGE2 = late_ack;
+`ifdef LSU_HS_PEND
+        late_up = dut.u_ret_hs.src_up_q;
+        force dut.u_ret_hs.src_up_q = late_up;
+`endif
+      end
+      mem_reset_now();
+    end
+    @(posedge clk_mem);
+    #0.001;
+    after_edge = answer_state();
+    if (place == LATE_HELD) begin
+      // Put back the value that the asserted reset holds, because a released register keeps the
+      // forced value until its next edge
+      release dut.u_ret_hs.src_valid;
+      release dut.u_ret_hs.u_ack_sync.`LSU_STAGE2;
+      if (dut.u_ret_hs.src_rst_n === 1'b0) dut.u_ret_hs.u_ack_sync.`LSU_STAGE2 = 1'b0;
+`ifdef LSU_HS_PEND
+      release dut.u_ret_hs.src_up_q;
+      if (dut.u_ret_hs.src_rst_n === 1'b0) dut.u_ret_hs.src_up_q = 1'b0;
+`endif
+    end
+    if (place == AFTER_EDGE) begin
+      mem_reset_now();
+      #0.001;
+    end
+    after_reset = answer_state();
+    if (place == OUTCOME_SET) begin
+      set_answer_state(outcome);
+      if (answer_state() !== outcome) fail({where, ": the outcome could not be set"});
+    end
+
+    // Release, then load both addresses again once the link is up
+    repeat (3) @(posedge clk_mem);
+    #1.0 clear_of_edges();
+    rst_mem_n = 1'b1;
+    wait_link_down_up(where);
+    push_load(0);
+    push_load(1);
+    wait_quiet(where);
+
+    // Tag 2 gets c3 or an abort with 00, and the loads after the reset get memory's data
+    second = responses.size() > 1 ? responses[1] : '0;
+    if (responses.size() > 1 && second[DATA_W +: TAG_W] == TAG_W'(2)
+        && second[DATA_W-1:0] !== DATA_W'(8'hc3) && second[DATA_W-1:0] !== '0)
+      fail($sformatf("%s: rsp gave tag 2 the data %h, where only c3 from memory or an abort with 00 may come",
+                     where, second[DATA_W-1:0]));
+    if (responses.size() != 4 || second[DATA_W +: TAG_W] != TAG_W'(2)
+        || responses[2] !== {TAG_W'(3), DATA_W'(8'h5a)} || responses[3] !== {TAG_W'(4), DATA_W'(8'hc3)}) begin
+      fail($sformatf("%s: %0d responses after the first, expected tag 2, then tag 3 with 5a and tag 4 with c3",
+                     where, responses.size() - 1));
+      foreach (responses[i]) begin
+        second = responses[i];
+        $display("%0t lsu_tb: %s: response %0d tag %0d data %h", $time, where, i,
+                 second[DATA_W +: TAG_W], second[DATA_W-1:0]);
+      end
+    end else begin
+      $display("%0t lsu_tb: %s: tag 2 got %h, the loads after the reset got 5a and c3", $time, where,
+               second[DATA_W-1:0]);
+    end
+  endtask
+
+  task automatic directed_run(input bit answer_side, input bit variant, input int place, input state_t outcome,
+                              input string label, output state_t after_edge, output state_t after_reset,
+                              output state_t ahead);
+    if (answer_side) answer_run(variant, place, outcome, label, after_edge, after_reset, ahead);
+    else             push_run(variant, place, outcome, label, after_edge, after_reset, ahead);
+  endtask
+
+  // Run the three placements of the reset, list the outcomes and run each of them
+  task automatic directed_case(input bit answer_side, input bit variant, input string where);
+    state_t  taken, taken_reset, cleared, late, ahead, first_ahead, unused;
+    realtime first_offset;
+
+    if (answer_side) answer_fields();
+    else             fifo_fields();
+
+    directed_run(answer_side, variant, AFTER_EDGE, '0, "reset 1 ps after the edge", taken, taken_reset, first_ahead);
+    first_offset = edge_offset;
+    directed_run(answer_side, variant, BEFORE_EDGE, '0, "reset 1 ps before the edge", cleared, unused, ahead);
+    if (ahead !== first_ahead || edge_offset != first_offset)
+      fail({where, ": the run with the reset before the edge differs before the edge"});
+    directed_run(answer_side, variant, LATE_HELD, '0, "reset 1 ps before the edge, late inputs held", late, unused, ahead);
+    if (ahead !== first_ahead || edge_offset != first_offset)
+      fail({where, ": the run with the late inputs held differs before the edge"});
+
+    list_outcomes(where, taken, taken_reset, cleared, late);
+    $display("%0t lsu_tb: %s: %0d outcomes", $time, where, outcome_state.size());
+    for (int n = 0; n < outcome_state.size(); n++) begin
+      directed_run(answer_side, variant, OUTCOME_SET, outcome_state[n],
+                   $sformatf("outcome %0d of %0d (%s)", n + 1, outcome_state.size(), outcome_text[n]),
+                   unused, unused, ahead);
+      if (ahead !== first_ahead || edge_offset != first_offset)
+        fail($sformatf("%s: the run of outcome %0d differs before the edge", where, n + 1));
+      directed_outcomes++;
+    end
+  endtask
+
   // Watchdog
   bit random_phase = 1'b0;
 
@@ -893,6 +1554,21 @@ module lsu_tb;
       if (!u_ref.uncertain[i] && mem_array[i] !== u_ref.ref_mem[i])
         fail($sformatf("memory address %0d holds %h, expected %h", i, mem_array[i], u_ref.ref_mem[i]));
 
+    phase("rst_core_n at the edge that pushes a drained store, each outcome of the write side");
+    directed_on = 1'b1;
+    fix_clocks();
+    directed_case(1'b0, 1'b0, "store pushed alone");
+    directed_case(1'b0, 1'b1, "store pushed right after another");
+
+    phase("rst_mem_n at the edge that takes or offers a load answer, each outcome of the source side");
+    directed_case(1'b1, 1'b0, "answer taken");
+`ifdef LSU_HS_PEND
+    directed_case(1'b1, 1'b1, "answer offered");
+`else
+    $display("%0t lsu_tb: answer offered: not run, the handshake takes and offers a word on one edge", $time);
+`endif
+    directed_on = 1'b0;
+
     $display("lsu_tb: stores %0d taken, %0d at memory, %0d lost to resets",
              u_ref.stores_taken, u_ref.stores_done, u_ref.stores_lost);
     $display("lsu_tb: loads %0d taken, %0d answered, %0d forwarded, %0d aborted, %0d unchecked after a reset",
@@ -914,6 +1590,8 @@ module lsu_tb;
              stalls, fifo_full, sq_full, drain_wins);
     $display("lsu_tb: store-queue clock edges %0d of %0d core edges, refresh pulses %0d",
              gated_edges, core_edges, refresh_pulses);
+    $display("lsu_tb: resets at a launch edge: %0d directed runs, %0d outcomes set after the edge",
+             directed_runs, directed_outcomes);
     if (first_checked < core_resets + mem_resets)
       fail("a request offered after a reset was never taken");
     if (refresh_pulses < 2) fail("mem_refresh never pulsed");

@@ -49,17 +49,23 @@ lsu-lint:
 	@echo "lsu-lint: clean"
 
 # Derive, compile and run one revision. Each log must end in a PASS line, or, where the
-# revision has a listed fault, in a FAIL line whose errors are all that fault.
+# revision has a listed fault, in a FAIL line whose errors are all that fault. The testbench
+# names the request FIFO's push_q and push_kept_q and the answer handshake's pend_q and
+# src_up_q only where the RTL under test has them, so LSU_FIFO_PUSH_KEPT and LSU_HS_PEND are
+# defined from that RTL.
 define lsu_tb_revision
 	@mkdir -p $(LSU_TB_BUILD)
 	@if [ $(1) != A ]; then set -o pipefail; \
 	  python3 blocks/lsu/revb/derive_revb.py $(LSU_RTL_DIR) $(LSU_TB_BUILD)/rtl-revB | tail -n 1; fi
 	@if [ $(1) = C ]; then set -o pipefail; \
 	  python3 blocks/lsu/revc/derive_revc.py $(LSU_TB_BUILD)/rtl-revB $(LSU_TB_BUILD)/rtl-revC | tail -n 1; fi
-	@echo "lsu-tb: compiling revision $(1), $(LSU_TB_SIZE) configuration"
-	@set -o pipefail; iverilog -g2012 -Wall -Wno-timescale -Wno-implicit-dimensions \
+	@set -o pipefail; registers=$$(lsu_rtl=$(LSU_TB_RTL_$(1)); \
+	  grep -qw push_kept_q $$lsu_rtl/lsu_async_fifo.sv && echo -DLSU_FIFO_PUSH_KEPT; \
+	  grep -qw pend_q $$lsu_rtl/lsu_handshake.sv && echo -DLSU_HS_PEND); \
+	  echo "lsu-tb: compiling revision $(1), $(LSU_TB_SIZE) configuration" $$registers; \
+	  iverilog -g2012 -Wall -Wno-timescale -Wno-implicit-dimensions \
 	  -Wno-sensitivity-entire-array -P lsu_tb.FULL=$(if $(filter full,$(LSU_TB_SIZE)),1,0) \
-	  $(call lsu_tb_defines,$(1)) $(LSU_TB_FLAGS) -s lsu_tb -o $(LSU_TB_BUILD)/lsu_tb_$(LSU_TB_SIZE)_rev$(1).vvp \
+	  $(call lsu_tb_defines,$(1)) $$registers $(LSU_TB_FLAGS) -s lsu_tb -o $(LSU_TB_BUILD)/lsu_tb_$(LSU_TB_SIZE)_rev$(1).vvp \
 	  $(addprefix $(LSU_TB_RTL_$(1))/,$(LSU_TB_RTL_NAMES)) $(LSU_TB_BENCH) 2>&1 \
 	  | { grep -v -e 'sorry: constant selects in always_\* processes' || true; }
 	@set -o pipefail; fault="$(LSU_TB_FAULT_$(1))"; for seed in $(LSU_TB_SEEDS); do \
