@@ -474,8 +474,9 @@ its own.
    * - command FIFO
      - read side (``rgray_q``, ``u_wptr_sync``, ``empty_q``), reset only when this side takes a
        register bus reset
-     - write side (``push_q``, ``full_q``, ``u_rptr_sync``), reset from ``rst_rbus_n`` until the
-       core side has taken it, and ``wgray_q``, reset once the core side is seen in reset
+     - ``push_q`` and ``u_rptr_sync``, reset from ``rst_rbus_n`` until the core side has taken
+       it, and ``wgray_q``, ``wcommit_q``, ``push_kept_q`` and ``full_q``, reset once the core
+       side is seen in reset
 
 The ready flags are sampled by the other domain too, but they belong to the receiving side,
 because a falling flag changes nothing on the other side. The acknowledge synchronizer
@@ -501,20 +502,20 @@ the core has not popped when the reset asserts, including one that the bus takes
 executed after the reset in the order written. A register bus reset clears the FIFO. The core
 side resets the read side together with its receiving side in step 2, and reports itself in
 reset only once it has done so. The register bus side holds its write side in reset until then
-and resets ``wgray_q`` in step 3. The synchronizer of the register bus request and the read side's reset have no local reset,
-so a core reset neither delays nor undoes the core side's part. The core side reports itself in
-reset only while its synchronized local reset is released, however, so a register bus reset that
-meets a core reset ends after it.
+and resets the pointer registers in step 3. The synchronizer of the register bus request and
+the read side's reset have no local reset, so a core reset neither delays nor undoes the core
+side's part. The core side reports itself in reset only while its synchronized local reset is
+released, however, so a register bus reset that meets a core reset ends after it.
 
-A command write becomes visible to the core one ``clk_rbus`` edge after the bus takes it. The
-slot is written on the edge that takes the write, and ``wgray_q`` moves on the next edge from
-``push_q``, which the local reset clears. A register bus reset that asserts near the edge that
-takes a write can therefore leave a slot with bits of two words, but then ``wgray_q`` never shows
-that slot, and the write is lost. The slot address is ``wbin + push_q``, however, and the local
-reset clears ``push_q`` at once. If the reset asserts in the setup window of a write that follows
-another write directly, and the write enable falls later than ``push_q``, the new word can reach
-the slot that ``wgray_q`` shows on that edge. The core can then execute a command with bits of
-both words.
+A command write becomes visible to the core two ``clk_rbus`` edges after the bus takes it. The
+slot is written on the edge that takes the write. On the next edge ``wcommit_q`` counts the write
+from ``push_q``, and on the edge after ``wgray_q`` copies ``wcommit_q``. The local reset clears
+``push_q`` at once, so a register bus reset that asserts near the edge that takes a write can
+leave that slot with bits of two words, but the slot is never shown and the write is lost. The
+slot address counts ``push_kept_q``, a copy of ``push_q`` that only the pointers' reset clears,
+and ``full_q`` is reset with the pointers too. The local reset therefore neither moves the
+address of a write in flight nor raises the write enable of a write waiting on a full FIFO, and
+a slot that is already shown is never written.
 
 Both reset inputs asserted together are a full reset. You can release them in either order. Both
 clocks must run for a crossing reset to end.
@@ -561,15 +562,14 @@ later.
    * - register bus side of the crossing
      - reset on the third ``clk_rbus`` edge after ``rst_core_n`` is asserted, at the latest on
        the fourth. The FIFO's write side is kept
-     - receiving side and FIFO write side reset at once, launch registers and ``wgray_q`` once
-       the core side is seen in reset
+     - receiving side, ``push_q`` and ``u_rptr_sync`` reset at once, launch registers and the
+       FIFO's pointer registers once the core side is seen in reset
    * - commands
      - kept, and executed after the reset in the order written, including every command write
        that the bus takes before it closes. A command popped as the reset asserts is the
        exception given below
      - lost unless the core executes them before its side is reset. A write that the reset
-       meets at the edge that takes it is executed as written or lost, except in the case of
-       two writes back to back given above
+       meets at the edge that takes it is executed as written or lost
    * - ``CTRL``
      - kept
      - cleared
@@ -699,7 +699,8 @@ edge. A directed step fails if the condition it aims for does not occur.
        FIFO slot with 0x10000 and are executed. A ``LANE_EN`` write of 2 is offered and
        ``rst_rbus_n`` is asserted 1 ps after the edge that takes it, then in a second run 1 ps
        before it. The first run records what the FIFO's write-side registers (``wgray_q``,
-       ``full_q``, ``u_rptr_sync`` and the slots) take on that edge. In the second run every
+       ``wcommit_q``, ``full_q``, ``push_kept_q``, ``u_rptr_sync`` and the slots) take on that
+       edge. In the second run every
        register whose value on the edge differs from the record, and which the reset does not
        clear at once, has had its input change in the setup window. The testbench sets it to
        the harmful value just after the edge: a pointer or flag to its value in the record, a
@@ -718,6 +719,21 @@ edge. A directed step fails if the condition it aims for does not occur.
        while the read side is out of reset. Once the bus reopens, both pointers must be 0 with
        the FIFO empty, ``STATUS`` must show the reset values, and a ``LANE_EN`` write must be
        executed as in step D and be the only command executed after the reset
+   * - H, register bus reset at the second of two command writes
+     - ``clk_rbus`` held at 2000 ps. After a full reset three ``SHIFT`` writes of 0 run and leave
+       both pointers at 3. A ``SHIFT`` write of 0 is taken, a ``LANE_EN`` write of 2 is offered
+       for the next edge, and ``rst_rbus_n`` is asserted 1 ps after that edge, 1 ps before it,
+       and 1 ps before it with the FIFO's ``push`` held at its value until 1 ps after the edge,
+       as when the write enable falls late. Every write-side register that the reset does not
+       clear at once and whose value on the edge differs between those runs then takes each
+       outcome just after the edge, one run each: each bit old or new, and each slot old, new,
+       or mixed both ways (the command code of one word with the data bits of the other). The
+       first stage of ``u_core_xrst`` misses the request. In every outcome each command executed
+       must be the next one written, exactly as written, and ``STATUS`` must show only lane
+       enables that were written
+   * - I, register bus reset at a write waiting on a full FIFO
+     - as step H, but the core's ``cmd_valid`` is held low so that the writes fill every slot,
+       and a ``LANE_EN`` write of 2 waits on the bus when ``rst_rbus_n`` is asserted
 
 Throughout the run the testbench checks that every command the core executes is the oldest one
 written and not yet executed or lost (it observes the FIFO's pop), that no control output is
@@ -794,9 +810,13 @@ while the core runs (the ``switch`` mode exists for timing only). It observes in
 name (the FIFO's pop and command word, pointers, slots and side resets, the registers and local
 resets of ``u_core`` and ``u_rbus``, the handshake's status word, the first synchronizer stage and
 ``xrst_n`` of ``u_core_xrst`` and ``u_rbus_xrst``, and the lane clocks), so a change of those
-names in the RTL stops it from compiling rather than letting it pass. Step F reads and sets only
-the write-side registers named in its row. ``push_q`` is left out, because the reset clears it
-at once, so it cannot resolve to another value.
+names in the RTL stops it from compiling rather than letting it pass. Steps F, H and I read and
+set only the write-side registers named in their rows, and print them on each run. ``push_q``
+is left out, because the reset clears it at once, so it cannot resolve to another value.
+Because the RTL before this FIFO's current write side had neither ``wcommit_q`` nor
+``push_kept_q``, ``tb.mk`` names them (``VU_TB_COMMIT_STAGE``) only where the RTL under test has
+both and refuses RTL with one of them alone, and the testbench checks on every ``clk_rbus`` edge
+that the slot address is the count plus the push it names.
 
 Revision C
 ----------

@@ -1613,6 +1613,116 @@ module vu_tb;
     drift_on = 1;
   endtask
 
+  // Write-side registers of the command FIFO in one vector, flags first and then the slots.
+  // tb.mk defines VU_TB_COMMIT_STAGE where the RTL under test has wcommit_q and push_kept_q, and
+  // stops where it has only one of them. Without the define their bits stay 0.
+  localparam int PTR_W     = $clog2(FIFO_DEPTH) + 1;
+  localparam int COMMIT_AT = PTR_W;
+  localparam int FULL_AT   = 2 * PTR_W;
+  localparam int PUSH_AT   = FULL_AT + 1;
+  localparam int KEPT_AT   = FULL_AT + 2;
+  localparam int SYNC_AT   = FULL_AT + 3;
+  localparam int SYNC2_AT  = SYNC_AT + PTR_W;
+  localparam int FLAGS_W   = SYNC2_AT + PTR_W;
+  localparam int SIDE_W    = FLAGS_W + FIFO_DEPTH * CMD_W;
+
+  function automatic logic [SIDE_W-1:0] fifo_write_regs();
+    logic [SIDE_W-1:0] state;
+    state = '0;
+    state[0 +: PTR_W]        = dut.u_cmd_fifo.wgray_q;
+`ifdef VU_TB_COMMIT_STAGE
+    state[COMMIT_AT +: PTR_W] = dut.u_cmd_fifo.wcommit_q;
+    state[KEPT_AT]           = dut.u_cmd_fifo.push_kept_q;
+`endif
+    state[FULL_AT]           = dut.u_cmd_fifo.full_q;
+    state[PUSH_AT]           = dut.u_cmd_fifo.push_q;
+    state[SYNC_AT +: PTR_W]  = dut.u_cmd_fifo.u_rptr_sync.sync_q;
+    state[SYNC2_AT +: PTR_W] = dut.u_cmd_fifo.u_rptr_sync.sync2_q;
+    for (int i = 0; i < FIFO_DEPTH; i++) state[FLAGS_W + i * CMD_W +: CMD_W] = dut.u_cmd_fifo.mem_q[i];
+    return state;
+  endfunction
+
+  function automatic string fifo_write_names();
+`ifdef VU_TB_COMMIT_STAGE
+    return $sformatf("wgray_q, wcommit_q, full_q, push_q, push_kept_q, u_rptr_sync.sync_q, u_rptr_sync.sync2_q, slots 0 to %0d",
+                     FIFO_DEPTH - 1);
+`else
+    return $sformatf("wgray_q, full_q, push_q, u_rptr_sync.sync_q, u_rptr_sync.sync2_q, slots 0 to %0d (the RTL under test has no wcommit_q or push_kept_q)",
+                     FIFO_DEPTH - 1);
+`endif
+  endfunction
+
+  function automatic string flag_name(input int index);
+    if (index < COMMIT_AT) return $sformatf("wgray_q[%0d]", index);
+    if (index < FULL_AT)   return $sformatf("wcommit_q[%0d]", index - COMMIT_AT);
+    if (index == FULL_AT)  return "full_q";
+    if (index == PUSH_AT)  return "push_q";
+    if (index == KEPT_AT)  return "push_kept_q";
+    if (index < SYNC2_AT)  return $sformatf("u_rptr_sync.sync_q[%0d]", index - SYNC_AT);
+    return $sformatf("u_rptr_sync.sync2_q[%0d]", index - SYNC2_AT);
+  endfunction
+
+  function automatic string flag_values(input logic [SIDE_W-1:0] state);
+    flag_values = $sformatf("wgray_q %b", state[0 +: PTR_W]);
+`ifdef VU_TB_COMMIT_STAGE
+    flag_values = {flag_values, $sformatf(", wcommit_q %b", state[COMMIT_AT +: PTR_W])};
+`endif
+    flag_values = {flag_values, $sformatf(", full_q %b, push_q %b", state[FULL_AT], state[PUSH_AT])};
+`ifdef VU_TB_COMMIT_STAGE
+    flag_values = {flag_values, $sformatf(", push_kept_q %b", state[KEPT_AT])};
+`endif
+  endfunction
+
+  // Write the registers directly, so that each value holds until its next edge
+  task automatic set_fifo_write_regs(input logic [SIDE_W-1:0] state);
+    logic [SIDE_W-1:0] now;
+    now = fifo_write_regs();
+    if (state[0 +: PTR_W] !== now[0 +: PTR_W]) dut.u_cmd_fifo.wgray_q = state[0 +: PTR_W];
+`ifdef VU_TB_COMMIT_STAGE
+    if (state[COMMIT_AT +: PTR_W] !== now[COMMIT_AT +: PTR_W])
+      dut.u_cmd_fifo.wcommit_q = state[COMMIT_AT +: PTR_W];
+    if (state[KEPT_AT] !== now[KEPT_AT]) dut.u_cmd_fifo.push_kept_q = state[KEPT_AT];
+`else
+    if (state[COMMIT_AT +: PTR_W] !== now[COMMIT_AT +: PTR_W] || state[KEPT_AT] !== now[KEPT_AT])
+      fail("wcommit_q or push_kept_q set, but the RTL under test has neither");
+`endif
+    if (state[FULL_AT] !== now[FULL_AT]) dut.u_cmd_fifo.full_q = state[FULL_AT];
+    if (state[PUSH_AT] !== now[PUSH_AT]) dut.u_cmd_fifo.push_q = state[PUSH_AT];
+    if (state[SYNC_AT +: PTR_W] !== now[SYNC_AT +: PTR_W])
+      dut.u_cmd_fifo.u_rptr_sync.sync_q = state[SYNC_AT +: PTR_W];
+    if (state[SYNC2_AT +: PTR_W] !== now[SYNC2_AT +: PTR_W])
+      dut.u_cmd_fifo.u_rptr_sync.sync2_q = state[SYNC2_AT +: PTR_W];
+    for (int i = 0; i < FIFO_DEPTH; i++)
+      if (state[FLAGS_W + i * CMD_W +: CMD_W] !== now[FLAGS_W + i * CMD_W +: CMD_W])
+        dut.u_cmd_fifo.mem_q[i] = state[FLAGS_W + i * CMD_W +: CMD_W];
+  endtask
+
+  // Check that the registers named above set the slot address, so that a write-side register
+  // the testbench does not name shows up as a mismatch
+  function automatic logic [PTR_W-1:0] gray_to_bin(input logic [PTR_W-1:0] gray);
+    for (int i = PTR_W - 1; i >= 0; i--)
+      gray_to_bin[i] = (i == PTR_W - 1) ? gray[i] : gray_to_bin[i + 1] ^ gray[i];
+  endfunction
+
+`ifdef VU_TB_COMMIT_STAGE
+  wire [PTR_W-1:0] address_count = dut.u_cmd_fifo.wcommit_q;
+  wire             address_push  = dut.u_cmd_fifo.push_kept_q;
+`else
+  wire [PTR_W-1:0] address_count = dut.u_cmd_fifo.wgray_q;
+  wire             address_push  = dut.u_cmd_fifo.push_q;
+`endif
+  bit              address_mismatch = 0;
+
+  always @(negedge clk_rbus) begin
+    if (checks_on && !address_mismatch && ^{address_count, address_push, dut.u_cmd_fifo.waddr} !== 1'bx &&
+        dut.u_cmd_fifo.waddr !== gray_to_bin(address_count) + PTR_W'(address_push)) begin
+      address_mismatch = 1;
+      fail($sformatf("command FIFO slot address %0d, but the count %b and push %b the testbench reads give %0d",
+                     dut.u_cmd_fifo.waddr, address_count, address_push,
+                     gray_to_bin(address_count) + PTR_W'(address_push)));
+    end
+  end
+
   // Case F: every FIFO slot holds a SHIFT of 0, and rst_rbus_n falls 1 ps before or after the
   // register bus edge that takes a LANE_EN write of 2. The run with the reset after the edge
   // goes first and records what the write side's registers take on that edge. In the run with
@@ -1622,59 +1732,46 @@ module vu_tb;
   // to the value it would have taken, the slot's command bits to the new word and its data bits
   // to the old one. The core side's first synchronizer stage misses the request once, so the
   // core has an edge more in which to pop.
-  localparam int PTR_W   = $clog2(FIFO_DEPTH) + 1;
-  localparam int STATE_W = 3 * PTR_W + 1 + FIFO_DEPTH * CMD_W;
-  localparam int SLOT_AT = 3 * PTR_W + 1;
-
-  logic [STATE_W-1:0] write_side_before, write_side_taken, write_side_cleared;
-  logic [17:0]        popped [$];
-  bit                 popped_on = 0;
+  logic [SIDE_W-1:0] write_side_before, write_side_taken, write_side_cleared;
+  logic [17:0]       popped [$];
+  bit                popped_on = 0;
 
   always @(posedge clk_core) if (popped_on && dut.u_core.cmd_pop) popped.push_back(dut.u_core.cmd_data);
 
-  function automatic logic [STATE_W-1:0] write_side();
-    logic [STATE_W-1:0] state;
-    state[0 +: PTR_W]     = dut.u_cmd_fifo.wgray_q;
-    state[PTR_W]          = dut.u_cmd_fifo.full_q;
-    state[PTR_W + 1 +: PTR_W]     = dut.u_cmd_fifo.u_rptr_sync.sync_q;
-    state[2 * PTR_W + 1 +: PTR_W] = dut.u_cmd_fifo.u_rptr_sync.sync2_q;
-    for (int i = 0; i < FIFO_DEPTH; i++) state[SLOT_AT + i * CMD_W +: CMD_W] = dut.u_cmd_fifo.mem_q[i];
-    return state;
-  endfunction
-
-  // Set each changed register to its harmful value after the edge, and let it run on from
-  // there. The registers are written directly, so the value holds until their next edge.
-  task automatic resolve_window(input string where, input logic [STATE_W-1:0] now,
-                                input logic [STATE_W-1:0] changed, output int count);
-    logic [STATE_W-1:0] harmful;
-    logic [CMD_W-1:0]   old_word, new_word;
+  // Set each changed register to its harmful value after the edge, and let it run on from there
+  task automatic resolve_window(input string where, input logic [SIDE_W-1:0] now,
+                                input logic [SIDE_W-1:0] changed, output int count);
+    logic [SIDE_W-1:0] harmful;
+    logic [CMD_W-1:0]  old_word, new_word;
+    string             text;
 
     harmful = (now & ~changed) | (write_side_taken & changed);
     for (int i = 0; i < FIFO_DEPTH; i++)
-      harmful[SLOT_AT + i * CMD_W +: 16] = now[SLOT_AT + i * CMD_W +: 16];
+      harmful[FLAGS_W + i * CMD_W +: 16] = now[FLAGS_W + i * CMD_W +: 16];
     count = 0;
 
-    if (harmful[0 +: PTR_W] !== now[0 +: PTR_W]) dut.u_cmd_fifo.wgray_q = harmful[0 +: PTR_W];
-    if (harmful[PTR_W] !== now[PTR_W]) dut.u_cmd_fifo.full_q = harmful[PTR_W];
-    if (harmful[PTR_W + 1 +: PTR_W] !== now[PTR_W + 1 +: PTR_W])
-      dut.u_cmd_fifo.u_rptr_sync.sync_q = harmful[PTR_W + 1 +: PTR_W];
-    if (harmful[2 * PTR_W + 1 +: PTR_W] !== now[2 * PTR_W + 1 +: PTR_W])
-      dut.u_cmd_fifo.u_rptr_sync.sync2_q = harmful[2 * PTR_W + 1 +: PTR_W];
+    text = "";
+    for (int i = 0; i < FLAGS_W; i++) begin
+      if (!changed[i]) continue;
+      count++;
+      text = {text, $sformatf(" %s %b to %b,", flag_name(i), now[i], harmful[i])};
+    end
+    if (text != "")
+      $display("%0t vu_tb: %s: flag inputs changed in the setup window, resolved:%s", $time, where,
+               text.substr(0, text.len() - 2));
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      old_word = now[SLOT_AT + i * CMD_W +: CMD_W];
-      new_word = harmful[SLOT_AT + i * CMD_W +: CMD_W];
-      if (changed[SLOT_AT + i * CMD_W +: CMD_W] != '0) begin
+      old_word = now[FLAGS_W + i * CMD_W +: CMD_W];
+      new_word = harmful[FLAGS_W + i * CMD_W +: CMD_W];
+      if (changed[FLAGS_W + i * CMD_W +: CMD_W] != '0) begin
         count++;
         $display("%0t vu_tb: %s: slot %0d input changed in the setup window, %h resolves to %h",
                  $time, where, i, old_word, new_word);
       end
-      if (new_word !== old_word) dut.u_cmd_fifo.mem_q[i] = new_word;
     end
-    if (changed[0 +: 3 * PTR_W + 1] != '0) begin
-      count++;
-      $display("%0t vu_tb: %s: pointer, flag or synchronizer input changed in the setup window, {sync2, sync, full, wgray} %h resolves to %h",
-               $time, where, now[0 +: 3 * PTR_W + 1], harmful[0 +: 3 * PTR_W + 1]);
-    end
+
+    set_fifo_write_regs(harmful);
+    if (fifo_write_regs() !== harmful)
+      fail($sformatf("%s: write side %h, not the resolved %h", where, fifo_write_regs(), harmful));
   endtask
 
   task automatic case_f(input bit early);
@@ -1682,7 +1779,7 @@ module vu_tb;
     logic [17:0]        word;
     logic [31:0]        data;
     logic [LANES-1:0]   lanes_before;
-    logic [STATE_W-1:0] now, changed;
+    logic [SIDE_W-1:0]  now, changed;
     time                edge_at;
     int                 count;
     bit                 taken;
@@ -1691,6 +1788,7 @@ module vu_tb;
     if (early) where = "case F, rst_rbus_n 1 ps before the edge of a LANE_EN write of 2";
     else       where = "case F, rst_rbus_n 1 ps after the edge of a LANE_EN write of 2";
     quiet(where);
+    $display("%0t vu_tb: %s: write-side registers %s", $time, where, fifo_write_names());
     hold_rbus_half(1100);
     full_reset(0);
 
@@ -1714,7 +1812,7 @@ module vu_tb;
     popped_on = 1;
     miss_next = 1;
     #(edge_at - 2 - $time);
-    now = write_side();
+    now = fifo_write_regs();
     if (early) begin
       if (now !== write_side_before)
         fail($sformatf("%s: write side %h before the edge, %h in the run with the reset after it",
@@ -1729,7 +1827,7 @@ module vu_tb;
     taken = rbus_valid && rbus_ready;
     #1;
     rbus_valid = 0;
-    now = write_side();
+    now = fifo_write_regs();
     if (early) begin
       changed = (now ^ write_side_taken) & ~(write_side_taken ^ write_side_cleared);
       resolve_window(where, now, changed, count);
@@ -1738,7 +1836,7 @@ module vu_tb;
     end else begin
       write_side_taken = now;
       rst_rbus_n = 0;
-      #1 write_side_cleared = write_side();
+      #1 write_side_cleared = fifo_write_regs();
       if (!taken || bus_cmd_time != edge_at || bus_cmd_word !== word)
         fail({where, ": the bus did not take the write on the edge before the reset"});
     end
@@ -1905,6 +2003,345 @@ module vu_tb;
     drift_on = 1;
   endtask
 
+  // Cases H and I: rst_rbus_n falls 1 ps before the clk_rbus edge of a LANE_EN write of 2. In
+  // case H a SHIFT of 0 was taken on the edge before, so its write is still in flight and no
+  // count includes it yet. In case I the core has not popped, every slot is full and the write
+  // waits. Three reference runs record what the write-side registers of fifo_write_regs take on
+  // that edge: with the reset 1 ps after it, 1 ps before it, and 1 ps before it with push held
+  // as if confirmed were still high, since the clear of rbus_up_q may reach the write enable
+  // late. A register that the reset does not clear at once and whose value differs between
+  // these runs had its input change in the setup window. Each outcome of those registers (a
+  // flag bit old or new, a slot old, new or mixed) is then set just after the edge in a run of
+  // its own. The core side's first synchronizer stage misses the request, so the core pops once
+  // more before it takes the reset.
+  localparam int MAX_OUTCOMES = 64;
+  localparam int RUN_AFTER = 0, RUN_BEFORE = 1, RUN_LATE = 2, RUN_OUTCOME = 3;
+
+  logic [SIDE_W-1:0] side_before, side_taken, side_cleared, side_early, side_late;
+  int                outcome_bits [$];
+  int                outcome_slots [$], choice_first [$], choice_count [$];
+  logic [CMD_W-1:0]  choice_word [$];
+  int                outcome_total = 0;
+  logic [17:0]       written_cmds [$];
+
+  // Command push as the bus would give it with confirmed still high
+  logic late_push;
+
+  always @* late_push = rbus_valid && rbus_write && rbus_addr[7:2] == 6'b000100 && !dut.u_cmd_fifo.full;
+
+  function automatic logic [PTR_W-1:0] bin_to_gray(input logic [PTR_W-1:0] bin);
+    return bin ^ (bin >> 1);
+  endfunction
+
+  // Expected flags around the edge. Before it, case H has the SHIFT in slot 3 with push_q (and
+  // push_kept_q) set, and wgray_q (and wcommit_q) still count three writes. On the edge with the
+  // reset after it, wcommit_q counts the SHIFT and wgray_q shows it one edge later, so wgray_q
+  // keeps three; without wcommit_q, wgray_q counts and shows it at once. Case I has every write
+  // counted and shown, full_q set and no push in flight, and keeps them on the edge.
+  function automatic logic [SIDE_W-1:0] window_flags(input logic [SIDE_W-1:0] now, input bit fifo_full,
+                                                     input bit after_edge);
+    logic [SIDE_W-1:0] want;
+    logic [PTR_W-1:0]  shown, counted;
+    want    = now;
+    shown   = bin_to_gray(PTR_W'(fifo_full ? 3 + FIFO_DEPTH : 3));
+    counted = !fifo_full && after_edge ? bin_to_gray(PTR_W'(4)) : shown;
+`ifdef VU_TB_COMMIT_STAGE
+    want[0 +: PTR_W]         = shown;
+    want[COMMIT_AT +: PTR_W] = counted;
+    want[KEPT_AT]            = !fifo_full;
+`else
+    want[0 +: PTR_W]         = counted;
+`endif
+    want[FULL_AT] = fifo_full;
+    want[PUSH_AT] = !fifo_full;
+    if (!fifo_full && !after_edge) want[FLAGS_W + 3 * CMD_W +: CMD_W] = {2'd1, 16'd0};
+    if (!fifo_full && after_edge)  want[FLAGS_W + 4 * CMD_W +: CMD_W] = {2'd0, 16'd2};
+    return want;
+  endfunction
+
+  // Mix two words: the command code from one and the data bits from the other, or, where they
+  // differ on one side only, the upper half of the differing bits from one
+  function automatic logic [CMD_W-1:0] mix_word(input logic [CMD_W-1:0] first,
+                                                 input logic [CMD_W-1:0] second);
+    logic [CMD_W-1:0] diff, mask;
+    int               half, taken;
+    diff = first ^ second;
+    mask = {2'b11, {(CMD_W - 2){1'b0}}};
+    if ((diff & mask) == '0 || (diff & ~mask) == '0) begin
+      mask  = '0;
+      half  = $countones(diff) / 2;
+      taken = 0;
+      for (int i = CMD_W - 1; i >= 0; i--) begin
+        if (diff[i] && taken < half) begin
+          mask[i] = 1'b1;
+          taken++;
+        end
+      end
+    end
+    return (first & mask) | (second & ~mask);
+  endfunction
+
+  function automatic bit slot_has(input int first, input logic [CMD_W-1:0] word);
+    for (int i = first; i < choice_word.size(); i++) if (choice_word[i] === word) return 1;
+    return 0;
+  endfunction
+
+  // List the registers whose input changed in the window, and what each may resolve to
+  task automatic find_outcomes(input string where);
+    logic [SIDE_W-1:0] cleared;
+    logic [CMD_W-1:0]  seen [3];
+    string             text;
+    int                first, count;
+
+    outcome_bits.delete();
+    outcome_slots.delete();
+    choice_first.delete();
+    choice_count.delete();
+    choice_word.delete();
+    text = "";
+
+    // Flags, bit by bit, leaving out those that the reset clears at once
+    cleared = side_taken ^ side_cleared;
+    for (int i = 0; i < FLAGS_W; i++) begin
+      if (cleared[i]) continue;
+      if (side_taken[i] !== side_early[i] || side_taken[i] !== side_late[i]) begin
+        outcome_bits.push_back(i);
+        text = {text, " ", flag_name(i), " 0 or 1,"};
+      end
+    end
+
+    // Slots: each value seen, and each pair of them mixed both ways
+    for (int s = 0; s < FIFO_DEPTH; s++) begin
+      seen[0] = side_taken[FLAGS_W + s * CMD_W +: CMD_W];
+      seen[1] = side_late[FLAGS_W + s * CMD_W +: CMD_W];
+      seen[2] = side_early[FLAGS_W + s * CMD_W +: CMD_W];
+      if (seen[0] === seen[1] && seen[0] === seen[2]) continue;
+      first = choice_word.size();
+      foreach (seen[i]) if (!slot_has(first, seen[i])) choice_word.push_back(seen[i]);
+      count = choice_word.size() - first;
+      for (int i = 0; i < count; i++) begin
+        for (int j = i + 1; j < count; j++) begin
+          if (!slot_has(first, mix_word(choice_word[first + i], choice_word[first + j])))
+            choice_word.push_back(mix_word(choice_word[first + i], choice_word[first + j]));
+          if (!slot_has(first, mix_word(choice_word[first + j], choice_word[first + i])))
+            choice_word.push_back(mix_word(choice_word[first + j], choice_word[first + i]));
+        end
+      end
+      outcome_slots.push_back(s);
+      choice_first.push_back(first);
+      choice_count.push_back(choice_word.size() - first);
+      text = {text, $sformatf(" slot %0d", s)};
+      for (int i = first; i < choice_word.size(); i++) text = {text, $sformatf(" %h", choice_word[i])};
+      text = {text, ","};
+    end
+
+    outcome_total = 1 << outcome_bits.size();
+    foreach (choice_count[i]) outcome_total *= choice_count[i];
+    if (outcome_bits.size() == 0 && outcome_slots.size() == 0) begin
+      fail({where, ": no register input of the command FIFO changed in the setup window"});
+      outcome_total = 0;
+    end else if (outcome_total > MAX_OUTCOMES) begin
+      fail($sformatf("%s: %0d outcomes, more than the %0d this step runs", where, outcome_total,
+                     MAX_OUTCOMES));
+      outcome_total = 0;
+    end else begin
+      $display("%0t vu_tb: %s: %0d outcomes of the edge:%s", $time, where, outcome_total,
+               text.substr(0, text.len() - 2));
+    end
+  endtask
+
+  // Registers of one outcome, on top of what the reset before the edge leaves
+  task automatic outcome_state(input int outcome, output logic [SIDE_W-1:0] state, output string text);
+    int rest, pick;
+    state = side_early;
+    rest  = outcome;
+    text  = "";
+    foreach (outcome_bits[i]) begin
+      state[outcome_bits[i]] = rest % 2;
+      rest /= 2;
+      text = {text, $sformatf("%s %0d, ", flag_name(outcome_bits[i]), state[outcome_bits[i]])};
+    end
+    foreach (outcome_slots[i]) begin
+      pick = rest % choice_count[i];
+      rest /= choice_count[i];
+      state[FLAGS_W + outcome_slots[i] * CMD_W +: CMD_W] = choice_word[choice_first[i] + pick];
+      text = {text, $sformatf("slot %0d %h, ", outcome_slots[i], choice_word[choice_first[i] + pick])};
+    end
+    text = text.substr(0, text.len() - 3);
+  endtask
+
+  // One run from a full reset. Case H: three SHIFT writes of 0 run, a fourth is taken, and the
+  // LANE_EN write follows on the next edge. Case I: three SHIFT writes of 0 run, then eight wait
+  // in the FIFO and the LANE_EN write waits on the bus.
+  task automatic window_run(input bit fifo_full, input int kind, input int outcome);
+    string             where, text;
+    logic [17:0]       word, shift_word, command;
+    logic [31:0]       data;
+    logic [LANES-1:0]  lanes_before, lanes_want;
+    logic [SIDE_W-1:0] now, want;
+    time               edge_at;
+    int                executed, errors_before;
+    bit                taken;
+
+    word       = {2'd0, 16'd2};
+    shift_word = {2'd1, 16'd0};
+    written_cmds.delete();
+    case (kind)
+      RUN_AFTER:  text = "rst_rbus_n 1 ps after the edge";
+      RUN_BEFORE: text = "rst_rbus_n 1 ps before the edge";
+      RUN_LATE:   text = "rst_rbus_n 1 ps before the edge, push late";
+      default:    text = $sformatf("outcome %0d of %0d", outcome + 1, outcome_total);
+    endcase
+    where = $sformatf("case %s, %s", fifo_full ? "I" : "H", text);
+
+    // Fill every slot with a SHIFT of 0, and start again from empty pointers
+    full_reset(0);
+    for (int i = 0; i < FIFO_DEPTH; i++) rbus_write_reg(ADDR_SHIFT, '0);
+    drain({where, ", slots filled"});
+    full_reset(0);
+    for (int i = 0; i < 3; i++) rbus_write_reg(ADDR_SHIFT, '0);
+    drain({where, ", three SHIFT writes"});
+    if (dut.u_cmd_fifo.wbin !== 3 || dut.u_cmd_fifo.rbin !== 3)
+      fail($sformatf("%s: FIFO pointers at %0d and %0d, expected 3", where, dut.u_cmd_fifo.wbin,
+                     dut.u_cmd_fifo.rbin));
+    lanes_before = ref_model.lane_en;
+    popped.delete();
+    popped_on = 1;
+
+    // Case I: hide the FIFO from the core until the reset edge has passed, and fill it
+    if (fifo_full) begin
+      force dut.u_core.cmd_valid = 1'b0;
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        rbus_write_reg(ADDR_SHIFT, '0);
+        written_cmds.push_back(shift_word);
+      end
+      repeat (2) @(posedge clk_rbus);
+    end
+
+    // Offer the writes, the LANE_EN write for the edge at edge_at
+    rbus_take();
+    find_rbus_edge(where, fifo_full ? -1 : 2 * rbus_half - 1);
+    edge_at = $time + (fifo_full ? 1 : 3) * rbus_half;
+    rbus_valid = 1;
+    rbus_write = 1;
+    if (!fifo_full) begin
+      rbus_addr  = ADDR_SHIFT;
+      rbus_wdata = '0;
+      @(posedge clk_rbus);
+      if (rbus_valid && rbus_ready) written_cmds.push_back(shift_word);
+      else fail({where, ": SHIFT write not taken on the edge before the LANE_EN write"});
+      #1;
+    end
+    rbus_addr  = ADDR_LANE_EN;
+    rbus_wdata = 32'(word[15:0]);
+    miss_next  = 1;
+    #(edge_at - 2 - $time);
+    now = fifo_write_regs();
+    if (kind == RUN_AFTER) side_before = now;
+    else if (now !== side_before)
+      fail($sformatf("%s: write side %h before the edge, %h in the first run", where, now, side_before));
+    if (fifo_full && rbus_ready !== 1'b0) fail({where, ": FIFO not full before the edge"});
+    want = window_flags(now, fifo_full, 0);
+    if (now !== want)
+      fail($sformatf("%s: %s, slot 3 %h before the edge, expected %s and %h", where, flag_values(now),
+                     now[FLAGS_W + 3 * CMD_W +: CMD_W], flag_values(want), want[FLAGS_W + 3 * CMD_W +: CMD_W]));
+
+    // Assert the reset 1 ps before the edge, where asked with push as confirmed had it
+    if (kind != RUN_AFTER) begin
+      #1 rst_rbus_n = 0;
+      if (kind == RUN_LATE) force dut.u_cmd_fifo.push = late_push;
+    end
+    @(posedge clk_rbus);
+    taken = rbus_valid && rbus_ready;
+    #1;
+    if (kind == RUN_LATE) release dut.u_cmd_fifo.push;
+    rbus_valid = 0;
+    now = fifo_write_regs();
+    case (kind)
+      RUN_AFTER: begin
+        side_taken = now;
+        want = window_flags(now, fifo_full, 1);
+        if (now !== want)
+          fail($sformatf("%s: %s, slot 4 %h after the edge, expected %s and %h", where, flag_values(now),
+                         now[FLAGS_W + 4 * CMD_W +: CMD_W], flag_values(want),
+                         want[FLAGS_W + 4 * CMD_W +: CMD_W]));
+        rst_rbus_n = 0;
+        #1 side_cleared = fifo_write_regs();
+        if (taken) written_cmds.push_back(word);
+        if (taken == fifo_full)
+          fail({where, fifo_full ? ": write taken with the FIFO full" : ": write not taken"});
+      end
+      RUN_BEFORE: side_early = now;
+      RUN_LATE:   side_late = now;
+      default: begin
+        outcome_state(outcome, now, text);
+        set_fifo_write_regs(now);
+        if (fifo_write_regs() !== now)
+          fail($sformatf("%s: write side %h, not the outcome %h", where, fifo_write_regs(), now));
+        $display("%0t vu_tb: %s: %s", $time, where, text);
+      end
+    endcase
+    if (kind != RUN_AFTER && taken) fail({where, ": the bus took the write with the reset asserted"});
+
+    // Let the core pop from the next edge on
+    if (fifo_full) begin
+      @(posedge clk_core);
+      #0 release dut.u_core.cmd_valid;
+    end
+
+    // Release, let the core side take the reset, and read STATUS once it is current
+    release_later(0);
+    rbus_main_wants = 0;
+    wait (rbus_reset_edge < 0);
+    if (rbus_reset_take != CROSS_EDGES + 1)
+      fail($sformatf("%s: first synchronizer stage of u_core_xrst not held, reset taken on edge %0d",
+                     where, rbus_reset_take));
+    drain(where);
+    popped_on = 0;
+    core_cycles(24);
+    rbus_read_reg(ADDR_STATUS, data);
+
+    // Each command executed must be the next one written, and STATUS must follow them
+    errors_before = errors;
+    executed = 0;
+    lanes_want = lanes_before;
+    while (executed < popped.size() && executed < written_cmds.size()
+           && popped[executed] === written_cmds[executed]) begin
+      command = popped[executed];
+      if (command[17:16] == CMD_LANE_EN) lanes_want = command[LANES-1:0];
+      executed++;
+    end
+    if (executed < popped.size()) begin
+      command = popped[executed];
+      if (executed < written_cmds.size())
+        fail($sformatf("%s: command %h executed, only %h as written may be", where, command,
+                       written_cmds[executed]));
+      else
+        fail($sformatf("%s: command %h executed, beyond the %0d written", where, command,
+                       written_cmds.size()));
+    end
+    if (data[16 +: LANES] !== lanes_want)
+      fail($sformatf("%s: STATUS %h after the reset, lane enables %h, only %h were written", where, data,
+                     data[16 +: LANES], lanes_want));
+    if (errors == errors_before)
+      $display("%0t vu_tb: %s: %0d of %0d commands executed as written, STATUS %h", $time, where,
+               executed, written_cmds.size(), data);
+  endtask
+
+  task automatic case_window(input bit fifo_full);
+    string where;
+    where = fifo_full ? "case I" : "case H";
+    quiet(where);
+    $display("%0t vu_tb: %s: write-side registers %s", $time, where, fifo_write_names());
+    hold_rbus_half(1000);
+    window_run(fifo_full, RUN_AFTER, 0);
+    window_run(fifo_full, RUN_BEFORE, 0);
+    window_run(fifo_full, RUN_LATE, 0);
+    find_outcomes(where);
+    for (int k = 0; k < outcome_total; k++) window_run(fifo_full, RUN_OUTCOME, k);
+    drift_on = 1;
+  endtask
+
   // Reset offsets from a running clock's edge: even for clk_core, odd for clk_rbus, so that a
   // reset edge stays on an even picosecond
   int core_offsets [6] = '{-20, -8, -2, 2, 8, 20};
@@ -1944,6 +2381,8 @@ module vu_tb;
     case_f(0);
     case_f(1);
     foreach (core_widths[i]) foreach (take_edges[j]) case_g(core_widths[i], take_edges[j]);
+    case_window(0);
+    case_window(1);
     vout_stall_pct = 30;
     offer_across_reset = 1;
     rbus_write_reg(ADDR_LANE_EN, '1);
