@@ -40,9 +40,13 @@ vu-stage-revb:
 	python3 $(VU_DIR)/revb/derive_revb.py $(VU_DIR)/rtl $(VU_BUILD)/revb-rtl
 	$(call vu_stage,revB,$(VU_BUILD)/revb-rtl)
 
-# Revision A through routing, full size
+# Revision A through routing, full size. Hold repair stops with ODB-1200 on this netlist, an
+# OpenROAD fault in InsertBufferBeforeLoads that is still open upstream, so a hold margin below
+# the worst hold slack turns hold repair off. Setup repair still runs.
+VU_REVA_SETTINGS := HOLD_SLACK_MARGIN=-1000
+
 vu-reva: vu-stage-reva
-	$(call VU_ORFS_MAKE,revA) $(VU_ORFS)/logs/asap7/vector_unit/revA/6_report.log
+	$(call VU_ORFS_MAKE,revA) $(VU_REVA_SETTINGS) $(VU_ORFS)/logs/asap7/vector_unit/revA/6_report.log
 	$(MAKE) -f $(VU_DIR)/vector_unit.mk vu-reva-netlists
 
 vu-reva-synth: vu-stage-reva
