@@ -904,6 +904,7 @@ never a module's pins.
      - the revision C wrapper netlist in ``build/vu/drops/parent_revC``
    * - ``make vu-baseline-revc``
      - the timer's clock tables of every revision C drop, compared register by register with
-       revision A by ``revc/compare_clocks.py``
+       revision A by ``revc/compare_clocks.py``. Registers that synthesis leaves unnamed (the
+       four bits of ``wcommit_q``) are compared by their count on each set of clocks
    * - ``make vu-record-revc``
      - cells, slack and the module hierarchy of every stage of the revision C run

@@ -52,6 +52,21 @@ def stem(name):
     return re.sub(r"\[\d+\]", "[*]", name)
 
 
+def unnamed(pin):
+    """Whether synthesis left the register of a clock pin without a name of its own."""
+    return re.fullmatch(r"_\d+_", re.split(r"[./]", pin.rsplit("/", 1)[0])[-1]) is not None
+
+
+def compare_unnamed(a, renamed, mode):
+    """Compare registers without names by the count of pins of each clock set."""
+    counts = [collections.Counter(tuple(sorted(table[pin])) for pin in table if unnamed(pin))
+              for table in (a, renamed)]
+    for clocks in sorted(set(counts[0]) | set(counts[1])):
+        print(f"compare_clocks: {mode}: unnamed registers on {list(clocks)}: "
+              f"{counts[0][clocks]} in A, {counts[1][clocks]} in C")
+    return counts[0] == counts[1]
+
+
 def compare(reva, revc, mode, parent):
     a = read_table(reva)
     c = read_table(revc)
@@ -61,6 +76,11 @@ def compare(reva, revc, mode, parent):
         name = revision_a_name(pin, parent)
         renamed[name] |= clocks
         sources[name].append(pin)
+
+    # Registers that synthesis leaves unnamed get unrelated numbers in each revision
+    unnamed_agree = compare_unnamed(a, renamed, mode)
+    a = {pin: clocks for pin, clocks in a.items() if not unnamed(pin)}
+    renamed = {pin: clocks for pin, clocks in renamed.items() if not unnamed(pin)}
 
     collisions = [name for name, pins in sources.items() if len(pins) > 1]
     common = sorted(set(a) & set(renamed))
@@ -83,7 +103,7 @@ def compare(reva, revc, mode, parent):
     unclocked = [pin for pin in added if ("", "") in renamed[pin]]
     if unclocked:
         print(f"compare_clocks: {mode}: {len(unclocked)} pins only in C have no clock")
-    return not differ and not lost and not collisions and not unclocked
+    return unnamed_agree and not differ and not lost and not collisions and not unclocked
 
 
 def main():
