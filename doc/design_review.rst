@@ -16,7 +16,10 @@ V6 to V8 from a review of the fix of V1 and V2. Both reviews worked their cases 
 simulations and in a formal model of the crossing logic with free clocks and resets, in which
 every flip-flop whose input changes in its setup window may take the old value. Neither model
 is in the repository. In the second model the check that the core executes exactly the word
-written is bounded (no failure to 71 steps) but not proved.
+written is bounded (no failure to 71 steps) but not proved. Rows V9 and V10 are the same kind of
+fault in the load-store unit's crossings, and row V11 one more path in the vector unit's command
+FIFO, found while V6 was fixed. Their testbench steps set the outcome of the edge on the
+flip-flops, since a zero-delay simulation cannot show it.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +381,7 @@ written is bounded (no failure to 71 steps) but not proved.
      - medium
      - The slot is written on the edge that takes the write, and ``wgray_q`` moves on the next
        edge from ``push_q``, which the local reset clears at once and the full flag counts.
-       Row V6 gives a second path to the same failure, which stays open.
+       Row V6 gives a second path to the same failure.
      - Testbench step F, which fails on the RTL before the fix
 
    * - V3
@@ -419,11 +422,12 @@ written is bounded (no failure to 71 steps) but not proved.
        the slot that ``wgray_q`` shows on that edge, the slot takes bits of the new word, and
        with a missed first stage the core executes 0x0, a command never written.
      - medium
-     - Take the slot address from a register of its own, advanced on ``wpush`` and reset only
-       with ``wgray_q``. The review model with the late ``wpush`` fall gave no failure to 60
-       steps with it, but synthesis of that form dropped the names of ``wgray_q`` bits that SDC
-       revision 2 and catalog rows use, so it is not built.
-     - *Open*. A zero-delay simulation cannot show the fault, so no testbench step covers it
+     - The slot address counts ``push_kept_q``, the registered push that only the pointers'
+       reset clears. Writes are counted into ``wcommit_q`` from ``push_q`` on the edge after the
+       write, and ``wgray_q`` copies ``wcommit_q`` on the next edge. With the count's feedback on
+       ``wgray_q`` itself, synthesis turned the pointer bits into enable flip-flops after the
+       flow had named them, and the names that SDC revision 2 and catalog rows use were lost.
+     - Testbench step H, which fails on the RTL before the fix
 
    * - V7
      - The fix of V1 reset the core side's request synchronizer and peer-only reset to "no
@@ -446,3 +450,38 @@ written is bounded (no failure to 71 steps) but not proved.
      - The first sentence gives the exception. The second is gone, because the core side now
        takes the request during its own reset.
      - doc/vector_unit.rst, Resets
+
+   * - V9
+     - ``rst_core_n`` falls in the setup window of the ``clk_core`` edge that pushes a drained
+       store into the load-store unit's request FIFO. The slot was written and ``wgray_q``
+       advanced on the same edge while ``push`` fell at once, so ``wgray_q`` could show a slot
+       with the new flag and address bits and the old data bits. With a missed first stage of
+       ``u_mem_xrst``, memory took a write of 0xa0 to 0x55 for a store of 0x3c to 0x55.
+     - medium
+     - The FIFO has the vector unit's write side. The slot is written on one edge and ``wgray_q``
+       moves on the next from ``push_q``, which ``core_xrst_n`` clears at once. The address and
+       the level count ``push_kept_q``, ``u_rptr_sync`` is reset with ``wgray_q``, and a push
+       while the FIFO is full is ignored, so the local reset can neither move a write in flight
+       nor let a push reach a slot that is still shown.
+     - Load-store unit testbench, "rst_core_n at the edge that pushes a drained store", which
+       fails on the RTL before the fix
+
+   * - V10
+     - ``rst_mem_n`` falls in the setup window of the ``clk_mem`` edge on which ``u_ret_hs`` takes
+       a load answer. ``req_q`` and ``hold_q`` loaded on the same edge while ``src_valid`` and
+       ``src_ready`` fell at once, so ``req_q`` could toggle while ``hold_q`` kept some old bits,
+       and the core gave the load the data 0xca for an answer of 0xc3.
+     - medium
+     - The source takes a word into ``hold_q`` on one edge and toggles ``req_q`` on the next,
+       only while its own up flag ``src_up_q`` is high, which ``mem_xrst_n`` clears at once.
+     - Load-store unit testbench, "rst_mem_n at the edge that takes or offers a load answer",
+       which fails on the RTL before the fix
+
+   * - V11
+     - The vector unit's ``full_q`` was cleared at once by the local reset, while the write
+       enable ``push & ~full_q`` of a command write waiting on a full FIFO falls later, through
+       ``confirmed``. The enable could rise in the setup window and write the oldest slot, which
+       ``wgray_q`` still shows and the core has not yet popped.
+     - medium
+     - ``full_q`` is reset only with the pointers.
+     - Testbench step I, which fails on the RTL before the fix

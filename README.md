@@ -104,43 +104,47 @@ after `rst_mem_n` asserts (doc/lsu.rst, Resets in revision C). Two independent r
 checker's new reading of a routed database with a module hierarchy are in
 doc/design_review.rst (rows H1 to H12).
 
-## The vector unit's resets, mended and signed off again
+## Resets of both blocks, mended and signed off again
 
 A reset of either vector unit domain used to clear, between the other domain's clock edges,
 crossing logic that the running domain samples, and the first `STATUS` read after either reset
 returned 0. Each domain now takes the other's reset only through a crossing reset controller, and
 the register bus opens only once the status handshake holds a word taken after the reset
-(runs/vector_unit/resets.md). A core reset then still lost the command writes that the register
-bus took while it closed, and a register bus reset near a command write could leave a slot of
-mixed words that the core executed. The command FIFO now keeps its commands through a core reset
-and shows a slot only on the edge after the one that writes it, and the document no longer asks
-for a minimum reset width (doc/vector_unit.rst, Resets). A second path to a mixed slot, found by
-a review of the mend, stays open (known issue 18). Tests written for each fault fail on the RTL
-before its mend and pass after it: `make vu-reset-domains`, the testbench's reset-domain monitor,
-its `STATUS` reads after each reset alone and its directed steps D to G
-(runs/vector_unit/command_fifo.md).
+(runs/vector_unit/resets.md). The command FIFO keeps its commands through a core reset, and the
+document no longer asks for a minimum reset width (runs/vector_unit/command_fifo.md).
 
-Revisions A, B and C, the reduced configuration and both wrappers were built again from the RTL
-of commit ea723e6, revision A with the stock flow, hold repair included. Every bar was then run
-again on both blocks, from a fresh clone at commit 246ee3a (runs/release.md):
+A reset can also assert in the setup window of the edge that writes a crossing word, and its
+paths do not arrive together. Every crossing of both blocks now writes a word on one edge and
+shows it to the other domain on a later one, from a register that the local reset clears at
+once, and no write address or enable moves when the local reset asserts: the vector unit's
+command FIFO, the load-store unit's request FIFO and its answer handshake (doc/vector_unit.rst and
+doc/lsu.rst, Resets). Testbench steps that set the outcome of such an edge on the flip-flops and
+try each outcome fail on the RTL before the mend and pass after it (runs/reset_edges.md).
+
+Every drop of both blocks was built again from the RTL of commit 9fab1d9, vector unit revision A
+without hold repair (known issue 16). Every bar was then run again on both blocks from a fresh
+clone, at commit 06d582c and, for the revision C baseline that failed there, at 15d7ecb
+(runs/release.md):
 
 | bar | vector unit | load-store unit |
 | --- | --- | --- |
 | clean drops: no error in any mode, a reason on every warning | met on 12 configurations in 3 modes | met on 8 configurations in 2 modes |
-| clock agreement with the timer, synthesized, post-CTS and routed | met: 0 differences on 3,807 pins (3,853 on revision C synthesized, 3,819 after CTS), against OpenROAD on each database as well | met: 0 differences on 3,202 pins (3,205 on revision C, 269 reduced) |
+| clock agreement with the timer, synthesized, post-CTS and routed | met: 0 differences on 3,812 pins (3,858 on revision C synthesized, 3,824 after CTS), against OpenROAD on each database as well | met: 0 differences on 3,206 pins (3,209 on revision C, 273 reduced) |
 | defect catalog, at least 90% of the first batch | met: 50 of 52 (96%) | met: 59 of 62 (95%) |
 | every boundary finding confirmed by the timer | met: 18 of 18 on each of 12 configurations | met: 8 of 8 (18 of 18 on the SDC edit drop) |
-| full check of the routed block within 10 minutes | met: 17.2 s with no other release job running | met: 6.6 s |
-| drops as a chain with `--previous` | met as in release 2.0 (runs/vector_unit/chain.md) | met |
+| full check of the routed block within 10 minutes | met: 14.6 s with no other release job running | met: 6.6 s |
+| drops as a chain with `--previous` | met | met |
 
 The vector unit's second batch scores 21 of 23: VU-103 and VU-114 rest on the crossing reset
-synchronizers that the first mend removed (runs/vector_unit/catalog.md). The third batch scores
-16 of 16 and the rows on the reduced drop 46 of 48. The drops were built before the release run
-by the same make targets, so this run does not measure the release's six-hour bar. One design
-fault of the crossing reset controllers stays open (known issue 18).
+synchronizers that the first reset mend removed (runs/vector_unit/catalog.md). The third batch
+scores 16 of 16 and the rows on the reduced drop 46 of 48. The load-store unit's second batch
+scores 23 of 24 and its rows on the reduced drop 45 of 46. Row LSU-016 names a clock-tree leaf
+of the routed load-store unit, and now names the new layout's leaf. The drops were built before
+the release run by the same make targets, so this run does not measure the release's six-hour
+bar. One design fault of the crossing reset controllers stays open (known issue 18).
 
 The figures in this README come from the runs at the commits named above and in the run
-records. The commits after 246ee3a change only documents and records.
+records.
 
 ## Known issues
 
@@ -204,22 +208,26 @@ while building, with its reason.
     not ranked in the hold check. `all_registers -clock` ignores case values and loop cuts. A
     logic change that removes only part of an exception's coverage is not reported.
 10. **Crossing limits.** Synchronized bits form a Gray group only where their sources carry one
-    value, judged one register level deep, so two flags loaded from different registers that
-    change together are split, a shared synchronous reset port groups unrelated flags, and two
-    independent toggles that meet in one gate are never checked together. Held data is judged
-    with one set of synchronizer-driven registers, an input port is never taken as held data, and
-    where no synchronizer related to the data holds it, any register loaded from a synchronizer
-    counts. The search for the enable depends on the gate structure: on the reduced vector unit
-    synthesized from two scratch forms of the command FIFO, it did not find `empty_q` in front of
-    the command word and gave 15 errors on the core's pop logic, which no committed drop gives
-    (runs/vector_unit/command_fifo.md). Every `set_max_delay` counts as a crossing waiver. Crossing paths are matched against
-    `-through` groups without their order. A synchronous-reset gate is accepted in a synchronizer
-    when its other input is a port timed only on the destination clock, which is a convention. A
-    reset-domain crossing that is not a timing path (a register output that changes between edges
-    because of another domain's asynchronous reset) is not judged. A reset synchronizer is
-    accepted when the foreign reset clears only its last stage, a false path on a hop between its
-    stages gives no XING-SYNC-HOP, and XING-NO-SYNC on a reset pin points at the port's input delay
-    rather than at the waiving exception (three strict-xfail rows of
+    value, judged one register level deep, so two flags loaded from different registers that change
+    together are split, a shared synchronous reset port groups unrelated flags, and two independent
+    toggles that meet in one gate are never checked together. A register read by the next states of
+    two unrelated sources groups them too: with the load-store unit's answer handshake gated by
+    `lsu_mem`'s `up_q`, which the FIFO's pop also reads, the read pointer and the answer toggle
+    formed one group at `req_ready`, the Gray proof passed its limit of 1,000,000 transitions and
+    XING-GRAY gave an error on the reduced drop, so the handshake has an up flag of its own. Held
+    data is judged with one set of synchronizer-driven registers, an input port is never taken as
+    held data, and where no synchronizer related to the data holds it, any register loaded from a
+    synchronizer counts. The search for the enable depends on the gate structure: on the reduced
+    vector unit synthesized from two scratch forms of the command FIFO, it did not find `empty_q` in
+    front of the command word and gave 15 errors on the core's pop logic, which no committed drop
+    gives (runs/vector_unit/command_fifo.md). Every `set_max_delay` counts as a crossing waiver.
+    Crossing paths are matched against `-through` groups without their order. A synchronous-reset
+    gate is accepted in a synchronizer when its other input is a port timed only on the destination
+    clock, which is a convention. A reset-domain crossing that is not a timing path (a register
+    output that changes between edges because of another domain's asynchronous reset) is not judged.
+    A reset synchronizer is accepted when the foreign reset clears only its last stage, a false path
+    on a hop between its stages gives no XING-SYNC-HOP, and XING-NO-SYNC on a reset pin points at
+    the port's input delay rather than at the waiving exception (three strict-xfail rows of
     `test_reset_sync_crossing.py`; catalog row LSU-025 expects the input delay's line).
 11. **Waivers.** A waiver covers a whole finding when its pattern matches any one of its objects.
     With `--previous`, a carried waiver covers only the logic it covered before, so on revision C
@@ -244,15 +252,15 @@ while building, with its reason.
 15. **Review case L1 on the vector unit.** No data path joins the lanes and the register bus, so
     the review's exact L1 drop is clean on this block. Row VU-016 is a variant, and a unit test
     covers L1 itself.
-16. **Block figures.** The vector unit has 39,212 cells after synthesis against the estimate of
-    48,000 (40,618 for revision C), the load-store unit 21,268 (22,264 for revision C) against
-    24,000; neither was padded or cut. Routed, the vector unit misses hold by 53.1 ps (revision C
-    by 13.1 ps) and the load-store unit by 45 ps after extraction, because no timing closure is
-    attempted. OpenROAD 26Q2 stopped in hold repair after CTS with `ODB-1200
-    InsertBufferBeforeLoads` on three earlier netlists of the vector unit's revision A, a fault
-    that OpenROAD's own issue list has open, and those drops were routed without hold repair. The
-    current netlist runs through the stock flow (runs/vector_unit/command_fifo.md).
-    `check_setup -verbose` warns about 2,748 vector unit lane pins with multiple clocks.
+16. **Block figures.** The vector unit has 39,219 cells after synthesis against the estimate of
+    48,000 (40,605 for revision C), the load-store unit 22,422 (21,216 for revision C) against
+    24,000; neither was padded or cut. OpenROAD 26Q2 stops in hold repair after CTS with
+    `ODB-1200 InsertBufferBeforeLoads` on the current netlist of the vector unit's revision A, as
+    on three earlier ones, a fault that OpenROAD's own issue list has open, so revision A is routed
+    without hold repair (`HOLD_SLACK_MARGIN=-1000` in `vector_unit.mk`) and misses hold by 605.3 ps
+    after extraction. Revision C, with hold repair, misses it by 67.5 ps, and the load-store unit
+    by 63 ps. No timing closure is attempted (runs/reset_edges.md). `check_setup -verbose` warns
+    about 2,748 vector unit lane pins with multiple clocks.
 17. **Load-store unit design.** In revisions A and B, `req_ready` stays high for three or four core
     cycles after `rst_mem_n` asserts, so requests taken then are aborted, a listed fault of their
     testbench runs. Revision C shuts the port at once, which is itself a reset-domain crossing:
@@ -261,18 +269,15 @@ while building, with its reason.
     faults (doc/lsu.rst). A port cannot refuse a transfer at once on another domain's
     asynchronous reset without such a change. During a core reset the memory side still pops the
     FIFO until its side of the crossing is reset.
-18. **Vector unit resets.** Two design faults of the crossing logic stay open
-    (doc/design_review.rst). A register bus reset in the setup window of a command write that
-    follows another write directly can, when the write enable falls later than `push_q`, put the
-    new word into the slot that `wgray_q` shows on that edge, so the core may execute a command
-    with bits of both words (V6). The fix, a slot address register of its own, was shown in the
-    review's formal model, but synthesis of that form dropped the names of `wgray_q` bits that SDC
-    revision 2 and catalog rows use, and it was not built. A reset that starts while the other side
-    leaves an earlier crossing reset is answered by that side's stale down flag, so launch
-    registers can be reset while the other side's receiving side runs (V3). `lsu_cross_reset`
-    shares V3, and the load-store unit's FIFO shows a slot on the edge that writes it, as the
-    vector unit's did before its mend. The formal models and simulations of the reviews of the
-    crossing reset controllers are not in the repository.
+18. **Crossing resets.** One design fault of the crossing reset controllers stays open in both
+    blocks (doc/design_review.rst, V3). A reset that starts while the other side leaves an
+    earlier crossing reset is answered by that side's stale down flag, so launch registers can be
+    reset while the other side's receiving side runs. The testbench steps that set the outcome of
+    a reset edge on the flip-flops (vector unit F, H and I, and the load-store unit's request FIFO
+    and answer handshake steps) try one clock ratio each and mix each word with one split of its
+    bits, not every subset. They name the registers they resolve, so a register added to a write
+    side later is not resolved until the step names it. The formal models and simulations of the
+    reviews of the crossing reset controllers are not in the repository.
 19. **Not simulated.** No synthesized or routed netlist of either block was simulated, and a change
     of `lp_mode` or `cg_bypass` while running is not tested. The Murphi models were not run again
     for revision C.

@@ -293,3 +293,50 @@ per mode (3,853 on revision C synthesized, 3,819 after CTS and routing), with 0 
 against OpenROAD on both databases as well. The routed check of the vector unit with no other
 release job running took 17.2 s. The vector unit's catalog scores 50 of 52, 21 of 23, 16 of 16
 and 46 of 48 on the reduced drop, as before.
+
+## Run after the crossing mend of both blocks
+
+The crossings of both blocks were mended at commit 9fab1d9 (runs/reset_edges.md), and every drop
+of both blocks was built again by the blocks' own make targets in the working checkout, vector
+unit revision A without hold repair (e043300). `make release` then ran from a fresh clone whose
+`build/` was a link to that build folder, so its flow jobs were make no-ops (0.2 to 1.6 s each).
+`make vu-record` was started with invocation 1 and stopped within its first seconds, and
+nothing else ran on the machine during either invocation.
+
+| invocation | commit | start (UTC) | end (UTC) | wall | what ran |
+| --- | --- | --- | --- | --- | --- |
+| 1 | 06d582c | 22:14:16 | 22:23:51 | 575 s | every job. Revision C's clock comparison with revision A failed, because the four bits of `wcommit_q` have no names in either revision, and the routed checks alone on the machine, which wait for every other job, did not run |
+| 2 | 15d7ecb | 22:24:18 | 22:24:55 | 37 s | that comparison, with unnamed registers compared by their count on each set of clocks, and the routed checks alone on the machine. Every other job was skipped by its stamp |
+
+| drop | errors | warnings | waived, with their reason | timer differences | boundary findings confirmed | check time (s) |
+| --- | --- | --- | --- | --- | --- | --- |
+| vector unit revision A synthesized | 0 | 24 | 24 | 0 | 18 of 18 | 21.4 |
+| revision A post-CTS | 0 | 24 | 24 | 0 | 18 of 18 | 22.7 |
+| revision A routed | 0 | 24 | 24 | 0 | 18 of 18 | 22.6 |
+| revision A routed (`.odb`) | 0 | 24 | 24 | 0, sta and OpenROAD | 18 of 18 | 24.1 |
+| revision B synthesized | 0 | 37 | 24 | 0 | 18 of 18 | 24.6 |
+| SDC revision 2, synthesized | 0 | 24 | 24 | 0 | 18 of 18 | 18.1 |
+| SDC revision 2, post-CTS | 0 | 24 | 24 | 0 | 18 of 18 | 21.0 |
+| SDC revision 2, routed | 0 | 24 | 24 | 0 | 18 of 18 | 25.0 |
+| revision C synthesized | 0 | 29 | 18 | 0 | 18 of 18 | 23.6 |
+| revision C post-CTS | 0 | 24 | 24 | 0 | 18 of 18 | 30.6 |
+| revision C routed | 0 | 24 | 24 | 0 | 18 of 18 | 30.5 |
+| revision C routed (`.odb`) | 0 | 24 | 24 | 0, sta and OpenROAD | 18 of 18 | 31.2 |
+| load-store unit revision A synthesized | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 8.6 |
+| revision A post-CTS | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 8.9 |
+| revision A routed | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 9.9 |
+| revision A routed (`.odb`) | 0 | 1,036 | 1,036 | 0, sta and OpenROAD | 8 of 8 | 13.7 |
+| revision B synthesized | 0 | 1,049 | 1,036 | 0 | 8 of 8 | 12.1 |
+| revision C synthesized | 0 | 1,036 | 1,036 | 0 | 8 of 8 | 8.1 |
+| SDC edit drop | 0 | 1,046 | 1,036 | 0 | 18 of 18 | 10.5 |
+| reduced | 0 | 36 | 36 | 0 | no wrapper | 0.3 |
+
+Every warning carries its reason, and every count of errors, warnings and waived findings is the
+one of the runs above. The timer comparisons covered 3,812 register clock pins of the vector unit
+per mode (3,858 on revision C synthesized, 3,824 after CTS and routing) and 3,206 of the
+load-store unit (3,209 on revision C, 273 reduced), with 0 differences. The routed checks alone on
+the machine took 14.6 s for the vector unit and 6.6 s for the load-store unit. The catalogs score
+as before: vector unit 50 of 52, 21 of 23, 16 of 16 and 46 of 48 on the reduced drop, load-store
+unit 59 of 62 and 23 of 24, and 45 of 46 on the reduced drop, after row LSU-016 was pointed at
+the new layout's clock-tree leaf (06d582c). The drops were built before the run, so it does not
+measure the release's six-hour bar.

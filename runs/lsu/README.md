@@ -2,6 +2,10 @@
 
 ## Revision A, full size, through routing
 
+The figures in this section are those of revision A before the crossing mend of both blocks. The
+drops are now built from the mended RTL, whose flow figures are in runs/reset_edges.md, with the
+placement picture in runs/lsu/reva_placement.png.
+
 `make lsu-reva` took the frozen revision A RTL (32-bit addresses, 64-bit data, 32 store-queue entries, two `RM_IHPSG13_1P_64x64_c2_bm_bist`) through the stock ORFS flow on 8 threads, at the slow corner (`sg13g2_stdcell_slow_1p08V_125C`), with the func mode SDC, `ABC_AREA = 1`, `REMOVE_ABC_BUFFERS = 1`, `CORE_UTILIZATION = 40` and the other settings that the load-store unit specification lists under Flow. The flow's own repair steps were left on and nothing was added for timing. This is the second routing run of revision A, on the RTL with the crossing reset controllers (see the section on the reset-domain crossing fix below). It routed on the first attempt with no DRC or antenna violation. Synthesis took 17.3 s by the flow's logs (21.9 s for `make lsu-reva-synth`), and `make lsu-reva` then took 1,145 s from the floorplan to the last netlist. Clocks are 12.0 ns for `clk_core` and 16.0 ns for `clk_mem` (32.0 ns for `clk_mem2`, 64.0 ns for `clk_mem4`).
 
 Cells per stage were counted from each stage's database by `scripts/stage_cells.tcl`, and slack was read by `scripts/stage_timing.tcl` at the slow corner (`make lsu-record`). Totals leave out fill cells and the antenna diodes that routing added. Each stage's time is the sum of the elapsed times in its flow logs.

@@ -3,8 +3,8 @@
 ## Revision A, full size, through routing
 
 The figures in this section are those of revision A before its resets were mended. The drops
-are now built from the RTL after the command FIFO mend, whose flow figures and placement picture
-are in runs/vector_unit/command_fifo.md.
+are now built from the RTL after the crossing mend of both blocks, whose flow figures are in
+runs/reset_edges.md, with the placement picture in runs/vector_unit/reva_placement.png.
 
 `make vu-reva` took the frozen revision A RTL (12 lanes, 32-bit data, 12 `fakeram7_256x32`) through the stock ORFS flow on 12 threads, with the slow corner (`CORNER = WC`), the func mode SDC, `CORE_UTILIZATION = 30`, `MACRO_PLACE_HALO = 8 8` and `SKIP_REPORT_METRICS = 1`. The flow's own repair steps were left on and nothing was added for timing. The third attempt routed with no DRC violation in 1,941 s. Clocks are 1,800 ps for `clk_core` (3,600 ps for `clk_div`) and 2,000 ps for `clk_rbus`.
 

@@ -1,5 +1,8 @@
 # Vector unit command FIFO through resets
 
+The slot address fault that this record leaves open (design review V6) was mended later, with
+the load-store unit's crossings, in runs/reset_edges.md.
+
 Two faults of the vector unit's command FIFO were mended in the RTL at commit 23f6a32, and every
 drop that carries them was built again: revision A through routing, revision B (synthesis),
 revision C (hierarchical, through routing), the reduced configuration and both wrappers.
