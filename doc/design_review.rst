@@ -382,7 +382,9 @@ flip-flops, since a zero-delay simulation cannot show it.
      - The slot is written on the edge that takes the write, and ``wgray_q`` moves on the next
        edge from ``push_q``, which the local reset clears at once and the full flag counts.
        Row V6 gives a second path to the same failure.
-     - Testbench step F, which fails on the RTL before the fix
+     - Testbench step F. The testbench no longer compiles on the RTL before the fix, which lacks
+       registers it names. A copy with those names removed fails in step F in 3 of 8 outcomes
+       there, executing 0x00000
 
    * - V3
      - A reset that starts while the other side is leaving an earlier crossing reset is answered

@@ -655,8 +655,8 @@ After both passes the testbench runs the directed steps below once, in ``func``,
 point where nothing runs and every result is taken at once. Steps A and B assert ``rst_rbus_n``
 at -20, -8, -2, 2, 8 and 20 ps from a ``clk_core`` edge, and steps C and E assert ``rst_core_n``
 at -21, -7, -1, 1, 7 and 21 ps from a ``clk_rbus`` edge. Step D asserts it at -21, -7, -1, 3, 9
-and 21 ps from the edge that takes its ``CTRL`` write, and step F asserts ``rst_rbus_n`` 1 ps
-either side of a ``clk_rbus`` edge. Step G asserts ``rst_core_n`` about 300 ps after a clock
+and 21 ps from the edge that takes its ``CTRL`` write, and steps F, H and I assert ``rst_rbus_n``
+1 ps either side of a ``clk_rbus`` edge. Step G asserts ``rst_core_n`` about 300 ps after a clock
 edge and at least 20 ps from any ``clk_core`` edge. A reset edge therefore never falls on a clock
 edge. A directed step fails if the condition it aims for does not occur.
 
@@ -694,20 +694,23 @@ edge. A directed step fails if the condition it aims for does not occur.
        period, and a ``LANE_EN`` write is offered as it ends. The bus must take the write after
        the reset has ended, on the first edge after the assertion or, where the reset spans an
        edge, on the second, and both must occur. The write must be executed, as in step D
-   * - F, register bus reset at a command write
-     - ``clk_rbus`` held at 2200 ps. After a full reset, eight ``SHIFT`` writes of 0 fill every
-       FIFO slot with 0x10000 and are executed. A ``LANE_EN`` write of 2 is offered and
-       ``rst_rbus_n`` is asserted 1 ps after the edge that takes it, then in a second run 1 ps
-       before it. The first run records what the FIFO's write-side registers (``wgray_q``,
-       ``wcommit_q``, ``full_q``, ``push_kept_q``, ``u_rptr_sync`` and the slots) take on that
-       edge. In the second run every
-       register whose value on the edge differs from the record, and which the reset does not
-       clear at once, has had its input change in the setup window. The testbench sets it to
-       the harmful value just after the edge: a pointer or flag to its value in the record, a
-       slot's bits ``[17:16]`` to the new word and its bits ``[15:0]`` to the old one. The first
-       synchronizer stage of ``u_core_xrst`` misses the request, so the core side takes the reset
-       on the fourth edge. In each run at most one command may be executed, and only
-       ``LANE_EN`` 2. A ``STATUS`` read afterwards must show all lanes or lane 1 alone
+   * - F, register bus reset at a single command write
+     - ``clk_rbus`` held at 620 ps. After a full reset, eight ``SHIFT`` writes of 0 fill every
+       FIFO slot with 0x10000 and are executed, which leaves both pointers at 8. A ``LANE_EN``
+       write of 2 is offered for a ``clk_rbus`` edge 40 to 400 ps after a ``clk_core`` edge, so
+       that a word that the FIFO shows up to two ``clk_rbus`` edges later is sampled on the first
+       ``clk_core`` edge after the reset. ``rst_rbus_n`` is asserted 1 ps after that edge and, in
+       a second run, 1 ps before it. Both runs record what the FIFO's write-side registers
+       (``wgray_q``, ``wcommit_q``, ``full_q``, ``push_q``, ``push_kept_q``, ``u_rptr_sync`` and
+       the slots) take on the edge, and the pointers and flags must have their expected values
+       before and after it. Every register that the reset does not clear at once and whose value
+       on the edge differs between the runs then takes each outcome just after the edge, one run
+       each: each bit old or new, and each slot old, new, or mixed both ways (the command code of
+       one word with the data bits of the other). The first synchronizer stage of
+       ``u_core_xrst`` misses the request, so the core side takes the reset on the fourth edge.
+       In every run each command executed must be the next one written, exactly as written, and
+       ``STATUS`` must then show the lane enables that those commands leave. Here the ``LANE_EN``
+       write may be executed or lost, so ``STATUS`` shows all lanes or lane 1 alone
    * - G, core reset during a register bus reset
      - ``clk_rbus`` held at 3400 ps. Commands are written and executed until ``wgray_q`` has two
        or more bits set. ``rst_rbus_n`` is held to the third ``clk_rbus`` edge after the core side
@@ -721,19 +724,20 @@ edge. A directed step fails if the condition it aims for does not occur.
        executed as in step D and be the only command executed after the reset
    * - H, register bus reset at the second of two command writes
      - ``clk_rbus`` held at 2000 ps. After a full reset three ``SHIFT`` writes of 0 run and leave
-       both pointers at 3. A ``SHIFT`` write of 0 is taken, a ``LANE_EN`` write of 2 is offered
-       for the next edge, and ``rst_rbus_n`` is asserted 1 ps after that edge, 1 ps before it,
-       and 1 ps before it with the FIFO's ``push`` held at its value until 1 ps after the edge,
-       as when the write enable falls late. Every write-side register that the reset does not
-       clear at once and whose value on the edge differs between those runs then takes each
-       outcome just after the edge, one run each: each bit old or new, and each slot old, new,
-       or mixed both ways (the command code of one word with the data bits of the other). The
-       first stage of ``u_core_xrst`` misses the request. In every outcome each command executed
-       must be the next one written, exactly as written, and ``STATUS`` must show only lane
-       enables that were written
+       both pointers at 3. A ``SHIFT`` write of 0 is taken, and a ``LANE_EN`` write of 2 is
+       offered for the next edge, at which ``rst_rbus_n`` is asserted. The runs, outcomes and
+       checks are those of step F, with a third reference run in which the FIFO's ``push`` is
+       held at its value until 1 ps after the edge, as when the write enable falls late. Step F
+       leaves that run out, because with no write in flight it repeats the run with the reset
+       after the edge. Where an outcome lets ``wcommit_q`` count the ``SHIFT`` on that edge,
+       ``wgray_q`` shows it one ``clk_rbus`` edge later, which at 2000 ps is too late for the
+       core side to pop it before it takes the reset. The step therefore runs a second time with
+       ``clk_rbus`` at 620 ps and the ``LANE_EN`` write's edge placed as in step F, and fails
+       unless the ``SHIFT`` is executed in at least one outcome of that run
    * - I, register bus reset at a write waiting on a full FIFO
-     - as step H, but the core's ``cmd_valid`` is held low so that the writes fill every slot,
-       and a ``LANE_EN`` write of 2 waits on the bus when ``rst_rbus_n`` is asserted
+     - as the run of step H at 2000 ps, but the core's ``cmd_valid`` is held low so that the
+       writes fill every slot, and a ``LANE_EN`` write of 2 waits on the bus when ``rst_rbus_n``
+       is asserted
 
 Throughout the run the testbench checks that every command the core executes is the oldest one
 written and not yet executed or lost (it observes the FIFO's pop), that no control output is
@@ -802,8 +806,8 @@ that each side took, on the third and on the fourth edge, and the number of regi
 changes between clock edges. You can set ``VU_TB_SEEDS``,
 ``VU_TB_SCALE`` (a multiplier on the traffic), ``VU_TB_RTL`` (another RTL folder) and
 ``VU_TB_PLUSARGS`` on the make command line. ``VU_TB_PLUSARGS`` takes ``+rdc_observe`` and
-``+max_errors=N``. ``VU_TB_FLAGS=-DVU_TB_FULL`` builds the full configuration instead, which takes
-about 14 seconds a seed against 5 for the reduced one.
+``+max_errors=N``. ``VU_TB_FLAGS=-DVU_TB_FULL`` builds the full configuration instead. The
+simulation takes about 8 seconds a seed at full size and 4 at the reduced size.
 
 The testbench does not simulate the synthesized or routed netlists, or a change of ``lp_mode``
 while the core runs (the ``switch`` mode exists for timing only). It observes internal signals by
@@ -811,8 +815,8 @@ name (the FIFO's pop and command word, pointers, slots and side resets, the regi
 resets of ``u_core`` and ``u_rbus``, the handshake's status word, the first synchronizer stage and
 ``xrst_n`` of ``u_core_xrst`` and ``u_rbus_xrst``, and the lane clocks), so a change of those
 names in the RTL stops it from compiling rather than letting it pass. Steps F, H and I read and
-set only the write-side registers named in their rows, and print them on each run. ``push_q``
-is left out, because the reset clears it at once, so it cannot resolve to another value.
+set only the write-side registers named in step F's row, and print them on each run. ``push_q``
+and ``u_rptr_sync`` never take an outcome, because the reset clears them at once.
 Because the RTL before this FIFO's current write side had neither ``wcommit_q`` nor
 ``push_kept_q``, ``tb.mk`` names them (``VU_TB_COMMIT_STAGE``) only where the RTL under test has
 both and refuses RTL with one of them alone, and the testbench checks on every ``clk_rbus`` edge

@@ -1474,6 +1474,21 @@ module vu_tb;
     if (!found) fail({where, ": no register bus edge clear of the core clock"});
   endtask
 
+  // Find a register bus edge that comes first to last ps after a core edge, and stop at the
+  // falling edge before it
+  task automatic find_rbus_edge_after_core(input string where, input int first, input int last);
+    int phase;
+    bit found;
+    found = 0;
+    for (int tries = 0; tries < 100 && !found; tries++) begin
+      @(negedge clk_rbus);
+      phase = int'(($time + rbus_half + CORE_HALF) % CORE_PERIOD);
+      found = phase >= first && phase <= last;
+    end
+    if (!found)
+      fail($sformatf("%s: no register bus edge %0d to %0d ps after a core edge", where, first, last));
+  endtask
+
   // Case D: rst_core_n falls near a register bus edge with a CTRL write and then a LANE_EN
   // write offered back to back, and stays asserted for five register bus edges. With the reset
   // before the CTRL write's edge the bus takes the LANE_EN write on the second edge after the
@@ -1723,148 +1738,11 @@ module vu_tb;
     end
   end
 
-  // Case F: every FIFO slot holds a SHIFT of 0, and rst_rbus_n falls 1 ps before or after the
-  // register bus edge that takes a LANE_EN write of 2. The run with the reset after the edge
-  // goes first and records what the write side's registers take on that edge. In the run with
-  // the reset before the edge, every register whose value on the edge differs from that
-  // record, and which the reset does not clear at once, had its input change in the setup
-  // window. The testbench resolves each such register to the harmful value: a pointer or flag
-  // to the value it would have taken, the slot's command bits to the new word and its data bits
-  // to the old one. The core side's first synchronizer stage misses the request once, so the
-  // core has an edge more in which to pop.
-  logic [SIDE_W-1:0] write_side_before, write_side_taken, write_side_cleared;
-  logic [17:0]       popped [$];
-  bit                popped_on = 0;
+  // Commands the core pops in a directed step
+  logic [17:0] popped [$];
+  bit          popped_on = 0;
 
   always @(posedge clk_core) if (popped_on && dut.u_core.cmd_pop) popped.push_back(dut.u_core.cmd_data);
-
-  // Set each changed register to its harmful value after the edge, and let it run on from there
-  task automatic resolve_window(input string where, input logic [SIDE_W-1:0] now,
-                                input logic [SIDE_W-1:0] changed, output int count);
-    logic [SIDE_W-1:0] harmful;
-    logic [CMD_W-1:0]  old_word, new_word;
-    string             text;
-
-    harmful = (now & ~changed) | (write_side_taken & changed);
-    for (int i = 0; i < FIFO_DEPTH; i++)
-      harmful[FLAGS_W + i * CMD_W +: 16] = now[FLAGS_W + i * CMD_W +: 16];
-    count = 0;
-
-    text = "";
-    for (int i = 0; i < FLAGS_W; i++) begin
-      if (!changed[i]) continue;
-      count++;
-      text = {text, $sformatf(" %s %b to %b,", flag_name(i), now[i], harmful[i])};
-    end
-    if (text != "")
-      $display("%0t vu_tb: %s: flag inputs changed in the setup window, resolved:%s", $time, where,
-               text.substr(0, text.len() - 2));
-    for (int i = 0; i < FIFO_DEPTH; i++) begin
-      old_word = now[FLAGS_W + i * CMD_W +: CMD_W];
-      new_word = harmful[FLAGS_W + i * CMD_W +: CMD_W];
-      if (changed[FLAGS_W + i * CMD_W +: CMD_W] != '0) begin
-        count++;
-        $display("%0t vu_tb: %s: slot %0d input changed in the setup window, %h resolves to %h",
-                 $time, where, i, old_word, new_word);
-      end
-    end
-
-    set_fifo_write_regs(harmful);
-    if (fifo_write_regs() !== harmful)
-      fail($sformatf("%s: write side %h, not the resolved %h", where, fifo_write_regs(), harmful));
-  endtask
-
-  task automatic case_f(input bit early);
-    string              where;
-    logic [17:0]        word;
-    logic [31:0]        data;
-    logic [LANES-1:0]   lanes_before;
-    logic [SIDE_W-1:0]  now, changed;
-    time                edge_at;
-    int                 count;
-    bit                 taken;
-
-    word  = {2'd0, 16'd2};
-    if (early) where = "case F, rst_rbus_n 1 ps before the edge of a LANE_EN write of 2";
-    else       where = "case F, rst_rbus_n 1 ps after the edge of a LANE_EN write of 2";
-    quiet(where);
-    $display("%0t vu_tb: %s: write-side registers %s", $time, where, fifo_write_names());
-    hold_rbus_half(1100);
-    full_reset(0);
-
-    // Fill every slot with a SHIFT of 0 and let them run
-    for (int i = 0; i < FIFO_DEPTH; i++) rbus_write_reg(ADDR_SHIFT, '0);
-    drain({where, ", slots filled"});
-    for (int i = 0; i < FIFO_DEPTH; i++)
-      if (dut.u_cmd_fifo.mem_q[i] !== 18'h10000)
-        fail($sformatf("%s: slot %0d holds %h after eight SHIFT writes of 0", where, i, dut.u_cmd_fifo.mem_q[i]));
-    lanes_before = ref_model.lane_en;
-
-    // Offer the write and reset the register bus 1 ps from the edge that would take it
-    rbus_take();
-    find_rbus_edge(where, early ? -1 : 1);
-    edge_at = $time + rbus_half;
-    rbus_valid = 1;
-    rbus_write = 1;
-    rbus_addr  = ADDR_LANE_EN;
-    rbus_wdata = 32'(word[15:0]);
-    popped.delete();
-    popped_on = 1;
-    miss_next = 1;
-    #(edge_at - 2 - $time);
-    now = fifo_write_regs();
-    if (early) begin
-      if (now !== write_side_before)
-        fail($sformatf("%s: write side %h before the edge, %h in the run with the reset after it",
-                       where, now, write_side_before));
-      #1 rst_rbus_n = 0;
-      spare_cmd = word;
-      spare_ok  = 1;
-    end else begin
-      write_side_before = now;
-    end
-    @(posedge clk_rbus);
-    taken = rbus_valid && rbus_ready;
-    #1;
-    rbus_valid = 0;
-    now = fifo_write_regs();
-    if (early) begin
-      changed = (now ^ write_side_taken) & ~(write_side_taken ^ write_side_cleared);
-      resolve_window(where, now, changed, count);
-      if (taken) fail({where, ": the bus took the write with the reset asserted"});
-      if (count == 0) fail({where, ": no register input of the command FIFO changed in the setup window"});
-    end else begin
-      write_side_taken = now;
-      rst_rbus_n = 0;
-      #1 write_side_cleared = fifo_write_regs();
-      if (!taken || bus_cmd_time != edge_at || bus_cmd_word !== word)
-        fail({where, ": the bus did not take the write on the edge before the reset"});
-    end
-
-    // Release, let the core side take the reset, and read STATUS once it is current
-    release_later(0);
-    rbus_main_wants = 0;
-    wait (rbus_reset_edge < 0);
-    if (rbus_reset_take != CROSS_EDGES + 1)
-      fail($sformatf("%s: first synchronizer stage of u_core_xrst not held, reset taken on edge %0d", where, rbus_reset_take));
-    drain(where);
-    popped_on = 0;
-    core_cycles(24);
-    rbus_read_reg(ADDR_STATUS, data);
-    spare_ok = 0;
-
-    foreach (popped[i])
-      if (popped[i] !== word)
-        fail($sformatf("%s: command %h executed, only %h as written may be", where, popped[i], word));
-    if (popped.size() > 1)
-      fail($sformatf("%s: %0d commands executed for one write", where, popped.size()));
-    if (data[16 +: LANES] !== lanes_before && data[16 +: LANES] !== LANES'(2))
-      fail($sformatf("%s: STATUS %h after the reset, lane enables %h were never written", where, data,
-                     data[16 +: LANES]));
-    else
-      $display("%0t vu_tb: %s: STATUS %h, commands executed %0d", $time, where, data, popped.size());
-    drift_on = 1;
-  endtask
 
   // Case G: rst_core_n asserted after the core side has taken a register bus reset and before
   // the register bus side has reset wgray_q. With clk_rbus at 3400 ps the register bus side
@@ -2003,25 +1881,33 @@ module vu_tb;
     drift_on = 1;
   endtask
 
-  // Cases H and I: rst_rbus_n falls 1 ps before the clk_rbus edge of a LANE_EN write of 2. In
-  // case H a SHIFT of 0 was taken on the edge before, so its write is still in flight and no
-  // count includes it yet. In case I the core has not popped, every slot is full and the write
-  // waits. Three reference runs record what the write-side registers of fifo_write_regs take on
-  // that edge: with the reset 1 ps after it, 1 ps before it, and 1 ps before it with push held
-  // as if confirmed were still high, since the clear of rbus_up_q may reach the write enable
-  // late. A register that the reset does not clear at once and whose value differs between
-  // these runs had its input change in the setup window. Each outcome of those registers (a
-  // flag bit old or new, a slot old, new or mixed) is then set just after the edge in a run of
-  // its own. The core side's first synchronizer stage misses the request, so the core pops once
-  // more before it takes the reset.
+  // Cases F, H and I: rst_rbus_n falls 1 ps before the clk_rbus edge of a LANE_EN write of 2. In
+  // case F it is the only write: eight SHIFT writes of 0 have run, so every slot holds one and both
+  // pointers are at 8. In case H a SHIFT of 0 was taken on the edge before, so its write is still
+  // in flight and no count includes it yet. In case I the core has not popped, every slot is full
+  // and the write waits. Reference runs record what the write-side registers of fifo_write_regs
+  // take on that edge: with the reset 1 ps after it, 1 ps before it, and in cases H and I 1 ps
+  // before it with push held as if confirmed were still high, since the clear of rbus_up_q may
+  // reach the write enable late. A register that the reset does not clear at once and whose value
+  // differs between these runs had its input change in the setup window. Each outcome of those
+  // registers (a flag bit old or new, a slot old, new or mixed) is then set just after the edge in
+  // a run of its own. The core side's first synchronizer stage misses the request, so the core pops
+  // once more before it takes the reset. Case F lets the LANE_EN write that the reset met run as
+  // written, as the bus may take it where the reset reaches it late. Case H runs at 2000 ps and
+  // again at 620 ps. At 2000 ps a SHIFT counted on the edge is shown too late for the core to pop
+  // it, so only the run at 620 ps shows that a word shown after the reset runs whole, and that run
+  // fails if no outcome executes the SHIFT.
   localparam int MAX_OUTCOMES = 64;
   localparam int RUN_AFTER = 0, RUN_BEFORE = 1, RUN_LATE = 2, RUN_OUTCOME = 3;
+  localparam int STEP_F = 0, STEP_H = 1, STEP_I = 2;
+
+  string step_name [3] = '{"F", "H", "I"};
 
   logic [SIDE_W-1:0] side_before, side_taken, side_cleared, side_early, side_late;
   int                outcome_bits [$];
   int                outcome_slots [$], choice_first [$], choice_count [$];
   logic [CMD_W-1:0]  choice_word [$];
-  int                outcome_total = 0;
+  int                outcome_total = 0, outcomes_executing = 0;
   logic [17:0]       written_cmds [$];
 
   // Command push as the bus would give it with confirmed still high
@@ -2033,29 +1919,45 @@ module vu_tb;
     return bin ^ (bin >> 1);
   endfunction
 
-  // Expected flags around the edge. Before it, case H has the SHIFT in slot 3 with push_q (and
-  // push_kept_q) set, and wgray_q (and wcommit_q) still count three writes. On the edge with the
-  // reset after it, wcommit_q counts the SHIFT and wgray_q shows it one edge later, so wgray_q
-  // keeps three; without wcommit_q, wgray_q counts and shows it at once. Case I has every write
-  // counted and shown, full_q set and no push in flight, and keeps them on the edge.
-  function automatic logic [SIDE_W-1:0] window_flags(input logic [SIDE_W-1:0] now, input bit fifo_full,
+  // Writes counted before the edge, and the slot that takes the LANE_EN write
+  function automatic int window_count(input int step);
+    case (step)
+      STEP_F:  return FIFO_DEPTH;
+      STEP_H:  return 3;
+      default: return 3 + FIFO_DEPTH;
+    endcase
+  endfunction
+
+  function automatic int window_slot(input int step);
+    return (window_count(step) + (step == STEP_H)) % FIFO_DEPTH;
+  endfunction
+
+  // Expected flags around the edge. Before it, wgray_q (and wcommit_q) count the writes that
+  // have run, and in case H the SHIFT is in slot 3 with push_q (and push_kept_q) set. On the
+  // edge with the reset after it, wcommit_q counts that SHIFT and wgray_q shows it one edge
+  // later; without wcommit_q, wgray_q counts and shows it at once. In cases F and H the LANE_EN
+  // write sets push_q (and push_kept_q) and fills the next slot. Case I has full_q set and no
+  // push, and keeps them on the edge.
+  function automatic logic [SIDE_W-1:0] window_flags(input logic [SIDE_W-1:0] now, input int step,
                                                      input bit after_edge);
     logic [SIDE_W-1:0] want;
     logic [PTR_W-1:0]  shown, counted;
+    bit                pushed;
+    pushed  = after_edge ? step != STEP_I : step == STEP_H;
     want    = now;
-    shown   = bin_to_gray(PTR_W'(fifo_full ? 3 + FIFO_DEPTH : 3));
-    counted = !fifo_full && after_edge ? bin_to_gray(PTR_W'(4)) : shown;
+    shown   = bin_to_gray(PTR_W'(window_count(step)));
+    counted = step == STEP_H && after_edge ? bin_to_gray(PTR_W'(window_count(step) + 1)) : shown;
 `ifdef VU_TB_COMMIT_STAGE
     want[0 +: PTR_W]         = shown;
     want[COMMIT_AT +: PTR_W] = counted;
-    want[KEPT_AT]            = !fifo_full;
+    want[KEPT_AT]            = pushed;
 `else
     want[0 +: PTR_W]         = counted;
 `endif
-    want[FULL_AT] = fifo_full;
-    want[PUSH_AT] = !fifo_full;
-    if (!fifo_full && !after_edge) want[FLAGS_W + 3 * CMD_W +: CMD_W] = {2'd1, 16'd0};
-    if (!fifo_full && after_edge)  want[FLAGS_W + 4 * CMD_W +: CMD_W] = {2'd0, 16'd2};
+    want[FULL_AT] = step == STEP_I;
+    want[PUSH_AT] = pushed;
+    if (step == STEP_H && !after_edge) want[FLAGS_W + 3 * CMD_W +: CMD_W] = {2'd1, 16'd0};
+    if (step != STEP_I && after_edge) want[FLAGS_W + window_slot(step) * CMD_W +: CMD_W] = {2'd0, 16'd2};
     return want;
   endfunction
 
@@ -2170,17 +2072,18 @@ module vu_tb;
     text = text.substr(0, text.len() - 3);
   endtask
 
-  // One run from a full reset. Case H: three SHIFT writes of 0 run, a fourth is taken, and the
-  // LANE_EN write follows on the next edge. Case I: three SHIFT writes of 0 run, then eight wait
-  // in the FIFO and the LANE_EN write waits on the bus.
-  task automatic window_run(input bit fifo_full, input int kind, input int outcome);
+  // One run from a full reset. Case F: eight SHIFT writes of 0 run, and the LANE_EN write
+  // follows. Case H: three SHIFT writes of 0 run, a fourth is taken, and the LANE_EN write
+  // follows on the next edge. Case I: three SHIFT writes of 0 run, then eight wait in the FIFO
+  // and the LANE_EN write waits on the bus.
+  task automatic window_run(input int step, input int kind, input int outcome);
     string             where, text;
     logic [17:0]       word, shift_word, command;
     logic [31:0]       data;
     logic [LANES-1:0]  lanes_before, lanes_want;
     logic [SIDE_W-1:0] now, want;
     time               edge_at;
-    int                executed, errors_before;
+    int                count, executed, errors_before, lead;
     bit                taken;
 
     word       = {2'd0, 16'd2};
@@ -2192,24 +2095,31 @@ module vu_tb;
       RUN_LATE:   text = "rst_rbus_n 1 ps before the edge, push late";
       default:    text = $sformatf("outcome %0d of %0d", outcome + 1, outcome_total);
     endcase
-    where = $sformatf("case %s, %s", fifo_full ? "I" : "H", text);
+    where = $sformatf("case %s at %0d ps, %s", step_name[step], 2 * rbus_half, text);
 
-    // Fill every slot with a SHIFT of 0, and start again from empty pointers
+    // Fill every slot with a SHIFT of 0, and for cases H and I start again from empty pointers
     full_reset(0);
     for (int i = 0; i < FIFO_DEPTH; i++) rbus_write_reg(ADDR_SHIFT, '0);
     drain({where, ", slots filled"});
-    full_reset(0);
-    for (int i = 0; i < 3; i++) rbus_write_reg(ADDR_SHIFT, '0);
-    drain({where, ", three SHIFT writes"});
-    if (dut.u_cmd_fifo.wbin !== 3 || dut.u_cmd_fifo.rbin !== 3)
-      fail($sformatf("%s: FIFO pointers at %0d and %0d, expected 3", where, dut.u_cmd_fifo.wbin,
-                     dut.u_cmd_fifo.rbin));
+    for (int i = 0; i < FIFO_DEPTH; i++)
+      if (dut.u_cmd_fifo.mem_q[i] !== shift_word)
+        fail($sformatf("%s: slot %0d holds %h after %0d SHIFT writes of 0", where, i,
+                       dut.u_cmd_fifo.mem_q[i], FIFO_DEPTH));
+    if (step != STEP_F) begin
+      full_reset(0);
+      for (int i = 0; i < 3; i++) rbus_write_reg(ADDR_SHIFT, '0);
+      drain({where, ", three SHIFT writes"});
+    end
+    count = step == STEP_F ? FIFO_DEPTH : 3;
+    if (dut.u_cmd_fifo.wbin !== PTR_W'(count) || dut.u_cmd_fifo.rbin !== PTR_W'(count))
+      fail($sformatf("%s: FIFO pointers at %0d and %0d, expected %0d", where, dut.u_cmd_fifo.wbin,
+                     dut.u_cmd_fifo.rbin, count));
     lanes_before = ref_model.lane_en;
     popped.delete();
     popped_on = 1;
 
     // Case I: hide the FIFO from the core until the reset edge has passed, and fill it
-    if (fifo_full) begin
+    if (step == STEP_I) begin
       force dut.u_core.cmd_valid = 1'b0;
       for (int i = 0; i < FIFO_DEPTH; i++) begin
         rbus_write_reg(ADDR_SHIFT, '0);
@@ -2218,13 +2128,19 @@ module vu_tb;
       repeat (2) @(posedge clk_rbus);
     end
 
-    // Offer the writes, the LANE_EN write for the edge at edge_at
+    // Offer the writes, the LANE_EN write for the edge at edge_at. Where clk_rbus is faster than
+    // clk_core, that edge comes 40 to 400 ps after a core edge, so that a word that the write side
+    // shows up to two clk_rbus edges (1240 ps at 620 ps) later is sampled on the first core edge
+    // after the reset and can still be popped. Case H finds the SHIFT write's edge one clk_rbus
+    // period earlier.
+    lead = step == STEP_H ? CORE_PERIOD - 2 * rbus_half : 0;
     rbus_take();
-    find_rbus_edge(where, fifo_full ? -1 : 2 * rbus_half - 1);
-    edge_at = $time + (fifo_full ? 1 : 3) * rbus_half;
+    if (2 * rbus_half < CORE_PERIOD) find_rbus_edge_after_core(where, 40 + lead, 400 + lead);
+    else                             find_rbus_edge(where, step == STEP_H ? 2 * rbus_half - 1 : -1);
+    edge_at = $time + (step == STEP_H ? 3 : 1) * rbus_half;
     rbus_valid = 1;
     rbus_write = 1;
-    if (!fifo_full) begin
+    if (step == STEP_H) begin
       rbus_addr  = ADDR_SHIFT;
       rbus_wdata = '0;
       @(posedge clk_rbus);
@@ -2240,16 +2156,22 @@ module vu_tb;
     if (kind == RUN_AFTER) side_before = now;
     else if (now !== side_before)
       fail($sformatf("%s: write side %h before the edge, %h in the first run", where, now, side_before));
-    if (fifo_full && rbus_ready !== 1'b0) fail({where, ": FIFO not full before the edge"});
-    want = window_flags(now, fifo_full, 0);
+    if (step == STEP_I && rbus_ready !== 1'b0) fail({where, ": FIFO not full before the edge"});
+    want = window_flags(now, step, 0);
     if (now !== want)
       fail($sformatf("%s: %s, slot 3 %h before the edge, expected %s and %h", where, flag_values(now),
                      now[FLAGS_W + 3 * CMD_W +: CMD_W], flag_values(want), want[FLAGS_W + 3 * CMD_W +: CMD_W]));
 
-    // Assert the reset 1 ps before the edge, where asked with push as confirmed had it
+    // Assert the reset 1 ps before the edge, where asked with push as confirmed had it. In case F
+    // the write that the reset meets may still run, once and as written.
     if (kind != RUN_AFTER) begin
       #1 rst_rbus_n = 0;
       if (kind == RUN_LATE) force dut.u_cmd_fifo.push = late_push;
+      if (step == STEP_F) begin
+        written_cmds.push_back(word);
+        spare_cmd = word;
+        spare_ok  = 1;
+      end
     end
     @(posedge clk_rbus);
     taken = rbus_valid && rbus_ready;
@@ -2260,16 +2182,18 @@ module vu_tb;
     case (kind)
       RUN_AFTER: begin
         side_taken = now;
-        want = window_flags(now, fifo_full, 1);
+        want = window_flags(now, step, 1);
         if (now !== want)
-          fail($sformatf("%s: %s, slot 4 %h after the edge, expected %s and %h", where, flag_values(now),
-                         now[FLAGS_W + 4 * CMD_W +: CMD_W], flag_values(want),
-                         want[FLAGS_W + 4 * CMD_W +: CMD_W]));
+          fail($sformatf("%s: %s, slot %0d %h after the edge, expected %s and %h", where,
+                         flag_values(now), window_slot(step), now[FLAGS_W + window_slot(step) * CMD_W +: CMD_W],
+                         flag_values(want), want[FLAGS_W + window_slot(step) * CMD_W +: CMD_W]));
         rst_rbus_n = 0;
         #1 side_cleared = fifo_write_regs();
         if (taken) written_cmds.push_back(word);
-        if (taken == fifo_full)
-          fail({where, fifo_full ? ": write taken with the FIFO full" : ": write not taken"});
+        if (taken == (step == STEP_I))
+          fail({where, step == STEP_I ? ": write taken with the FIFO full" : ": write not taken"});
+        else if (taken && (bus_cmd_time != edge_at || bus_cmd_word !== word))
+          fail({where, ": the bus did not take the write on the edge before the reset"});
       end
       RUN_BEFORE: side_early = now;
       RUN_LATE:   side_late = now;
@@ -2284,7 +2208,7 @@ module vu_tb;
     if (kind != RUN_AFTER && taken) fail({where, ": the bus took the write with the reset asserted"});
 
     // Let the core pop from the next edge on
-    if (fifo_full) begin
+    if (step == STEP_I) begin
       @(posedge clk_core);
       #0 release dut.u_core.cmd_valid;
     end
@@ -2300,6 +2224,7 @@ module vu_tb;
     popped_on = 0;
     core_cycles(24);
     rbus_read_reg(ADDR_STATUS, data);
+    spare_ok = 0;
 
     // Each command executed must be the next one written, and STATUS must follow them
     errors_before = errors;
@@ -2326,19 +2251,32 @@ module vu_tb;
     if (errors == errors_before)
       $display("%0t vu_tb: %s: %0d of %0d commands executed as written, STATUS %h", $time, where,
                executed, written_cmds.size(), data);
+    if (kind == RUN_OUTCOME && executed > 0) outcomes_executing++;
   endtask
 
-  task automatic case_window(input bit fifo_full);
+  task automatic case_window(input int step, input int half);
     string where;
-    where = fifo_full ? "case I" : "case H";
+    where = $sformatf("case %s at %0d ps", step_name[step], 2 * half);
     quiet(where);
     $display("%0t vu_tb: %s: write-side registers %s", $time, where, fifo_write_names());
-    hold_rbus_half(1000);
-    window_run(fifo_full, RUN_AFTER, 0);
-    window_run(fifo_full, RUN_BEFORE, 0);
-    window_run(fifo_full, RUN_LATE, 0);
+    hold_rbus_half(half);
+    window_run(step, RUN_AFTER, 0);
+    window_run(step, RUN_BEFORE, 0);
+
+    // Hold push late in cases H and I only. Case F has no write in flight, so push_q is 0 before
+    // the edge and a late enable only repeats the write of the run with the reset after it.
+    if (step == STEP_F) side_late = side_taken;
+    else                window_run(step, RUN_LATE, 0);
     find_outcomes(where);
-    for (int k = 0; k < outcome_total; k++) window_run(fifo_full, RUN_OUTCOME, k);
+    outcomes_executing = 0;
+    for (int k = 0; k < outcome_total; k++) window_run(step, RUN_OUTCOME, k);
+    $display("%0t vu_tb: %s: commands executed in %0d of %0d outcomes", $time, where,
+             outcomes_executing, outcome_total);
+
+    // Fail the fast run of case H if no outcome executes the SHIFT, since it would then check
+    // no word shown after the reset
+    if (step == STEP_H && 2 * half < CORE_PERIOD && outcome_total > 0 && outcomes_executing == 0)
+      fail({where, ": the SHIFT written before the LANE_EN write executed in no outcome"});
     drift_on = 1;
   endtask
 
@@ -2378,11 +2316,11 @@ module vu_tb;
     if (short_first == 0 || short_second == 0)
       fail($sformatf("case E: LANE_EN write taken on the first edge %0d times and on the second %0d times, expected both",
                      short_first, short_second));
-    case_f(0);
-    case_f(1);
+    case_window(STEP_F, 310);
     foreach (core_widths[i]) foreach (take_edges[j]) case_g(core_widths[i], take_edges[j]);
-    case_window(0);
-    case_window(1);
+    case_window(STEP_H, 1000);
+    case_window(STEP_H, 310);
+    case_window(STEP_I, 1000);
     vout_stall_pct = 30;
     offer_across_reset = 1;
     rbus_write_reg(ADDR_LANE_EN, '1);

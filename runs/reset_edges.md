@@ -63,10 +63,13 @@ old, new or mixed both ways.
 
 | check | before the mend | after |
 | --- | --- | --- |
-| vector unit step H, second of two writes | FAIL in 12 of 32 outcomes: `command 00000 executed, only 10000 as written may be`, `STATUS 00000000 after the reset` | PASS, 16 outcomes (`wcommit_q[2]`, `push_kept_q`, slot 4), nothing executed |
-| vector unit step I, write waiting on a full FIFO | FAIL in 3 of 4 outcomes and the run with the late enable: the oldest slot written | PASS, 2 outcomes (`full_q`) |
-| vector unit step F, single write | PASS (neither the address nor the pointer input moves) | PASS, now also resolving `wcommit_q` and `push_kept_q` |
+| vector unit step H at 2000 ps, second of two writes | FAIL in 12 of 32 outcomes: `command 00000 executed, only 10000 as written may be`, `STATUS 00000000 after the reset` | PASS, 16 outcomes (`wcommit_q[2]`, `push_kept_q`, slot 4), nothing executed, since a word counted on that edge is shown too late for the core to pop before its reset |
+| step H at 620 ps, edge 40 to 400 ps after a `clk_core` edge | FAIL in 12 of 32 outcomes | PASS, 16 outcomes, the `SHIFT` executed whole in 8, nothing in the rest |
+| vector unit step I, write waiting on a full FIFO | FAIL in 3 of 4 outcomes and the run with the late enable: the oldest slot written | PASS, 2 outcomes (`full_q`), every command executed as written |
+| vector unit step F at 620 ps, single write | PASS, 4 outcomes (slot 0) | PASS, 16 outcomes (`full_q`, `push_kept_q`, slot 0), the write lost in each |
 | `make vu-tb`, seeds 1 to 3, full size seed 1, revision C seeds 1 to 3 | fails in H and I | PASS |
+| scratch RTL with the slot address from `push_q` again (the fault before the mend) | | step H at 620 ps fails in 24 of 64 outcomes (the core executes 00002 where only the `SHIFT` may run) |
+| scratch RTL with `wcommit_q` counting from `push_kept_q` | | step F fails in 6 of 16 outcomes (00000 executed, `STATUS` 00000000) |
 | load-store unit, drained store pushed alone | FAIL: memory took 0xa0 to 0x55, 0xa0 to 0x10 again, 0x3c to 0x10 | PASS, 8 outcomes, the store lost every time |
 | load-store unit, drained store pushed after another push | does not fail (revision C pops only with its request register empty) | PASS, 16 outcomes, 0xa3 reaches memory once or not at all |
 | load-store unit, answer taken | FAIL: the load got 0xca, 0x5a or 0x53 | PASS, 8 outcomes, aborted with 0 |
