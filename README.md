@@ -270,14 +270,16 @@ while building, with its reason.
     asynchronous reset without such a change. During a core reset the memory side still pops the
     FIFO until its side of the crossing is reset.
 18. **Crossing resets.** One design fault of the crossing reset controllers stays open in both
-    blocks (doc/design_review.rst, V3). A reset that starts while the other side leaves an
-    earlier crossing reset is answered by that side's stale down flag, so launch registers can be
-    reset while the other side's receiving side runs. The testbench steps that set the outcome of
-    a reset edge on the flip-flops (vector unit F, H and I, and the load-store unit's request FIFO
-    and answer handshake steps) try one clock ratio each and mix each word with one split of its
-    bits, not every subset. They name the registers they resolve, so a register added to a write
-    side later is not resolved until the step names it. The formal models and simulations of the
-    reviews of the crossing reset controllers are not in the repository.
+    blocks (doc/design_review.rst, V3). A reset that starts while the other side leaves an earlier
+    crossing reset is answered by that side's stale down flag, so launch registers can be reset
+    while the other side's receiving side runs. The testbench steps that set the outcome of a reset
+    edge on the flip-flops (vector unit F, H and I, and the load-store unit's request FIFO and
+    answer handshake steps) try one clock ratio each (step H two) and one phase, and mix each word
+    with one split of its bits, not every subset. They name the registers they resolve, so a
+    register added to a write side later is not resolved until the step names it. In the vector
+    unit, step F and step H at 2000 ps execute no command in any outcome on the mended RTL, so there
+    only the fast run of step H and step I show words arriving whole. The formal models and
+    simulations of the reviews of the crossing reset controllers are not in the repository.
 19. **Not simulated.** No synthesized or routed netlist of either block was simulated, and a change
     of `lp_mode` or `cg_bypass` while running is not tested. The Murphi models were not run again
     for revision C.
