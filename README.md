@@ -25,7 +25,7 @@ on the PATH for `timer-compare` and `confirm`.
 ## Tests
 
 The test command is `make ci`. CI runs it from `.ci/run`, which installs what it needs first and
-prints the wall and CPU time of each phase (about 12 minutes in a clean clone).
+prints the wall and CPU time of each phase (about 8 minutes in a clean clone).
 
 | target | does |
 | --- | --- |
